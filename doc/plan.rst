@@ -1,0 +1,414 @@
+.. ===========================================================================
+.. plan.rst : Seaspray-OBMC specification and implementation plan
+.. ===========================================================================
+
+===================================
+Seaspray-OBMC Specification
+===================================
+
+1 Design
+========
+
+Seaspray-OBMC is the overlapped block motion compensation unit of a 1080p
+frame-rate converter. It builds each interpolated frame from the two source
+frames around it, using one forward and one backward quarter-pel vector for
+every 8x8 block. It is implemented in IHP SG13G2 at 155 MHz as one top level,
+``obmc``, and four identical hardened partitions, ``obmc_part``.
+
+The levels are listed in the following table.
+
+===========  =============  ==========================  ================  ======================
+Level        Module         Instances                   Planned cells     SRAMs
+===========  =============  ==========================  ================  ======================
+obmc         ``obmc``       1                           20,000 own logic  2 vector row buffers
+obmc_part    ``obmc_part``  ``u_part0`` to ``u_part3``  27,500            4 tile-cache banks
+===========  =============  ==========================  ================  ======================
+
+All 18 SRAMs are RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um) behind
+the wrapper ``obmc_sram_256x64``. Clock gates sit behind ``obmc_clock_gate``
+(sg13g2_slgcp_1) and synchronizers behind ``obmc_sync``.
+
+The sizing parameter ``LANES`` of ``obmc_part`` is the number of final
+interpolated samples per clock. It is even, and half of the lanes serve each
+reference frame. Section 3.9 gives the block time that it sets.
+
+2 Function
+==========
+
+2.1 Frame geometry
+------------------
+
+A frame is ``VW`` x ``VH`` vector blocks of 8x8 luma pixels, so it is
+``8*VW`` pixels wide and ``8*VH`` rows high. At 1080p ``VW`` is 240 and ``VH``
+is 135. ``VW`` must be a multiple of 4 from 8 to 240, and ``VH`` lies from 2
+to 135. The stripe width is ``S = VW/4`` output block columns.
+
+Video is 10-bit 4:2:2. The chroma planes have ``4*VW`` samples a row and the
+full number of rows.
+
+2.2 Vectors
+-----------
+
+A vector pair is 64 bits. Each component is a 16-bit two's complement value
+in quarter-pel luma units.
+
+=======  ==================================
+Bits     Field
+=======  ==================================
+15:0     forward horizontal ``fx``
+31:16    forward vertical ``fy``
+47:32    backward horizontal ``bx``
+63:48    backward vertical ``by``
+=======  ==================================
+
+The forward vector points into reference 0 and the backward vector into
+reference 1. The full range is accepted.
+
+2.3 Vector median
+-----------------
+
+The intake smooths the raw field with a 3x3 vector median, separately for the
+forward and the backward vectors. The neighbourhood of block (r, c) is the nine
+blocks (r+dr, c+dc) for dr and dc in -1, 0, +1, with each coordinate clamped to
+the frame (edge replication). The candidates are numbered 0 to 8 in this order:
+the centre first, then the eight others in raster order. For each candidate k
+the cost is the sum over all nine vectors of the L1 distance
+``|x_k - x_m| + |y_k - y_m|``, computed without overflow. The smoothed vector
+is the candidate with the lowest cost, and the lowest number wins a tie.
+
+The smoothed field is extended to 241 x 136 at 1080p. Column ``VW`` repeats
+column ``VW-1`` and row ``VH`` repeats row ``VH-1``.
+
+2.4 Output blocks and windows
+-----------------------------
+
+Output blocks are offset by half a block from the vector grid. Output block
+(i, j), for i from 0 to ``VH`` and j from 0 to ``VW``, covers luma pixels
+x = 8j-4+u and y = 8i-4+v for u and v from 0 to 7. Its chroma samples are
+xc = 4j-2+uc for uc from 0 to 3, on the same rows.
+
+The windows of block (i, j) are those of vector blocks (a, b) with
+a in {i-1, i} and b in {j-1, j}, each clamped to the frame
+(``a' = min(max(a, 0), VH-1)``, likewise b). Windows that clamp to the same
+vector block are one window, and their weights add.
+
+The raised-cosine window weight table, in 64ths, is the following.
+
+======  ====================================================
+n       0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
+w[n]    1   5  14  26  38  50  59  63  63  59  50  38  26  14   5   1
+======  ====================================================
+
+Note that w[n] + w[n+8] = 64 for every n. For luma column u the horizontal
+weight of window column b = j is w[u] and that of b = j-1 is w[u+8]. Rows take
+w[v] for a = i and w[v+8] for a = i-1. For chroma column uc the horizontal
+weights are those of luma column u = 2uc. After clamping, a window's
+horizontal weight ``WX`` is the sum of the weights of the columns that map to
+it, and its vertical weight ``WY`` likewise. Its 2-D weight is
+``W = WX * WY`` (0 to 4096), and the weights of a block's windows sum to 4096
+at every sample.
+
+The block's last vector is (i, j) of the extended field. Window 4 of the block
+is the clamped (i, j). The other distinct windows, in the order
+(i-1, j-1), (i-1, j), (i, j-1) with duplicates and copies of window 4 left
+out, are the phase-1 windows (none, one or three).
+
+2.5 Interpolation
+-----------------
+
+Each window predicts the block's samples from each reference with its own
+vector. For luma, with vector (vx, vy), the integer position is
+``xi = x + (vx >>> 2)`` and ``yi = y + (vy >>> 2)``, and the phases are
+``px = vx & 3`` and ``py = vy & 3``. For chroma the horizontal vector is
+``cvx = vx >>> 1`` (quarter chroma samples), so ``xi = xc + (cvx >>> 2)`` and
+``px = cvx & 3``, and the vertical part is as for luma.
+
+Every sample read at (xs, ys) is clamped to the plane: xs to 0 .. width-1 and
+ys to 0 .. ``8*VH``-1. The reference therefore behaves as if edge samples were
+repeated without end.
+
+The 4-tap filters, in 64ths, are listed in the following table. Tap k applies
+to integer position xi-1+k (or yi-1+k).
+
+=====  =====  =====  =====  =====
+Phase  Tap 0  Tap 1  Tap 2  Tap 3
+=====  =====  =====  =====  =====
+0        0     64      0      0
+1       -4     54     16     -2
+2       -4     36     36     -4
+3       -2     16     54     -4
+=====  =====  =====  =====  =====
+
+The horizontal pass gives ``h = sum(c[px][k] * s[ys][xi-1+k])`` (18-bit
+signed) and rounds it to ``h' = (h + 8) >>> 4`` (14-bit signed). The vertical
+pass gives ``v = sum(c[py][k] * h'[yi-1+k])`` (21-bit signed) and the
+prediction ``p = clip((v + 128) >>> 8, 0, 1023)``. A whole-sample vector
+therefore returns the reference sample unchanged.
+
+2.6 Blending
+------------
+
+Each output sample is
+
+``out = (sum over windows of W * (p0 + p1) + 4096) >> 13``
+
+where p0 and p1 are the window's predictions from reference 0 and reference 1.
+The sum is at most 23 bits and the result lies in 0 to 1023.
+
+2.7 Output order
+----------------
+
+A block leaves as 32 beats of four 10-bit samples, sample 0 in bits 9:0. For
+each row v from 0 to 7 there are four beats, listed in the following table.
+
+=====  ==========================================
+Beat   Samples
+=====  ==========================================
+4v     Y(0,v) Y(1,v) Y(2,v) Y(3,v)
+4v+1   Y(4,v) Y(5,v) Y(6,v) Y(7,v)
+4v+2   Cb(0,v) Cr(0,v) Cb(1,v) Cr(1,v)
+4v+3   Cb(2,v) Cr(2,v) Cb(3,v) Cr(3,v)
+=====  ==========================================
+
+Blocks leave in the following order. For each output row i, and for each
+block index k from 0 to S-1, the blocks (i, k), (i, S+k), (i, 2S+k) and
+(i, 3S+k) follow each other. Block (i, ``VW``) follows the row's last group
+alone. Blocks are emitted whole, and the frame writer discards samples outside
+the frame.
+
+2.8 Reference frames in memory
+------------------------------
+
+Each reference has a luma plane and an interleaved CbCr plane (Cb0 Cr0 Cb1 Cr1
+and so on), both ``8*VW`` samples wide. Both are stored tiled. A tile is 12
+samples by 4 rows and takes 64 bytes, one 128-bit beat a row. Sample k of a
+beat lies in bits 10k+9 to 10k, and bits 127 to 120 are zero. Tile (tx, ty)
+holds samples 12tx to 12tx+11 of rows 4ty to 4ty+3, and lies at
+
+``base + (ty * STRIDE + tx) * 64``
+
+where ``base`` is the plane's base address (64-byte aligned) and ``STRIDE`` is
+the number of tile columns of a row, at least ``ceil(2*VW/3)``. A tile is one
+4-beat INCR burst.
+
+3 Architecture
+==============
+
+3.1 Units
+---------
+
+The top holds the following units.
+
+=================  ================================================================
+Unit               Work
+=================  ================================================================
+``obmc_intake``    vector port, 3x3 median with two row buffers, smoothed vector chains
+``obmc_fetch``     request queues, tile tables and lookup pipelines, AXI AR
+``obmc_distrib``   AXI R routing by ID, fill chains, ready tokens
+``obmc_merge``     pixel port, block order of the two pixel chains
+``obmc_ring``      register ring node and configuration registers
+=================  ================================================================
+
+Each partition holds the vector store and request logic, the tile cache, the
+read path, ``LANES`` filter lanes, blending and accumulation, the output buffer
+with the pixel chain merge, and its ring node.
+
+3.2 Chains
+----------
+
+The partitions sit in two rows. P0 and P2 form the south chain and P1 and P3
+the north chain. Smoothed vectors and fill beats travel east along a chain
+from the top, pixels travel east to the merger, and requests travel west to
+the top. Every hop is registered. The register ring passes the top node, then
+P0, P1, P2 and P3.
+
+3.3 Vector store and pacing
+---------------------------
+
+The intake sends each smoothed vector, with its row and column, on every chain
+whose partitions need it. Partition p needs columns pS-1 to pS+S-1 (from 0 for
+P0). P3 also receives the replicated column ``VW``, which only triggers its
+last block of a row. A partition stores the pairs of its 61 columns for three
+rows in words 210 to 255 of its four banks (entry n = (row mod 3) * 61 + local
+column, bank n mod 4, word 210 + n/4). It accepts a vector only while the row
+that the vector overwrites is no longer needed, so ``vec_ready`` follows the
+partitions' progress.
+
+Partition p works through its blocks in raster order: rows 0 to ``VH``,
+columns pS to pS+S-1, and for P3 also column ``VW``. For each block it sends
+two requests westward:
+
+- phase 1, once the vectors of its phase-1 windows are stored, naming those
+  windows;
+- phase 2, once its last vector has arrived, naming window 4. No phase-2
+  request is sent when window 4's tile area lies inside one phase-1 window's
+  tile area for both planes and both references. The partition then reads
+  window 4 through that window's slots.
+
+A block with no phase-1 window (block (0, 0)) sends only phase 2. A partition
+has at most two requests awaiting a token.
+
+3.4 Tile tables and lookup
+--------------------------
+
+The fetch scheduler keeps one table and one lookup pipeline for each partition
+and reference (eight in all). A table has 52 slots, each with a tile key
+(plane, tx, ty), a valid bit and a use count. Slot s occupies words 4s to 4s+3
+of the reference's two banks in that partition.
+
+A window's tile area is computed from its clamped sample area per plane and
+reference (section 2.5): luma x from ``8j-5+(vx>>>2)`` to 10 samples on,
+chroma interleaved index from ``2*(4j-3+(cvx>>>2))`` to 13 on, rows from
+``8i-5+(vy>>>2)`` to 10 rows on, each end clamped to the plane. It is at most
+2 tile columns by 4 tile rows per plane. Its slot list has 16 entries: luma
+then chroma, each tile row from the first, each tile column from the first.
+Entries outside the area are 0.
+
+For each request the pipeline looks up every tile of every named window in
+slot-list order. A hit on a valid key takes that slot. A miss allocates the
+first slot with a use count of zero, searching from the slot after the last
+allocation, and issues the tile's burst. A request counts each distinct slot
+once, so the use count is the number of requests that hold the slot. The
+pipeline reads the table in its first stage and writes it in its third. A
+lookup whose tile matches a key being written by a later stage stalls until
+the write is done. There is no bypass. A request that finds no free slot
+waits, and holds only its own partition and reference.
+
+A partition releases a request's slots once the read path has read all of its
+windows: the phase-1 request after the phase-1 windows (or after window 4 when
+window 4 uses them), the phase-2 request after window 4. A release carries
+one 52-bit slot mask per reference and is always accepted.
+
+3.5 AXI reads and fill
+----------------------
+
+Bursts are issued oldest first within each partition and round-robin between
+the eight tables. Each burst has its own ID (16 in all), ARLEN 3, 16-byte
+beats and INCR. At most 8 bursts may be outstanding for each partition.
+Beats may return out of order and interleaved between IDs. The distributor
+finds the partition, reference and slot by ``axi_rid`` and the row by
+counting the ID's beats, and puts the beat on the partition's fill chain.
+``axi_rready`` is high outside reset. A beat with an error response is
+written like data and sets the sticky error bit.
+
+Once both tables have looked up a request and every burst of it has
+returned, the distributor sends the request's ready token on the fill chain.
+Tokens of one partition leave in request order. The token carries the slot
+lists of the request's windows. A partition writes every fill beat in the
+cycle after it arrives, ahead of any read, so a token acts only after every
+older beat is written.
+
+3.6 Tile cache and read path
+----------------------------
+
+Per reference a partition has an even bank (tile samples 0 to 5) and an odd
+bank (samples 6 to 11). Tile row r of slot s is word 4s+r of both. A pair
+read takes one word of each bank, so 12 consecutive samples of one row can be
+read in a cycle even when they lie in two tiles.
+
+The read path is pipelined as listed in the following table. Nothing lies
+between the macro's data output and the capture register.
+
+========  ===============================================================
+Stage     Work
+========  ===============================================================
+R0        bank addresses from the window vector, the slot list and the position
+R1        SRAM access
+R2        capture registers beside the macro pins
+R3        bank select and gather of the 12 samples of a pair
+R4        per-lane sample select across words, repeating edge samples
+H1, H2    horizontal 4-tap filter
+V1, V2    vertical 4-tap filter
+B1, B2    weighting and accumulation
+========  ===============================================================
+
+Fill writes take priority at the banks, then the read path, then the vector
+store. The read path runs ahead of the lanes through a short buffer.
+
+3.7 Lanes and accumulation
+--------------------------
+
+Half of the lanes serve each reference. The lanes work on windows back to
+back, phase-1 windows first and window 4 last, each window in output beat
+order (section 2.7). The horizontal stage is 11/8 as wide as the vertical
+stage, because 11 filtered rows feed 8 output rows. The accumulator holds the
+block's 128 sums. Window 4 completes each beat, which then enters the output
+buffer.
+
+3.8 Latency
+-----------
+
+A block's first output beat leaves ``pix_out`` at most 18 cycles after the
+later of its last vector's arrival at ``vec_in`` and its last ready token's
+arrival at ``fill_in``, when the partition is otherwise idle and the pixel
+chain is not held. With window 4 inside a phase-1 window's tile area there is
+no second token, so the count starts at the vector. The first beat holds four
+luma samples, and window 4 reads the four rows that it needs first.
+
+3.9 Block rate
+--------------
+
+With all four windows distinct, a block needs 1,024 final samples, so the
+lanes need ``1024/LANES`` cycles (256 at four lanes). A block with fewer
+distinct windows takes proportionally less. The block rate is the slowest of
+three limits: the lanes, the busier bank pair, and the partition's share of
+the R channel when all four partitions run together.
+
+The reference model counts each block at the 1080p stripe width. Its means
+over the workloads are listed in the following table (mean over the
+selected blocks, 12 x 4 tiles).
+
+==========================  ========  ========  =====================  ========
+Per block                   Pan       Still     Four distinct vectors  Collide
+==========================  ========  ========  =====================  ========
+R beats, both references     43.4      43.4       95.5                 113.8
+R channel cycles, 4 parts   173.5     173.5      382.1                 455.1
+Bank cycles, busier pair    208.1     189.2      231.8                 224.2
+Lookups per table            48        48         54.3                  49.8
+Slots held in one table      25.4      26.8       44.4                  42.2
+Block time, LANES 2          512       512        512                   512
+Block time, LANES 4          256       256        382.1                 455.1
+Block time, LANES 6          208.1     189.2      382.1                 455.1
+==========================  ========  ========  =====================  ========
+
+A pan therefore meets 256 cycles at four lanes, bound by the lanes. When all
+four window vectors differ (random motion within 24 pixels in every
+partition), the R channel limits the unit to about 382 cycles a block, 1.49
+times the budget. The four-motion corner of the collide workload is slower
+again, at about 455 cycles, and occurs only where motions meet.
+
+Tiles of 12 x 4 were chosen over 12 x 8. In a pan with vertical offsets of 0
+to 7 pixels, 12 x 8 tiles need 28% more R beats (47.6 against 37.2 a block),
+and a table of 26 such tiles cannot hold a three-window request of up to 36
+tiles, which deadlocks under random motion.
+
+Four lanes were chosen, as the only even value whose modelled block time in
+the sustained workload meets 256 cycles with a cell count nearest the plan's
+27,500 (two lanes need 512 cycles). The synthesis record gives the counts.
+
+4 Clocks, resets and modes
+==========================
+
+The clocks are listed in the following table. The SDC clock names equal the
+port names.
+
+==========  ============  =========  =========  ============================
+Clock       Port          func       shift      Registers
+==========  ============  =========  =========  ============================
+clk         ``clk``       6.45 ns    40 ns      all but the ring nodes
+ring_clk    ``ring_clk``  40 ns      40 ns      ring node of each level
+==========  ============  =========  =========  ============================
+
+The clocks are asynchronous. Setup uncertainty is 0.2 ns and hold
+uncertainty 0.05 ns, with 5% OCV. Every crossing goes through ``obmc_sync``
+as a two-flop synchronizer or a handshake whose data is held and qualified
+by one, and is bounded by 6.45 ns.
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously and released through ``obmc_reset_sync``
+inside each level. ``scan_mode`` bypasses the reset synchronizers.
+
+There are two modes. In ``func`` the clocks run as above. In ``shift`` both
+clocks run at 40 ns and ``scan_en`` and ``scan_mode`` are 1. Every flop is on
+a scan chain, with separate chains for each clock domain, and no chain ends
+on a synchronizer's first stage.

@@ -1,0 +1,27 @@
+// ============================================================================
+// obmc_sync.v : two-flop synchronizer with asynchronous clear
+// ============================================================================
+
+module obmc_sync (
+    input  wire clk,
+    input  wire clear_n,
+    input  wire d,
+    output wire q
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge clear_n) begin
+        if (!clear_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
