@@ -246,7 +246,8 @@ two requests westward:
   window 4 through that window's slots.
 
 A block with no phase-1 window (block (0, 0)) sends only phase 2. A partition
-has at most two requests awaiting a token.
+counts a request from the moment it sends it until it has read all of its
+windows, and has at most two such requests.
 
 3.4 Tile tables and lookup
 --------------------------
@@ -269,10 +270,20 @@ slot-list order. A hit on a valid key takes that slot. A miss allocates the
 first slot with a use count of zero, searching from the slot after the last
 allocation, and issues the tile's burst. A request counts each distinct slot
 once, so the use count is the number of requests that hold the slot. The
-pipeline reads the table in its first stage and writes it in its third. A
-lookup whose tile matches a key being written by a later stage stalls until
-the write is done. There is no bypass. A request that finds no free slot
-waits, and holds only its own partition and reference.
+pipeline reads the table in its first stage and writes it in its third, and
+there is no bypass. Two interlocks compare slot numbers:
+
+- the free-slot search skips every slot that stage 2 or 3 names, and starts
+  after the newest allocation even before it is written, so two misses in
+  consecutive cycles never take one slot;
+- a lookup whose tile matches a key held by stage 2 or 3, or that hits a slot
+  that stage 2 or 3 is allocating to another key, stalls until the write is
+  done, so a lookup never hits an evicted key.
+
+Stage 3 updates the use count from its current value, so a release in the
+same cycle is never lost. A request that finds no free slot waits, and holds
+only its own partition and reference. "Oldest first" applies within a
+partition only.
 
 A partition releases a request's slots once the read path has read all of its
 windows: the phase-1 request after the phase-1 windows (or after window 4 when
@@ -291,9 +302,16 @@ counting the ID's beats, and puts the beat on the partition's fill chain.
 ``axi_rready`` is high outside reset. A beat with an error response is
 written like data and sets the sticky error bit.
 
-Once both tables have looked up a request and every burst of it has
-returned, the distributor sends the request's ready token on the fill chain.
-Tokens of one partition leave in request order. The token carries the slot
+A burst counts as returned, and its ID is free, once its last beat is on
+the fill chain. Once both tables have looked up a request and every burst of
+it has returned, the distributor sends the request's ready token on the fill
+chain. Tokens of one partition leave in request order, so a hit on a slot
+that an older request is still filling is safe. Releases are applied in the
+order sent, and each retires exactly one request.
+
+The protocol and the lookup pipeline were model-checked before their RTL, as
+the Seaspray-OBMC Protocol Models document describes. Its four scenarios
+(S1 to S4) are bench cases. The token carries the slot
 lists of the request's windows. A partition writes every fill beat in the
 cycle after it arrives, ahead of any read, so a token acts only after every
 older beat is written.
