@@ -1,0 +1,69 @@
+# ============================================================================
+# synth_obmc.tcl : gatesyn synthesis of the top level
+# ============================================================================
+# Usage: gatesyn tools/synth_obmc.tcl PART_LIB OUT_DIR RTL_FILES..
+# Runs from the repository root. The partitions are hardened blocks, timed by
+# the partition's slow view (PART_LIB).
+
+lassign $argv part_lib out_dir
+set rtl_files [lrange $argv 2 end]
+file mkdir $out_dir
+
+set_thread_count 6
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The platform's views, which the layout and sign-off read too
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     RM_IHPSG13_1P_256x64_c2_bm_bist
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty $part_lib
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+read_lef -library $platform/lef/$sram.lef
+
+set_dont_use {
+    sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# ----------------------------------------------------------------------------
+# RTL and constraints
+# ----------------------------------------------------------------------------
+read_rtl -top obmc -blackbox obmc_part {*}$rtl_files
+link_design obmc
+
+read_sdc -read_dir /opt/signoff constraints/obmc.sdc
+read_sdc -read_dir /opt/signoff constraints/obmc_scan.sdc
+
+# Port budgets count from the registers' mean clock arrival, so an input
+# gains nothing from the depth of the clock tree. Without a latency the
+# estimate would credit inputs with that depth.
+set_clock_latency 0.0 [all_clocks]
+
+# Clock gates whose enable is tied high would otherwise be removed
+set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synthesize -effort high
+
+report_results                > $out_dir/obmc.results.txt
+report_cell_usage             > $out_dir/obmc.cells.txt
+report_checks -path_count 20  > $out_dir/obmc.paths.txt
+write_netlist $out_dir/obmc.v
