@@ -1,0 +1,138 @@
+# ============================================================================
+# part_floorplan.tcl : partition outline, tracks, SRAM block and pins
+# ============================================================================
+
+source flow/common.tcl
+
+read_lefs
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core holds the synthesized cells and the four SRAMs at 62% utilization,
+# with the aspect of the top's 2 x 2 partition grid (1,420 : 1,010).
+set row_height     3.78
+set site_width     0.48
+set reserved_pitch 1.68
+set utilization    0.62
+set aspect         [expr {1420.0 / 1010.0}]
+
+# Core margins on the row and site grids
+set margin_x  [expr {10 * $site_width}]
+set margin_y  [expr {2 * $row_height}]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# The height is a multiple of both the row and the reserved-track period
+# (15.12 um), so that reserved Metal5 tracks meet the top's in R0 and MX.
+set height_step [expr {4 * $row_height}]
+set die_height [expr {$height_step * ceil((sqrt($core_area / $aspect) + 2 * $margin_y) / $height_step)}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+# The width steps by 9.60 um (20 sites), so that small changes of the
+# netlist leave it as it is.
+set width_step 9.60
+set die_width [expr {$width_step * ceil(($core_area / $core_height + 2 * $margin_x) / $width_step)}]
+
+puts [format "Outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" \
+    $cell_area $macro_area $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+# Tracks follow the technology LEF from the die origin, on the cells' grid
+# (0.48 um across, 0.42 um along the rows).
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# ----------------------------------------------------------------------------
+# SRAM block
+# ----------------------------------------------------------------------------
+# Two facing pairs are stacked against the south edge, reference 0 on the
+# edge. The lower SRAM of a pair is mirrored so that its pins face up into a
+# capture channel of about 50 um, which the upper SRAM faces with its pins down.
+proc macro_height {inst} {
+    set master [$inst getMaster]
+    expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+proc on_period {value period} {
+    expr {$period * ceil($value / $period - 1e-9)}
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getName]
+    }
+}
+set macros [lsort -dictionary $macros]
+if {[llength $macros] != 4} {
+    error "expected four SRAMs, found [llength $macros]"
+}
+
+set sram_inst   [$block findInst [lindex $macros 0]]
+set sram_width  [expr {[[$sram_inst getMaster] getWidth] / double($dbu)}]
+set sram_height [macro_height $sram_inst]
+set channel     50.0
+
+# Each SRAM's lower edge lies on the reserved-track period, so the Metal5
+# straps across its supply pins keep clear of the reserved tracks.
+set sram_x [expr {$site_width * round(($die_width - $sram_width) / 2 / $site_width)}]
+set sram_y [on_period [expr {$margin_y + 2.0}] $reserved_pitch]
+set channels {}
+foreach {lower upper} $macros {
+    place_macro -macro_name $lower -location [list $sram_x $sram_y] -orientation MX -exact
+    set channel_low [expr {$sram_y + $sram_height}]
+    set sram_y [on_period [expr {$channel_low + $channel}] $reserved_pitch]
+    lappend channels [list $channel_low $sram_y]
+    place_macro -macro_name $upper -location [list $sram_x $sram_y] -orientation R0 -exact
+    set sram_y [on_period [expr {$sram_y + $sram_height}] $reserved_pitch]
+}
+foreach name $macros {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set sram_top [expr {$sram_y}]
+puts [format "SRAM block: x %.2f to %.2f, y to %.2f; channels %s" \
+    $sram_x [expr {$sram_x + $sram_width}] $sram_top $channels]
+
+cut_rows -halo_width_x 0.96 -halo_width_y 0.5
+
+# The capture channels hold the capture registers, which are placed by hand,
+# and the wires that leave through their ends. A soft blockage keeps the
+# global placer's other logic out of them.
+foreach span $channels {
+    lassign $span low high
+    create_blockage -region [list $sram_x $low [expr {$sram_x + $sram_width}] $high] -soft
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set chain_base [expr {0.42 * ceil(($sram_top + 20.0) / 0.42)}]
+source flow/pins.tcl
+
+save_stage 1_floorplan
