@@ -119,3 +119,70 @@ that covers it. Bench runs are named as the sign-off command names them
        the first synthesis.
      - hold at every corner, partition bench block_latency, first
        synthesis record
+   * - C1
+     - Four motions meet at a block. Each window needs 16 tiles per
+       reference, 64 in all against 52 slots. The first request holds 48
+       until block end and the second finds 4 free, so the partition stops.
+     - serious
+     - Each request's slots are released once its windows have been read,
+       not at block end, so the phase-1 windows make room for window 4.
+     - top bench ``case=collide,test=frames``, partition bench
+       ``case=collide,test=frames,part=0,stress``, protocol model S1
+   * - C2
+     - One oldest-first queue across partitions: partition 0's request
+       waits for slots held by a block that waits for the merger, which
+       waits for partition 3, whose younger request is never served.
+     - serious
+     - One table, lookup pipeline and queue per partition and reference.
+       Releases are always accepted.
+     - protocol model S2, top bench ``case=random,test=frames``
+   * - C3
+     - One shared scheduler needs 128 lookups a block against the 64
+       cycles that four partitions leave it.
+     - serious
+     - Eight tables and pipelines, one per partition and reference, each
+       with 256 cycles a block. The model counts at most 64 lookups.
+     - reference model counts, top bench ``case=pan,test=workload``
+   * - C4
+     - The latency counted from the second token hides the round trip of
+       a phase-2 request: a still picture's last window needs no new tile,
+       yet its first sample leaves about 50 cycles after its vector.
+     - serious
+     - A block whose window 4 lies inside a phase-1 window's tile area
+       sends no phase-2 request and counts from its vector. Where window 4
+       needs tiles outside the phase-1 areas that happen to be resident,
+       the count still starts at the token. That case is open.
+     - partition bench ``case=pan,test=latency,part=3,stall=0`` and the
+       edge-block runs (block_latency)
+   * - C5
+     - The scheduler allocates any free slot, but nothing tells the
+       partition which slot holds a tile.
+     - serious
+     - Every ready token carries the slot lists of its request's windows,
+       hits included, and the read path addresses the banks through them.
+     - partition bench (its scheduler model allocates freely), every top
+       bench run
+   * - S3
+     - Two misses in consecutive cycles both read the table before the
+       first one's write and take the same slot (protocol model).
+     - serious
+     - The free-slot search skips every slot that stage 2 or 3 names.
+     - protocol model ``lookup_plan``; top bench ``case=still,test=frames``
+       (a block's first lookups miss back to back)
+   * - S4
+     - A hit on a slot that stage 2 is giving to another key reads the
+       evicted tile (protocol model).
+     - serious
+     - Such a hit stalls until the write is done.
+     - protocol model ``lookup_plan``; top bench ``case=random,test=frames``
+       (evictions under slot pressure; the exact interleaving is not
+       measured)
+   * - A1
+     - The registers that the plan's cell estimate leaves out (tile tables,
+       block accumulator, slot lists, filter rows, output buffer) need an
+       outline of 12.9 mm2 at 62% utilization against 7 mm2.
+     - serious
+     - None yet. The item is open with its figure, and needs a change of
+       the architecture (smaller stores or register files) that gets the
+       same review.
+     - first synthesis and floorplan of both levels (runs 01 and 02)

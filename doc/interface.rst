@@ -105,10 +105,11 @@ register.
 The top connects the partitions as follows. ``u_part0`` (south west) and
 ``u_part2`` (south east) form the south chain, and ``u_part1`` (north west)
 and ``u_part3`` (north east) the north chain. The first partition of a chain
-gets its fill and vector beats from the top, and its ``pix_in_valid`` and
-``req_in_valid`` are tied low. The last partition's fill and vector outputs
-are unused, its ``pix_out`` goes to the merger, and its ``req_in`` is tied
-off. The ring runs top node, ``u_part0``, ``u_part1``, ``u_part2``,
+gets its fill and vector beats from the top, sends its requests to the top,
+and has ``pix_in_valid`` tied low. The last partition's fill and vector
+outputs are unused, its ``pix_out`` goes to the merger, and its
+``req_in_valid`` is tied low. Partition 3 may pass column ``VW`` on at
+``vec_out``, where nothing reads it. The ring runs top node, ``u_part0``, ``u_part1``, ``u_part2``,
 ``u_part3``, then ``ring_out``.
 
 3 Chain formats
@@ -246,14 +247,14 @@ reads as START pending in bit 0.
 
 Each partition node has the registers in the following table.
 
-=======  ==========  ======  ========  =========================================
+=======  ==========  ======  ========  ==================================================================
 Addr     Name        Access  Default   Function
-=======  ==========  ======  ========  =========================================
+=======  ==========  ======  ========  ==================================================================
 0x00     PART_ID     RO      p         the ``part_id`` strap
-0x04     BLOCKS      RO      0         blocks finished in the current frame, 16 bits
+0x04     BLOCKS      RO      0         blocks finished in the frame, 16 bits, kept until the next frame starts
 0x08     STATUS      RO      0         bit 0 BUSY: the partition has a frame open
 0x0C     SCRATCH     RW      0         free for software
-=======  ==========  ======  ========  =========================================
+=======  ==========  ======  ========  ==================================================================
 
 5 Resets
 ========

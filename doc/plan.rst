@@ -261,9 +261,9 @@ A window's tile area is computed from its clamped sample area per plane and
 reference (section 2.5): luma x from ``8j-5+(vx>>>2)`` to 10 samples on,
 chroma interleaved index from ``2*(4j-3+(cvx>>>2))`` to 13 on, rows from
 ``8i-5+(vy>>>2)`` to 10 rows on, each end clamped to the plane. It is at most
-2 tile columns by 4 tile rows per plane. Its slot list has 16 entries: luma
-then chroma, each tile row from the first, each tile column from the first.
-Entries outside the area are 0.
+2 tile columns by 4 tile rows per plane. Its slot list has 16 entries, and
+entry ``plane * 8 + row offset * 2 + column offset`` (plane 0 luma, 1
+chroma) names the slot of that tile. Entries outside the area are 0.
 
 For each request the pipeline looks up every tile of every named window in
 slot-list order. A hit on a valid key takes that slot. A miss allocates the
@@ -359,7 +359,9 @@ buffer.
 A block's first output beat leaves ``pix_out`` at most 18 cycles after the
 later of its last vector's arrival at ``vec_in`` and its last ready token's
 arrival at ``fill_in``, when the partition is otherwise idle and the pixel
-chain is not held. With window 4 inside a phase-1 window's tile area there is
+chain is not held. The count runs from the handshake cycle of that vector
+or of the token's last beat to the cycle in which the first beat is valid
+at ``pix_out``. With window 4 inside a phase-1 window's tile area there is
 no second token, so the count starts at the vector. The first beat holds four
 luma samples, and window 4 reads the four rows that it needs first.
 
@@ -430,3 +432,100 @@ There are two modes. In ``func`` the clocks run as above. In ``shift`` both
 clocks run at 40 ns and ``scan_en`` and ``scan_mode`` are 1. Every flop is on
 a scan chain, with separate chains for each clock domain, and no chain ends
 on a synchronizer's first stage.
+
+5 Floorplan
+===========
+
+5.1 Partition
+-------------
+
+The partition's core holds its synthesized cells and its four SRAMs at 62%
+utilization, with the aspect of the 2 x 2 partition grid (1,420 : 1,010).
+The die height is a multiple of 15.12 um, the least common multiple of the
+3.78 um row and the 1.68 um reserved-track period, so that the reserved
+Metal5 tracks meet the top's in both R0 and MX when the partition's origin
+lies on the top's 1.68 um period. The width steps by 9.60 um, so that small
+netlist changes leave the outline as it is.
+
+The SRAM pairs are stacked against the south edge, reference 0 on the edge.
+The lower SRAM of each pair is mirrored, so that both face a capture channel
+of 50.9 um whose wires leave through its two ends on Metal3 and Metal5. The
+256 capture registers are placed beside the SRAM data pins. The chain ports
+lie on the west and east edges at equal heights above the SRAM block, on
+Metal3 at a 0.84 um pitch, and the clock, reset, scan and identity pins lie
+on the north edge with ``clk`` at the middle.
+
+5.2 Top
+-------
+
+The partitions form a 2 x 2 grid with 30 um channels between rows and
+columns. P0 (south west) and P2 (south east) are placed R0, P1 (north west)
+and P3 (north east) MX, so that every partition's north pins face the row
+channel. The west strip holds the intake with its two row buffers (rotated,
+pins facing east), the fetch scheduler, the distributor and the ring node,
+and the clock root at the southwest corner. The east strip holds the merger
+and the pixel port buffers. Logic is kept out of the channels during global
+placement, which are then opened for repeaters.
+
+5.3 Outline
+-----------
+
+The outline is derived from the synthesized area, with each flop counted as
+its scan version and padded cells with their padding (design review R12).
+The first synthesis of both levels gives the figures in the following table
+(runs 01 and 02 of the run table).
+
+=========================  ===================  ===================  =================
+Figure                     Partition            Top                  Plan
+=========================  ===================  ===================  =================
+Synthesized cells          48,235               74,193 own logic     27,500 and 20,000
+Registers                  13,324               22,222               about a quarter
+Die                        1,766.40 x 1,270.08  4,972.80 x 2,600.64  3,330 x 2,080
+Area                       2.243 mm2            12.93 mm2            6.9 mm2
+=========================  ===================  ===================  =================
+
+The outline misses the 7 mm2 limit by a factor of 1.85. The registers are
+the cause: the eight tile tables hold 9,152 bits of key, valid bit and use
+count at the top, and each partition holds the block accumulator (2,944
+bits), the token slot lists of two requests (1,536 bits), the horizontal
+filter rows (1,792 bits) and the output buffer (1,280 bits). The plan's cell
+estimate left these stores out. The item is open (section 7).
+
+6 Power and manufacturability rules
+===================================
+
+The partition grid has Metal1 rails, Metal4 straps that lift them, Metal5
+straps 0.84 um wide centred between reserved tracks, and TopMetal1 straps
+4.0 um wide that carry the supply pins. A via stack straight from a rail to
+TopMetal1 would land on or beside a reserved track in three rows out of four,
+so the Metal4 straps are needed. Over each SRAM, Metal5 straps cross the
+macro's Metal4 supply pins every 6.72 um and join the TopMetal1 straps. The
+top adds TopMetal1 and TopMetal2 straps and joins each partition from
+TopMetal2. The static IR-drop limit of 3% is shared as 1.5% in the top and
+1.5% in each partition.
+
+The three manufacturability rules are applied at build time from the
+installed kit: every cell with five or more signal pins gets one site of
+padding on each side, every fourth Metal5 track (a period of 1.68 um from
+the die origin) is blocked across the whole outline, and clock nets above the
+last buffer level are held to Metal4 and Metal5 (TopMetal1 at the top). The
+rule report measures all three on each level and lists every exception.
+
+7 Verification
+==============
+
+The reference model gives the bit-exact output of every workload and the
+per-block counts of section 3.9. The residency protocol and the lookup
+pipeline are model-checked as the Seaspray-OBMC Protocol Models document
+describes. The top bench and the partition bench are written from this
+specification and the interface document, apart from the RTL, and compare
+every pixel beat with the model's. The top bench's sustained workload prints
+``FIGURE block_cycles``, the cycles per block of one partition. The
+partition bench prints ``FIGURE block_latency`` in every run and
+``FIGURE block_cycles`` in its own sustained workload. Frame geometry is
+programmable down to 8 x 2 blocks, so that bench runs stay short.
+
+The project's own scripts cover what the sign-off command leaves out: the
+rule report, the floorplan and scan target check, utilization, a scan shift
+simulation through every chain, a four-state simulation of the reset, and
+the equivalence of the last netlist with the RTL.

@@ -1,0 +1,103 @@
+# ============================================================================
+# bench.mk : Verilator builds and runs of the testbenches
+# ============================================================================
+
+BENCH_DIR     ?= build/bench
+BENCH_THREADS ?= 2
+BENCH_PERIOD  ?= 6.45
+
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS   := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_CELLS   := tb/cells/sg13g2_slgcp_1.v
+RTL_FILES     := $(wildcard rtl/*.v)
+BENCH_SHARED  := tb/obmc_tb_pkg.sv tb/obmc_tb_ring_master.sv
+TOP_BENCH     := $(BENCH_SHARED) tb/obmc_tb_axi_memory.sv tb/obmc_tb.sv
+PART_BENCH    := $(BENCH_SHARED) tb/obmc_part_tb.sv
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL \
+                   --x-initial unique --x-assign unique \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
+                   -j $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
+
+# Runtime options of our own runs: report every error, not only the first
+CASE_ROOT   ?= tests/cases
+RUN_OPTIONS := +case_root=$(CASE_ROOT) +verilator+seed+1 +verilator+error+limit+50
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+TOP_RUNS := \
+    "+case=pan +test=workload" \
+    "+case=still +test=frames" \
+    "+case=random +test=frames" \
+    "+case=edges +test=frames" \
+    "+case=twoframes +test=frames" \
+    "+case=collide +test=frames" \
+    "+case=burst +test=frames" \
+    "+case=error +test=error" \
+    "+case=random +test=frames +stall=2" \
+    "+case=still +test=registers" \
+    "+case=still +test=clk_reset" \
+    "+case=still +test=ring_reset"
+
+PART_RUNS := \
+    "+case=pan +test=workload +part=3 +stall=0 +latency=1" \
+    "+case=pan +test=latency +part=3 +stall=0" \
+    "+case=random +test=latency +part=3 +stall=0" \
+    "+case=edges +test=latency +part=3 +stall=0" \
+    "+case=edges +test=latency +part=0 +stall=0" \
+    "+case=collide +test=frames +part=3" \
+    "+case=collide +test=frames +part=0 +stress" \
+    "+case=twoframes +test=frames +part=3 +stress" \
+    "+case=burst +test=frames +part=0 +stress" \
+    "+case=still +test=registers +part=3" \
+    "+case=still +test=clk_reset +part=3" \
+    "+case=still +test=ring_reset +part=0"
+
+# ============================================================================
+# Builds
+# ============================================================================
+
+$(BENCH_DIR)/top/obj/bench: $(TOP_BENCH) $(RTL_FILES) $(BENCH_CELLS)
+	mkdir -p $(BENCH_DIR)/top
+	verilator $(VERILATOR_FLAGS) --top-module obmc_tb --Mdir $(BENCH_DIR)/top/obj -o bench \
+	    $(SRAM_MODELS) $(BENCH_CELLS) $(RTL_FILES) $(TOP_BENCH) > $(BENCH_DIR)/top/build.log 2>&1 \
+	    || (tail -20 $(BENCH_DIR)/top/build.log; exit 1)
+
+$(BENCH_DIR)/part/obj/bench: $(PART_BENCH) $(RTL_FILES) $(BENCH_CELLS)
+	mkdir -p $(BENCH_DIR)/part
+	verilator $(VERILATOR_FLAGS) --top-module obmc_part_tb --Mdir $(BENCH_DIR)/part/obj -o bench \
+	    $(SRAM_MODELS) $(BENCH_CELLS) $(RTL_FILES) $(PART_BENCH) > $(BENCH_DIR)/part/build.log 2>&1 \
+	    || (tail -20 $(BENCH_DIR)/part/build.log; exit 1)
+
+# A run passes when its last line, leaving out those of Verilator, is BENCH PASS
+# and it printed no error
+define run_bench
+	@failed=0; \
+	for run in $(2); do \
+	    name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	    log=$(BENCH_DIR)/$(1)/run.$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_DIR)/$(1)/obj/bench $$run $(RUN_OPTIONS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	    if [ "$$verdict" = "BENCH PASS" ] && ! grep -q '%Error\|BENCH FAIL' $$log; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-4s %-58s %6.1f s  %s\n' $$result "$$name" $$seconds "$$(grep '^FIGURE ' $$log | tr '\n' ' ')"; \
+	done; \
+	echo "$(1) bench: $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: bench-top bench-part
+
+bench-top: $(BENCH_DIR)/top/obj/bench
+	$(call run_bench,top,$(TOP_RUNS))
+
+bench-part: $(BENCH_DIR)/part/obj/bench
+	$(call run_bench,part,$(PART_RUNS))

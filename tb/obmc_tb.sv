@@ -1,0 +1,766 @@
+// ============================================================================
+// obmc_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module obmc_tb;
+
+    import obmc_tb_pkg::*;
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+
+    localparam real RING_PERIOD_NS = 40.0;
+    localparam real RING_PHASE_NS  = 13.37;
+
+    real  clk_period_ns = 6.45;
+    logic clk           = 1'b0;
+    logic ring_clk      = 1'b0;
+    logic rst_n         = 1'b1;
+    logic ring_rst_n    = 1'b1;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        forever #(clk_period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #(RING_PHASE_NS);
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+
+    logic         vec_valid;
+    logic         vec_ready;
+    logic [63:0]  vec_data;
+    logic         axi_arvalid;
+    logic         axi_arready;
+    logic [3:0]   axi_arid;
+    logic [31:0]  axi_araddr;
+    logic [7:0]   axi_arlen;
+    logic         axi_rvalid;
+    logic         axi_rready;
+    logic [3:0]   axi_rid;
+    logic [127:0] axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic         axi_rlast;
+    logic         pix_valid;
+    logic         pix_ready;
+    logic [39:0]  pix_data;
+    logic         ring_in_valid;
+    logic [7:0]   ring_in_data;
+    logic         ring_out_valid;
+    logic [7:0]   ring_out_data;
+    logic [9:0]   scan_out;
+
+    obmc dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .vec_valid      (vec_valid),
+        .vec_ready      (vec_ready),
+        .vec_data       (vec_data),
+        .axi_arvalid    (axi_arvalid),
+        .axi_arready    (axi_arready),
+        .axi_arid       (axi_arid),
+        .axi_araddr     (axi_araddr),
+        .axi_arlen      (axi_arlen),
+        .axi_rvalid     (axi_rvalid),
+        .axi_rready     (axi_rready),
+        .axi_rid        (axi_rid),
+        .axi_rdata      (axi_rdata),
+        .axi_rresp      (axi_rresp),
+        .axi_rlast      (axi_rlast),
+        .pix_valid      (pix_valid),
+        .pix_ready      (pix_ready),
+        .pix_data       (pix_data),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (1'b0),
+        .scan_mode      (1'b0),
+        .scan_in        (10'd0),
+        .scan_out       (scan_out)
+    );
+
+    obmc_tb_axi_memory u_memory (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .arvalid (axi_arvalid),
+        .arready (axi_arready),
+        .arid    (axi_arid),
+        .araddr  (axi_araddr),
+        .arlen   (axi_arlen),
+        .rvalid  (axi_rvalid),
+        .rready  (axi_rready),
+        .rid     (axi_rid),
+        .rdata   (axi_rdata),
+        .rresp   (axi_rresp),
+        .rlast   (axi_rlast)
+    );
+
+    obmc_tb_ring_master u_ring (
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data)
+    );
+
+    // ========================================================================
+    // Run settings and case data
+    // ========================================================================
+
+    string        case_name;
+    string        test_name;
+    string        case_root;
+    string        case_dir;
+    case_config_t settings;
+    hex_word_t    vectors [$];
+    hex_word_t    expected [$];
+    int           frame_beats;
+    int           errors;
+    int           checks;
+
+    function automatic void fail(input string message);
+        $error("%s: %s at %0.2f ns", test_name, message, $realtime);
+        errors++;
+    endfunction
+
+    function automatic void check(input bit condition, input string message);
+        checks++;
+        if (!condition)
+            fail(message);
+    endfunction
+
+    // ========================================================================
+    // Cycle count and reset assertions
+    // ========================================================================
+
+    longint cycle;
+    int     clk_reset_age;
+    int     ring_reset_age;
+
+    initial begin
+        cycle          = 0;
+        clk_reset_age  = 0;
+        ring_reset_age = 0;
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // No port takes a transfer while its domain is in reset
+    always @(posedge clk) begin
+        clk_reset_age = rst_n ? clk_reset_age + 1 : 0;
+        if (clk_reset_age <= 2) begin
+            if (vec_ready)
+                fail("vec_ready high in clk reset");
+            if (axi_arvalid)
+                fail("axi_arvalid high in clk reset");
+            if (axi_rready)
+                fail("axi_rready high in clk reset");
+            if (pix_valid)
+                fail("pix_valid high in clk reset");
+        end
+        if (clk_reset_age > 8 && !axi_rready)
+            fail("axi_rready low outside reset");
+    end
+
+    always @(posedge ring_clk) begin
+        ring_reset_age = ring_rst_n ? ring_reset_age + 1 : 0;
+        if (ring_reset_age <= 2 && ring_out_valid)
+            fail("ring_out_valid high in ring reset");
+    end
+
+    // ========================================================================
+    // Vector driver
+    // ========================================================================
+
+    bit     vector_enable;
+    int     vector_next;
+    int     vector_gap_left;
+    int     vector_gap;
+
+    initial begin
+        vec_valid       = 1'b0;
+        vec_data        = '0;
+        vector_enable   = 1'b0;
+        vector_next     = 0;
+        vector_gap_left = 0;
+        vector_gap      = 0;
+    end
+
+    always @(posedge clk) begin
+        if (vec_valid && vec_ready) begin
+            vector_next++;
+            vector_gap_left = vector_gap;
+        end else if (!vec_valid && vector_gap_left > 0) begin
+            vector_gap_left--;
+        end
+        if (vector_enable && vector_next < vectors.size() && vector_gap_left == 0) begin
+            vec_valid <= 1'b1;
+            vec_data  <= vectors[vector_next][63:0];
+        end else begin
+            vec_valid <= 1'b0;
+        end
+    end
+
+    task automatic restart_vectors(input int first);
+        vector_enable   = 1'b0;
+        vector_next     = first;
+        vector_gap_left = 0;
+    endtask
+
+    // ========================================================================
+    // Pixel checker
+    // ========================================================================
+
+    int     pixel_index;
+    int     pixel_errors;
+    int     pixel_stall;
+    bit     pixel_quiet;
+    longint block_start [$];
+
+    initial begin
+        pix_ready    = 1'b0;
+        pixel_index  = 0;
+        pixel_errors = 0;
+        pixel_stall  = 0;
+        pixel_quiet  = 1'b0;
+    end
+
+    function automatic void report_pixel(input int index, input logic [39:0] seen);
+        int frame;
+        int block;
+        int row;
+        int column;
+
+        frame  = index / frame_beats;
+        block  = (index % frame_beats) / 32;
+        row    = block / (settings.vw + 1);
+        column = output_column(block % (settings.vw + 1), settings.vw);
+        pixel_errors++;
+        if (pixel_errors <= 20)
+            fail($sformatf("pixel beat %0d (frame %0d block (%0d,%0d) beat %0d): expected %010h, seen %010h",
+                           index, frame, row, column, index % 32,
+                           (index < expected.size()) ? expected[index][39:0] : 40'h0, seen));
+        else
+            errors++;
+    endfunction
+
+    always @(posedge clk) begin
+        if (pix_valid && pix_ready) begin
+            if (pixel_quiet)
+                fail("pixel beat while the unit must be idle");
+            if (pixel_index >= expected.size())
+                report_pixel(pixel_index, pix_data);
+            else if (pix_data !== expected[pixel_index][39:0])
+                report_pixel(pixel_index, pix_data);
+            if (pixel_index % 32 == 0)
+                block_start.push_back(cycle);
+            pixel_index++;
+        end
+        case (pixel_stall)
+            0:       pix_ready <= 1'b1;
+            1:       pix_ready <= 1'($urandom_range(0, 1));
+            default: pix_ready <= ((cycle % 1600) < 1000);
+        endcase
+    end
+
+    // ========================================================================
+    // Register access
+    // ========================================================================
+
+    task automatic expect_register(input int node, input logic [7:0] address,
+                                   input logic [31:0] value, input string name);
+        logic [31:0] seen;
+
+        u_ring.read_register(node, address, seen);
+        checks++;
+        if (seen !== value)
+            fail($sformatf("register %s (node %0d, 0x%02h): expected 0x%08h, seen 0x%08h",
+                           name, node, address, value, seen));
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        u_ring.read_register(0, TOP_STATUS, status);
+    endtask
+
+    function automatic logic [31:0] geometry_word();
+        return {8'd0, 8'(settings.stride), 8'(settings.vh), 8'(settings.vw)};
+    endfunction
+
+    task automatic program_unit();
+        u_ring.write_register(0, TOP_GEOMETRY, geometry_word());
+        u_ring.write_register(0, TOP_REF0_LUMA, settings.base[0]);
+        u_ring.write_register(0, TOP_REF0_CHROMA, settings.base[1]);
+        u_ring.write_register(0, TOP_REF1_LUMA, settings.base[2]);
+        u_ring.write_register(0, TOP_REF1_CHROMA, settings.base[3]);
+    endtask
+
+    task automatic expect_programmed(input string when);
+        expect_register(0, TOP_GEOMETRY, geometry_word(), {"GEOMETRY ", when});
+        expect_register(0, TOP_REF0_LUMA, settings.base[0], {"REF0_LUMA ", when});
+        expect_register(0, TOP_REF0_CHROMA, settings.base[1], {"REF0_CHROMA ", when});
+        expect_register(0, TOP_REF1_LUMA, settings.base[2], {"REF1_LUMA ", when});
+        expect_register(0, TOP_REF1_CHROMA, settings.base[3], {"REF1_CHROMA ", when});
+    endtask
+
+    // Polls STATUS until the masked bits read as wanted
+    task automatic wait_status(input logic [31:0] mask, input logic [31:0] wanted,
+                               input real limit_us, input string what);
+        logic [31:0] status;
+        real         deadline;
+
+        deadline = $realtime + limit_us * 1000.0;
+        read_status(status);
+        while ((status & mask) != wanted && $realtime < deadline)
+            read_status(status);
+        checks++;
+        if ((status & mask) != wanted)
+            fail($sformatf("%s: STATUS 0x%08h after %0.0f us", what, status, limit_us));
+    endtask
+
+    task automatic wait_pixels(input int count, input real limit_us);
+        real deadline;
+
+        deadline = $realtime + limit_us * 1000.0;
+        while (pixel_index < count && $realtime < deadline)
+            @(posedge clk);
+        checks++;
+        if (pixel_index < count)
+            fail($sformatf("%0d of %0d pixel beats after %0.0f us", pixel_index, count, limit_us));
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // Edges land between clock edges on purpose
+    task automatic clk_reset_assert();
+        @(posedge clk);
+        #(clk_period_ns * 0.37);
+        rst_n = 1'b0;
+    endtask
+
+    task automatic clk_reset_release();
+        @(posedge clk);
+        #(clk_period_ns * 0.61);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic ring_reset_assert();
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.29);
+        ring_rst_n = 1'b0;
+    endtask
+
+    task automatic ring_reset_release();
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.53);
+        ring_rst_n = 1'b1;
+    endtask
+
+    // Both resets fall after time zero, so that they act on a random start state
+    task automatic power_on_reset();
+        #1.0;
+        rst_n      = 1'b0;
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        clk_reset_release();
+        ring_reset_release();
+        repeat (4) @(posedge ring_clk);
+    endtask
+
+    // ========================================================================
+    // Frame runs
+    // ========================================================================
+
+    function automatic int blocks_of_partition(input int partition);
+        return (settings.vh + 1) * (settings.vw / 4 + ((partition == 3) ? 1 : 0));
+    endfunction
+
+    task automatic start_frames(input int frames);
+        for (int frame = 0; frame < frames; frame++) begin
+            u_ring.write_register(0, TOP_CONTROL, 32'd1);
+            // The next START waits in the ring node until this frame is done
+            wait_status(32'h4, 32'h0, 200.0, $sformatf("START of frame %0d taken", frame));
+        end
+    endtask
+
+    task automatic finish_frames(input int frames, input logic [31:0] error_bit);
+        int first_row;
+
+        wait_pixels(frames * frame_beats, 200.0);
+        wait_status(32'h5, 32'h0, 50.0, "unit idle after the last frame");
+        expect_register(0, TOP_STATUS, error_bit, "STATUS after the frames");
+        expect_register(0, TOP_CONTROL, 32'd0, "CONTROL after the frames");
+        expect_register(0, TOP_FRAMES, 32'(frames), "FRAMES");
+        check(u_memory.bursts.size() == 0,
+              $sformatf("%0d AXI bursts still outstanding with the unit idle", u_memory.bursts.size()));
+        for (int p = 0; p < 4; p++) begin
+            expect_register(p + 1, PART_BLOCKS, 32'(blocks_of_partition(p)),
+                            $sformatf("BLOCKS of partition %0d", p));
+            expect_register(p + 1, PART_STATUS, 32'd0, $sformatf("STATUS of partition %0d", p));
+        end
+    endtask
+
+    task automatic run_frames(input int frames, input logic [31:0] error_bit);
+        int errors_before;
+
+        program_unit();
+        expect_programmed("after programming");
+        vector_enable = 1'b1;
+        start_frames(frames);
+        errors_before = pixel_errors;
+        wait_pixels((settings.vw + 1) * 32, 200.0);
+        $display("check first block row: %0d beats, %0d mismatches",
+                 (settings.vw + 1) * 32, pixel_errors - errors_before);
+        finish_frames(frames, error_bit);
+        $display("check whole output: %0d frames, %0d beats, %0d mismatches",
+                 frames, pixel_index, pixel_errors);
+    endtask
+
+    // Cycles per block of one partition between its first and last block
+    task automatic report_block_cycles();
+        int     worst;
+        int     blocks_per_row;
+        longint first;
+        longint last;
+        int     count;
+        int     value;
+
+        worst          = 0;
+        blocks_per_row = settings.vw + 1;
+        for (int p = 0; p < 4; p++) begin
+            first = -1;
+            last  = -1;
+            count = 0;
+            for (int b = 0; b < (settings.vh + 1) * blocks_per_row && b < block_start.size(); b++) begin
+                if (owner_of(output_column(b % blocks_per_row, settings.vw), settings.vw) != p)
+                    continue;
+                if (first < 0)
+                    first = block_start[b];
+                last = block_start[b];
+                count++;
+            end
+            if (count < 2) begin
+                fail($sformatf("block cycles of partition %0d: %0d blocks seen", p, count));
+                continue;
+            end
+            value = int'((last - first) / (count - 1));
+            $display("partition %0d: %0d blocks, %0d cycles a block", p, count, value);
+            if (value > worst)
+                worst = value;
+        end
+        $display("FIGURE block_cycles %0d", worst);
+    endtask
+
+    // ========================================================================
+    // Tests
+    // ========================================================================
+
+    task automatic test_frames();
+        run_frames(settings.frames, 32'd0);
+    endtask
+
+    task automatic test_workload();
+        run_frames(settings.frames, 32'd0);
+        report_block_cycles();
+    endtask
+
+    task automatic test_error();
+        run_frames(settings.frames, 32'd2);
+        check(u_memory.error_bursts > 0, "the SLVERR tile was never read");
+        expect_register(0, TOP_STATUS, 32'd2, "AXI_ERROR sticky");
+        u_ring.write_register(0, TOP_STATUS, 32'd1);
+        expect_register(0, TOP_STATUS, 32'd2, "AXI_ERROR after writing 0 to it");
+        u_ring.write_register(0, TOP_STATUS, 32'd2);
+        expect_register(0, TOP_STATUS, 32'd0, "AXI_ERROR after write 1 to clear");
+        $display("check AXI_ERROR: %0d error bursts, set, then cleared", u_memory.error_bursts);
+    endtask
+
+    task automatic test_registers();
+        logic [31:0] other_geometry;
+
+        // Defaults
+        expect_register(0, TOP_ID, TOP_ID_VALUE, "ID");
+        expect_register(0, TOP_CONTROL, 32'd0, "CONTROL default");
+        expect_register(0, TOP_STATUS, 32'd0, "STATUS default");
+        expect_register(0, TOP_GEOMETRY, TOP_GEOMETRY_DEFAULT, "GEOMETRY default");
+        expect_register(0, TOP_REF0_LUMA, 32'd0, "REF0_LUMA default");
+        expect_register(0, TOP_REF0_CHROMA, 32'd0, "REF0_CHROMA default");
+        expect_register(0, TOP_REF1_LUMA, 32'd0, "REF1_LUMA default");
+        expect_register(0, TOP_REF1_CHROMA, 32'd0, "REF1_CHROMA default");
+        expect_register(0, TOP_FRAMES, 32'd0, "FRAMES default");
+        expect_register(0, 8'h24, 32'd0, "top unused address 0x24");
+        expect_register(0, 8'hFC, 32'd0, "top unused address 0xFC");
+        for (int p = 0; p < 4; p++) begin
+            expect_register(p + 1, PART_ID, 32'(p), $sformatf("PART_ID of partition %0d", p));
+            expect_register(p + 1, PART_BLOCKS, 32'd0, $sformatf("BLOCKS default of partition %0d", p));
+            expect_register(p + 1, PART_STATUS, 32'd0, $sformatf("STATUS default of partition %0d", p));
+            expect_register(p + 1, PART_SCRATCH, 32'd0, $sformatf("SCRATCH default of partition %0d", p));
+            expect_register(p + 1, 8'h10, 32'd0, $sformatf("unused address of partition %0d", p));
+        end
+        expect_register(5, TOP_ID, 32'hA5C3_5A3C, "read of absent node 5 passes unchanged");
+        expect_register(7, TOP_ID, 32'hA5C3_5A3C, "read of node 7 passes unchanged");
+        $display("check register defaults: %0d errors so far", errors);
+
+        // Writable registers
+        for (int p = 0; p < 4; p++)
+            u_ring.write_register(p + 1, PART_SCRATCH, 32'h5CA7_C000 + 32'(p * 17));
+        for (int p = 0; p < 4; p++)
+            expect_register(p + 1, PART_SCRATCH, 32'h5CA7_C000 + 32'(p * 17),
+                            $sformatf("SCRATCH of partition %0d", p));
+        u_ring.write_register(7, PART_SCRATCH, 32'h0003_0204);
+        for (int p = 0; p < 4; p++)
+            expect_register(p + 1, PART_SCRATCH, 32'h0003_0204,
+                            $sformatf("SCRATCH of partition %0d after a write to all", p));
+        expect_register(0, TOP_GEOMETRY, 32'h0003_0204, "GEOMETRY after a write to all");
+        u_ring.write_register(0, TOP_REF0_LUMA, 32'h1234_567F);
+        expect_register(0, TOP_REF0_LUMA, 32'h1234_5640, "REF0_LUMA low bits read 0");
+        u_ring.write_register(0, TOP_REF0_CHROMA, 32'h8765_4300);
+        expect_register(0, TOP_REF0_CHROMA, 32'h8765_4300, "REF0_CHROMA");
+        u_ring.write_register(0, TOP_REF1_LUMA, 32'h0F0F_0F00);
+        expect_register(0, TOP_REF1_LUMA, 32'h0F0F_0F00, "REF1_LUMA");
+        u_ring.write_register(0, TOP_REF1_CHROMA, 32'hF0F0_F0C0);
+        expect_register(0, TOP_REF1_CHROMA, 32'hF0F0_F0C0, "REF1_CHROMA");
+
+        // Read-only and absent registers ignore writes
+        u_ring.write_register(0, TOP_ID, 32'hFFFF_FFFF);
+        u_ring.write_register(0, TOP_FRAMES, 32'hFFFF_FFFF);
+        u_ring.write_register(0, 8'h24, 32'hFFFF_FFFF);
+        u_ring.write_register(1, PART_ID, 32'hFFFF_FFFF);
+        u_ring.write_register(2, PART_BLOCKS, 32'hFFFF_FFFF);
+        u_ring.write_register(3, PART_STATUS, 32'hFFFF_FFFF);
+        u_ring.write_register(4, 8'h10, 32'hFFFF_FFFF);
+        u_ring.write_register(5, TOP_GEOMETRY, 32'hFFFF_FFFF);
+        expect_register(0, TOP_ID, TOP_ID_VALUE, "ID after a write");
+        expect_register(0, TOP_FRAMES, 32'd0, "FRAMES after a write");
+        expect_register(0, 8'h24, 32'd0, "top unused address after a write");
+        expect_register(0, TOP_GEOMETRY, 32'h0003_0204, "GEOMETRY after a write to absent node 5");
+        expect_register(1, PART_ID, 32'd0, "PART_ID after a write");
+        expect_register(2, PART_BLOCKS, 32'd0, "BLOCKS after a write");
+        expect_register(3, PART_STATUS, 32'd0, "partition STATUS after a write");
+        expect_register(4, 8'h10, 32'd0, "partition unused address after a write");
+        expect_register(0, TOP_STATUS, 32'd0, "STATUS after the writes");
+        $display("check register writes: %0d errors so far", errors);
+
+        // START pending holds the configuration
+        program_unit();
+        expect_programmed("after programming");
+        vector_enable = 1'b1;
+        start_frames(1);
+        wait_pixels(frame_beats / 3, 200.0);
+        expect_register(0, TOP_STATUS, 32'd1, "STATUS in a frame");
+        for (int p = 0; p < 4; p++)
+            expect_register(p + 1, PART_STATUS, 32'd1, $sformatf("STATUS of partition %0d in a frame", p));
+        u_ring.write_register(0, TOP_CONTROL, 32'd1);
+        expect_register(0, TOP_STATUS, 32'd5, "STATUS with START pending");
+        expect_register(0, TOP_CONTROL, 32'd1, "CONTROL with START pending");
+        other_geometry = {8'd0, 8'(settings.stride + 3), 8'(settings.vh + 1), 8'(settings.vw + 4)};
+        u_ring.write_register(0, TOP_GEOMETRY, other_geometry);
+        u_ring.write_register(0, TOP_REF0_LUMA, 32'h00AB_C000);
+        u_ring.write_register(0, TOP_REF1_CHROMA, 32'h00CD_E000);
+        expect_programmed("after writes while START is pending");
+
+        // The pending START runs the frame again
+        for (int k = 0; k < settings.vw * settings.vh; k++)
+            vectors.push_back(vectors[k]);
+        for (int k = 0; k < frame_beats; k++)
+            expected.push_back(expected[k]);
+        wait_status(32'h4, 32'h0, 200.0, "pending START taken");
+        finish_frames(2, 32'd0);
+        $display("check START pending: %0d frames, %0d beats, %0d mismatches",
+                 2, pixel_index, pixel_errors);
+
+        // Configuration writes between frames act at once
+        u_ring.write_register(0, TOP_GEOMETRY, other_geometry);
+        expect_register(0, TOP_GEOMETRY, other_geometry, "GEOMETRY written while idle");
+    endtask
+
+    task automatic test_clk_reset();
+        int reset_errors;
+
+        // Reset in the middle of a frame, with no START pending
+        program_unit();
+        vector_enable = 1'b1;
+        start_frames(1);
+        wait_pixels(frame_beats * 2 / 5, 200.0);
+        clk_reset_assert();
+        restart_vectors(0);
+        expect_register(0, TOP_STATUS, 32'd0, "STATUS in clk reset");
+        expect_register(0, TOP_FRAMES, 32'd0, "FRAMES in clk reset");
+        for (int p = 0; p < 4; p++) begin
+            expect_register(p + 1, PART_BLOCKS, 32'd0, $sformatf("BLOCKS of partition %0d in clk reset", p));
+            expect_register(p + 1, PART_STATUS, 32'd0, $sformatf("STATUS of partition %0d in clk reset", p));
+        end
+        expect_programmed("in clk reset");
+
+        // A vector is offered from within the reset on, and must wait for START
+        pixel_index   = 0;
+        pixel_quiet   = 1'b1;
+        reset_errors  = errors;
+        vector_enable = 1'b1;
+        clk_reset_release();
+        repeat (400) begin
+            @(posedge clk);
+            if (vec_ready)
+                fail("vec_ready high with no START after clk reset");
+            if (axi_arvalid)
+                fail("axi_arvalid high with no START after clk reset");
+        end
+        check(vector_next == 0, "a vector was taken with no START after clk reset");
+        pixel_quiet = 1'b0;
+        expect_register(0, TOP_STATUS, 32'd0, "STATUS idle after clk reset");
+        expect_programmed("after clk reset");
+        $display("check clk reset, idle: %0d errors", errors - reset_errors);
+
+        // New frame after the reset
+        start_frames(1);
+        wait_pixels(frame_beats * 2 / 5, 200.0);
+
+        // START pending when the reset comes is taken after it
+        u_ring.write_register(0, TOP_CONTROL, 32'd1);
+        expect_register(0, TOP_STATUS, 32'd5, "STATUS with START pending");
+        clk_reset_assert();
+        restart_vectors(0);
+        expect_register(0, TOP_STATUS, 32'd4, "STATUS with START pending in clk reset");
+        pixel_index   = 0;
+        vector_enable = 1'b1;
+        clk_reset_release();
+        finish_frames(1, 32'd0);
+        $display("check clk reset, pending START: %0d beats, %0d mismatches", pixel_index, pixel_errors);
+    endtask
+
+    function automatic string packet_outcome(input logic [31:0] scratch);
+        return (scratch == 32'd0) ? "dropped" : "taken";
+    endfunction
+
+    task automatic test_ring_reset();
+        logic [31:0] scratch;
+
+        program_unit();
+        u_ring.write_register(1, PART_SCRATCH, 32'h0000_1234);
+        u_ring.write_register(4, PART_SCRATCH, 32'h0000_4321);
+        vector_enable = 1'b1;
+        start_frames(1);
+        wait_pixels(frame_beats / 3, 200.0);
+
+        // Bytes sent in reset are dropped
+        ring_reset_assert();
+        u_ring.send_packet(1'b0, 2, PART_SCRATCH, 32'h0BAD_0BAD);
+        repeat (3) @(posedge ring_clk);
+
+        // A packet in the first ring cycle after the reset is either taken whole or dropped
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.53);
+        ring_rst_n = 1'b1;
+        u_ring.send_packet(1'b0, 1, PART_SCRATCH, 32'h5A5A_0001, 1'b1);
+        u_ring.drain(20);
+
+        expect_register(0, TOP_ID, TOP_ID_VALUE, "ID after ring reset");
+        expect_register(0, TOP_GEOMETRY, TOP_GEOMETRY_DEFAULT, "GEOMETRY after ring reset");
+        expect_register(0, TOP_REF0_LUMA, 32'd0, "REF0_LUMA after ring reset");
+        expect_register(0, TOP_REF0_CHROMA, 32'd0, "REF0_CHROMA after ring reset");
+        expect_register(0, TOP_REF1_LUMA, 32'd0, "REF1_LUMA after ring reset");
+        expect_register(0, TOP_REF1_CHROMA, 32'd0, "REF1_CHROMA after ring reset");
+        expect_register(0, TOP_CONTROL, 32'd0, "CONTROL after ring reset");
+        expect_register(2, PART_SCRATCH, 32'd0, "SCRATCH of partition 1 after ring reset");
+        expect_register(4, PART_SCRATCH, 32'd0, "SCRATCH of partition 3 after ring reset");
+        u_ring.read_register(1, PART_SCRATCH, scratch);
+        check(scratch == 32'd0 || scratch == 32'h5A5A_0001,
+              $sformatf("SCRATCH of partition 0 after a write at ring reset release: 0x%08h", scratch));
+        $display("check ring reset: registers at defaults, first packet %s", packet_outcome(scratch));
+
+        // The frame runs on with the configuration it copied
+        finish_frames(1, 32'd0);
+        $display("check frame across ring reset: %0d beats, %0d mismatches", pixel_index, pixel_errors);
+    endtask
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+
+    initial begin
+        real watchdog_us;
+
+        errors = 0;
+        checks = 0;
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = "still";
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "frames";
+        if (!$value$plusargs("case_root=%s", case_root))
+            case_root = "tests/cases";
+        case_dir = {case_root, "/", case_name};
+
+        settings = read_config({case_dir, "/config.hex"});
+        void'(read_words({case_dir, "/vectors.hex"}, vectors));
+        void'(read_words({case_dir, "/expected.hex"}, expected));
+        u_memory.load({case_dir, "/memory.hex"}, settings.max_latency, settings.reorder != 0,
+                      settings.error_tile);
+        u_memory.describe_planes(settings.base, settings.stride);
+        frame_beats = (settings.vw + 1) * (settings.vh + 1) * 32;
+        vector_gap  = settings.vector_gap;
+        pixel_stall = settings.pixel_stall;
+        void'($value$plusargs("stall=%d", pixel_stall));
+        check(vectors.size() == settings.vw * settings.vh * settings.frames, "vectors.hex length");
+        check(expected.size() == frame_beats * settings.frames, "expected.hex length");
+        $display("run: case %s, test %s, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns",
+                 case_name, test_name, settings.vw, settings.vh, settings.frames, clk_period_ns);
+
+        // Every ring node delays the stream by one ring cycle
+        u_ring.expected_delay = 5;
+        power_on_reset();
+        case (test_name)
+            "workload":   test_workload();
+            "frames":     test_frames();
+            "error":      test_error();
+            "registers":  test_registers();
+            "clk_reset":  test_clk_reset();
+            "ring_reset": test_ring_reset();
+            default:      fail({"unknown test ", test_name});
+        endcase
+
+        // Nothing may follow the last expected beat
+        repeat (200) @(posedge clk);
+        check(pixel_index == expected.size(),
+              $sformatf("%0d pixel beats seen, %0d expected", pixel_index, expected.size()));
+        finish_run();
+    end
+
+    task automatic finish_run();
+        int total;
+
+        total = errors + u_ring.errors + u_memory.errors;
+        $display("summary: %0d checks, %0d pixel mismatches, %0d ring errors, %0d AXI errors, %0d bursts",
+                 checks, pixel_errors, u_ring.errors, u_memory.errors, u_memory.bursts_accepted);
+        if (total == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d errors)", total);
+        $finish;
+    endtask
+
+    // Watchdog
+    initial begin
+        real limit_us;
+
+        if (!$value$plusargs("watchdog_us=%f", limit_us))
+            limit_us = 250.0;
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: no verdict after %0.0f us", limit_us));
+        finish_run();
+    end
+
+endmodule
