@@ -285,6 +285,10 @@ same cycle is never lost. A request that finds no free slot waits, and holds
 only its own partition and reference. "Oldest first" applies within a
 partition only.
 
+Every frame start clears the tables' valid bits and returns the allocation
+pointer to slot 0, since a tile key does not hold the plane's base address.
+A use count has 3 bits.
+
 A partition releases a request's slots once the read path has read all of its
 windows: the phase-1 request after the phase-1 windows (or after window 4 when
 window 4 uses them), the phase-2 request after window 4. A release carries
