@@ -228,10 +228,12 @@ P0, P1, P2 and P3.
 The intake sends each smoothed vector, with its row and column, on every chain
 whose partitions need it. Partition p needs columns pS-1 to pS+S-1 (from 0 for
 P0). P3 also receives the replicated column ``VW``, which only triggers its
-last block of a row. A partition stores the pairs of its 61 columns for three
-rows in words 210 to 255 of its four banks (entry n = (row mod 3) * 61 + local
-column, bank n mod 4, word 210 + n/4). It accepts a vector only while the row
-that the vector overwrites is no longer needed, so ``vec_ready`` follows the
+last block of a row, as row ``VH`` does in every partition. A partition
+stores the pairs of its 61 columns for three rows in words 210 to 255 of its
+four banks (entry n = (row mod 3) * 61 + c - pS + 1, bank n mod 4, word
+210 + n/4, so P0's local column 0 is unused). It accepts a vector of row r
+(r of 3 or more) only once block row r-2 has been read, and a frame header
+only once its previous frame has closed, so ``vec_ready`` follows the
 partitions' progress.
 
 Partition p works through its blocks in raster order: rows 0 to ``VH``,
@@ -243,7 +245,8 @@ two requests westward:
 - phase 2, once its last vector has arrived, naming window 4. No phase-2
   request is sent when window 4's tile area lies inside one phase-1 window's
   tile area for both planes and both references. The partition then reads
-  window 4 through that window's slots.
+  window 4 through that window's slots (the first such window in request
+  order).
 
 A block with no phase-1 window (block (0, 0)) sends only phase 2. A partition
 counts a request from the moment it sends it until it has read all of its
@@ -351,11 +354,18 @@ store. The read path runs ahead of the lanes through a short buffer.
 --------------------------
 
 Half of the lanes serve each reference. The lanes work on windows back to
-back, phase-1 windows first and window 4 last, each window in output beat
-order (section 2.7). The horizontal stage is 11/8 as wide as the vertical
-stage, because 11 filtered rows feed 8 output rows. The accumulator holds the
-block's 128 sums. Window 4 completes each beat, which then enters the output
-buffer.
+back, phase-1 windows first and window 4 last. Each window is worked as a
+luma pass and then a chroma pass, rows 0 to 7 each. Window 4's luma pass
+reads the four rows of the first beat first. The horizontal stage is 11/8 as
+wide as the vertical stage, because 11 filtered rows feed 8 output rows. The
+accumulator holds the block's 128 sums. Window 4 completes each sample, and
+the output buffer, which holds one block, puts the beats back into the order
+of section 2.7. Window 4 of the next block starts once the previous block's
+32 beats have left.
+
+A partition counts a block in BLOCKS once its last beat has left
+``pix_out``, and shows BUSY from the frame header until its last block has
+left in the chain order.
 
 3.8 Latency
 -----------

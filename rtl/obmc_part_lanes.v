@@ -1,0 +1,390 @@
+// ============================================================================
+// obmc_part_lanes.v : vertical lanes, blending and block accumulation
+// ============================================================================
+
+`default_nettype none
+
+module obmc_part_lanes #(
+    parameter LANES = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // h' stores of both references
+    input  wire [895:0] rows0,
+    input  wire [895:0] rows1,
+    input  wire [15:0]  row_valid0,
+    input  wire [15:0]  row_valid1,
+    input  wire [17:0]  set_info0,
+    input  wire [17:0]  set_info1,
+    output wire         free_valid,
+    output wire         free_set,
+    output wire [1:0]   free_slot,
+    output wire         free_all,
+    output wire         free_half,
+
+    // output buffer
+    input  wire         block_sent,
+    output wire         beat_valid,
+    output wire [4:0]   beat_index,
+    output wire [39:0]  beat_data
+);
+
+    localparam SIDE   = LANES / 2;
+    localparam CYCLES = (8 + SIDE - 1) / SIDE;
+
+    // ========================================================================
+    // Vertical stage control
+    // ========================================================================
+
+    reg       vertical_set;
+    reg [2:0] vertical_row;
+    reg [2:0] vertical_cycle;
+    reg [1:0] blocks_pending;
+
+    wire [4:0] first_column = vertical_cycle * SIDE;
+    wire [4:0] last_column  = first_column + SIDE - 1;
+    wire       touch_low    = (first_column <= 5'd3);
+    wire       touch_high   = (last_column >= 5'd4);
+    wire       has_third    = (first_column <= 5'd3) & (last_column >= 5'd3);
+    wire       has_seventh  = (last_column >= 5'd7);
+
+    wire [8:0] info0 = vertical_set ? set_info0[17:9] : set_info0[8:0];
+    wire [8:0] info1 = vertical_set ? set_info1[17:9] : set_info1[8:0];
+    wire       pass_plane  = info0[6];
+    wire [1:0] pass_wx     = info0[5:4];
+    wire [1:0] pass_wy     = info0[3:2];
+    wire       pass_first  = info0[1];
+    wire       pass_last   = info0[0];
+
+    wire [7:0] set_valid0  = vertical_set ? row_valid0[15:8] : row_valid0[7:0];
+    wire [7:0] set_valid1  = vertical_set ? row_valid1[15:8] : row_valid1[7:0];
+    wire [7:0] both_valid  = set_valid0 & set_valid1;
+    wire       low_ready   = both_valid[0] & both_valid[2] & both_valid[4] & both_valid[6];
+    wire       high_ready  = both_valid[1] & both_valid[3] & both_valid[5] & both_valid[7];
+
+    // Window 4 writes the output buffer, which must have sent the last block
+    wire       block_start = pass_last & ~pass_plane & (vertical_row == 3'd0) & (vertical_cycle == 3'd0);
+    wire       issue       = (~touch_low | low_ready) & (~touch_high | high_ready) &
+                             (~block_start | (blocks_pending == 2'd0));
+    wire       row_end     = (vertical_cycle == CYCLES - 1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vertical_set   <= 1'b0;
+            vertical_row   <= 3'd0;
+            vertical_cycle <= 3'd0;
+            blocks_pending <= 2'd0;
+        end else begin
+            if (issue) begin
+                if (row_end) begin
+                    vertical_cycle <= 3'd0;
+                    vertical_row   <= vertical_row + 3'd1;
+                    if (vertical_row == 3'd7)
+                        vertical_set <= ~vertical_set;
+                end else begin
+                    vertical_cycle <= vertical_cycle + 3'd1;
+                end
+            end
+            blocks_pending <= blocks_pending + {1'b0, issue & block_start} - {1'b0, block_sent};
+        end
+    end
+
+    // Column 3 ends the low half of a row, column 7 the high half
+    assign free_valid = issue & (has_third | has_seventh);
+    assign free_set   = vertical_set;
+    assign free_slot  = vertical_row[1:0];
+    assign free_all   = (vertical_row == 3'd7);
+    assign free_half  = ~has_third;
+
+    // ========================================================================
+    // Window weights
+    // ========================================================================
+
+    function [6:0] weight;
+        input [3:0] index;
+        begin
+            case (index)
+                4'd0, 4'd15: weight = 7'd1;
+                4'd1, 4'd14: weight = 7'd5;
+                4'd2, 4'd13: weight = 7'd14;
+                4'd3, 4'd12: weight = 7'd26;
+                4'd4, 4'd11: weight = 7'd38;
+                4'd5, 4'd10: weight = 7'd50;
+                4'd6, 4'd9:  weight = 7'd59;
+                default:     weight = 7'd63;
+            endcase
+        end
+    endfunction
+
+    function [6:0] axis_weight;
+        input [1:0] kind;
+        input [2:0] position;
+        begin
+            case (kind)
+                2'd0:    axis_weight = weight({1'b1, position});
+                2'd1:    axis_weight = weight({1'b0, position});
+                default: axis_weight = 7'd64;
+            endcase
+        end
+    endfunction
+
+    // ========================================================================
+    // Lanes
+    // ========================================================================
+
+    reg  [SIDE-1:0]   v1_valid;
+    reg  [3*SIDE-1:0] v1_column;
+    reg  [7*SIDE-1:0] v1_weight_x;
+    reg  [6:0]        v1_weight_y;
+    reg  [2:0]        v1_row;
+    reg               v1_plane;
+    reg               v1_first;
+    reg               v1_last;
+
+    reg  [SIDE-1:0]    v2_valid;
+    reg  [3*SIDE-1:0]  v2_column;
+    reg  [13*SIDE-1:0] v2_weight;
+    reg  [2:0]         v2_row;
+    reg                v2_plane;
+    reg                v2_first;
+    reg                v2_last;
+
+    reg  [SIDE-1:0]    b1_valid;
+    reg  [3*SIDE-1:0]  b1_column;
+    reg  [23*SIDE-1:0] b1_product;
+    reg  [2:0]         b1_row;
+    reg                b1_plane;
+    reg                b1_first;
+    reg                b1_last;
+
+    wire [10*SIDE-1:0] prediction0;
+    wire [10*SIDE-1:0] prediction1;
+    wire [23*SIDE-1:0] sums;
+    wire [SIDE-1:0]    lane_active;
+    wire [3*SIDE-1:0]  lane_column;
+    wire [7*SIDE-1:0]  lane_weight_x;
+
+    genvar lane;
+    genvar slot;
+    genvar step;
+    generate
+        for (lane = 0; lane < SIDE; lane = lane + 1) begin : g_lane
+            wire [4:0] column = first_column + lane;
+            assign lane_active[lane]          = issue & (column < 5'd8);
+            assign lane_column[3*lane +: 3]   = column[2:0];
+            assign lane_weight_x[7*lane +: 7] = axis_weight(pass_wx,
+                                                            pass_plane ? {column[2:1], 1'b0} : column[2:0]);
+
+            // Slot values of this lane's columns, by set and row cycle
+            wire [55:0] slots0 [0:15];
+            wire [55:0] slots1 [0:15];
+            for (step = 0; step < 8; step = step + 1) begin : g_step
+                for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+                    if (step * SIDE + lane < 8) begin : g_column
+                        assign slots0[step][14*slot +: 14]   = rows0[112*slot + 14*(step*SIDE+lane) +: 14];
+                        assign slots0[8+step][14*slot +: 14] = rows0[448 + 112*slot + 14*(step*SIDE+lane) +: 14];
+                        assign slots1[step][14*slot +: 14]   = rows1[112*slot + 14*(step*SIDE+lane) +: 14];
+                        assign slots1[8+step][14*slot +: 14] = rows1[448 + 112*slot + 14*(step*SIDE+lane) +: 14];
+                    end else begin : g_none
+                        assign slots0[step][14*slot +: 14]   = 14'd0;
+                        assign slots0[8+step][14*slot +: 14] = 14'd0;
+                        assign slots1[step][14*slot +: 14]   = 14'd0;
+                        assign slots1[8+step][14*slot +: 14] = 14'd0;
+                    end
+                end
+            end
+            wire [55:0] lane_slots0 = slots0[{vertical_set, vertical_cycle}];
+            wire [55:0] lane_slots1 = slots1[{vertical_set, vertical_cycle}];
+
+            obmc_part_vlane u_vertical0 (
+                .clk         (clk),
+                .scan_en     (scan_en),
+                .load        (lane_active[lane]),
+                .phase       (info0[8:7]),
+                .rotate      (vertical_row[1:0]),
+                .slot0       (lane_slots0[13:0]),
+                .slot1       (lane_slots0[27:14]),
+                .slot2       (lane_slots0[41:28]),
+                .slot3       (lane_slots0[55:42]),
+                .result_load (v1_valid[lane]),
+                .result      (prediction0[10*lane +: 10])
+            );
+
+            obmc_part_vlane u_vertical1 (
+                .clk         (clk),
+                .scan_en     (scan_en),
+                .load        (lane_active[lane]),
+                .phase       (info1[8:7]),
+                .rotate      (vertical_row[1:0]),
+                .slot0       (lane_slots1[13:0]),
+                .slot1       (lane_slots1[27:14]),
+                .slot2       (lane_slots1[41:28]),
+                .slot3       (lane_slots1[55:42]),
+                .result_load (v1_valid[lane]),
+                .result      (prediction1[10*lane +: 10])
+            );
+        end
+    endgenerate
+
+    // V1 and V2 tags, window weight product
+    wire [6:0] row_weight = axis_weight(pass_wy, vertical_row);
+    wire       v1_clk;
+    wire       v2_clk;
+    wire       b1_clk;
+
+    obmc_clock_gate u_gate_v1 (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (v1_clk)
+    );
+
+    obmc_clock_gate u_gate_v2 (
+        .clk         (clk),
+        .enable      (|v1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (v2_clk)
+    );
+
+    obmc_clock_gate u_gate_b1 (
+        .clk         (clk),
+        .enable      (|v2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (b1_clk)
+    );
+
+    always @(posedge v1_clk) begin
+        v1_column   <= lane_column;
+        v1_weight_x <= lane_weight_x;
+        v1_weight_y <= row_weight;
+        v1_row      <= vertical_row;
+        v1_plane    <= pass_plane;
+        v1_first    <= pass_first;
+        v1_last     <= pass_last;
+    end
+
+    integer weight_lane;
+    always @(posedge v2_clk) begin
+        v2_column <= v1_column;
+        v2_row    <= v1_row;
+        v2_plane  <= v1_plane;
+        v2_first  <= v1_first;
+        v2_last   <= v1_last;
+        for (weight_lane = 0; weight_lane < SIDE; weight_lane = weight_lane + 1)
+            v2_weight[13*weight_lane +: 13] <= v1_weight_x[7*weight_lane +: 7] * v1_weight_y;
+    end
+
+    // B1: weight times the sum of both predictions
+    integer product_lane;
+    always @(posedge b1_clk) begin
+        b1_column <= v2_column;
+        b1_row    <= v2_row;
+        b1_plane  <= v2_plane;
+        b1_first  <= v2_first;
+        b1_last   <= v2_last;
+        for (product_lane = 0; product_lane < SIDE; product_lane = product_lane + 1)
+            b1_product[23*product_lane +: 23] <= v2_weight[13*product_lane +: 13] *
+                                                 ({1'b0, prediction0[10*product_lane +: 10]} +
+                                                  {1'b0, prediction1[10*product_lane +: 10]});
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            v1_valid <= {SIDE{1'b0}};
+            v2_valid <= {SIDE{1'b0}};
+            b1_valid <= {SIDE{1'b0}};
+        end else begin
+            v1_valid <= lane_active;
+            v2_valid <= v1_valid;
+            b1_valid <= v2_valid;
+        end
+    end
+
+    // ========================================================================
+    // B2: accumulation rings, one per lane
+    // ========================================================================
+
+    // Each lane visits its own columns in the same order in every window,
+    // so its sums can circulate in a plain shift register.
+    generate
+        for (lane = 0; lane < SIDE; lane = lane + 1) begin : g_ring
+            localparam COLUMNS = (8 - lane + SIDE - 1) / SIDE;
+            localparam LENGTH  = 16 * COLUMNS;
+
+            reg  [22:0] ring [0:LENGTH-1];
+            wire [22:0] base = b1_first ? 23'd4096 : ring[0];
+            wire [22:0] sum  = base + b1_product[23*lane +: 23];
+            wire        ring_clk;
+
+            assign sums[23*lane +: 23] = sum;
+
+            obmc_clock_gate u_gate_ring (
+                .clk         (clk),
+                .enable      (b1_valid[lane]),
+                .test_enable (scan_en),
+                .gated_clk   (ring_clk)
+            );
+
+            integer position;
+            always @(posedge ring_clk) begin
+                for (position = 0; position < LENGTH - 1; position = position + 1)
+                    ring[position] <= ring[position + 1];
+                ring[LENGTH-1] <= sum;
+            end
+        end
+    endgenerate
+
+    // ========================================================================
+    // Beat assembly for window 4
+    // ========================================================================
+
+    reg  [79:0] assembly;
+    wire [79:0] row_samples;
+    wire [7:0]  produced;
+
+    genvar column;
+    generate
+        for (column = 0; column < 8; column = column + 1) begin : g_column
+            reg [9:0] sample;
+            reg       hit;
+            integer   source;
+            always @(*) begin
+                sample = assembly[10*column +: 10];
+                hit    = 1'b0;
+                for (source = 0; source < SIDE; source = source + 1) begin
+                    if (b1_valid[source] && b1_column[3*source +: 3] == column) begin
+                        sample = sums[23*source+13 +: 10];
+                        hit    = 1'b1;
+                    end
+                end
+            end
+            assign row_samples[10*column +: 10] = sample;
+            assign produced[column] = hit & b1_last;
+
+            wire sample_clk;
+
+            obmc_clock_gate u_gate_sample (
+                .clk         (clk),
+                .enable      (produced[column]),
+                .test_enable (scan_en),
+                .gated_clk   (sample_clk)
+            );
+
+            always @(posedge sample_clk)
+                assembly[10*column +: 10] <= sample;
+        end
+    endgenerate
+
+    // The output buffer entry is the B2 register of window 4
+    wire beat_low  = produced[3];
+    wire beat_high = produced[7];
+
+    assign beat_valid = beat_low | beat_high;
+    assign beat_index = {b1_row, b1_plane, beat_high};
+    assign beat_data  = beat_high ? row_samples[79:40] : row_samples[39:0];
+
+endmodule
+
+`default_nettype wire
