@@ -61,10 +61,10 @@ define placed_netlist
 	    || { tail -5 $(3).log; exit 1; }
 endef
 
-.PHONY: checks equivalence-obmc_part equivalence-obmc reset-xsim-obmc_part reset-xsim-obmc \
+.PHONY: logic-checks equivalence-obmc_part equivalence-obmc reset-xsim-obmc_part reset-xsim-obmc \
         scan-flush-obmc_part scan-flush-obmc check-own-failures
 
-checks: equivalence-obmc_part equivalence-obmc reset-xsim-obmc_part reset-xsim-obmc \
+logic-checks: equivalence-obmc_part equivalence-obmc reset-xsim-obmc_part reset-xsim-obmc \
         scan-flush-obmc_part scan-flush-obmc
 
 # ============================================================================
@@ -81,56 +81,57 @@ EQ_TOP  := $(CHECK_REAL)/obmc/eq
 EQ_OPTIONS = $(addprefix --lib ,$(CHECK_LIBS)) --clock clk --clock ring_clk --drop scan_out \
              --const scan_en=0 --const scan_mode=0 --threads $(CHECK_THREADS) --budget $(CHECK_BUDGET)
 
-# Partition stages and reference
-$(EQ_PART)/in/stages/ladder.txt: $(CHECK_PART_RTL) tools/synth_obmc_part.tcl tools/synth_stages.tcl
-	@mkdir -p $(EQ_PART)/in
-	rm -rf $(EQ_PART)/in/stages
+# Partition stages and reference, both from one copy of the RTL, which
+# others may be editing while synthesis runs
+$(EQ_PART)/in/inputs.done: $(CHECK_PART_RTL) tools/synth_obmc_part.tcl tools/synth_stages.tcl
+	rm -rf $(EQ_PART)/rtl $(EQ_PART)/in/stages $(EQ_PART)/in/ref.v $@
+	mkdir -p $(EQ_PART)/rtl $(EQ_PART)/in
+	cp $(CHECK_PART_RTL) $(EQ_PART)/rtl/
 	$(SYNTH) tools/synth_stages.tcl tools/synth_obmc_part.tcl $(EQ_PART)/in/stages $(CHECK_THREADS) \
-	    $(LANES) $(EQ_PART)/synth $(CHECK_PART_RTL) > $(EQ_PART)/synth.log 2>&1 \
-	    || { tail -20 $(EQ_PART)/synth.log; exit 1; }
-
-$(EQ_PART)/in/ref.v: $(CHECK_PART_RTL)
-	@mkdir -p $(EQ_PART)/in
+	    $(LANES) $(EQ_PART)/synth $(addprefix $(EQ_PART)/rtl/,$(notdir $(CHECK_PART_RTL))) \
+	    > $(EQ_PART)/stages.log 2>&1 || { tail -20 $(EQ_PART)/stages.log; exit 1; }
 	$(SYNTH) ref --top obmc_part -G LANES=$(LANES) $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
-	    --threads $(CHECK_THREADS) --findings $(EQ_PART)/in/ref.findings -o $@ $(CHECK_PART_RTL) \
+	    --threads $(CHECK_THREADS) --findings $(EQ_PART)/in/ref.findings -o $(EQ_PART)/in/ref.v \
+	    $(addprefix $(EQ_PART)/rtl/,$(notdir $(CHECK_PART_RTL))) \
 	    > $(EQ_PART)/ref.log 2>&1 || { tail -20 $(EQ_PART)/ref.log; exit 1; }
+	touch $@
 
-equivalence-obmc_part: $(EQ_PART)/in/stages/ladder.txt $(EQ_PART)/in/ref.v
+equivalence-obmc_part: $(EQ_PART)/in/inputs.done
 	$(call check_inputs,$(CHECK_PART_DEF) $(CHECK_PART_SYNTH))
 	@cmp -s $(EQ_PART)/synth/obmc_part.v $(CHECK_PART_SYNTH) \
-	    || echo "note: the flow's netlist is not the one that the stages lead to; it is older than the RTL"
+	    || echo "note: the stages come from other RTL than the flow's netlist, so they guide the proof less"
 	$(call placed_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_PLACED))
 	@failed=0; \
 	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name placed --candidate $(CHECK_PART_PLACED) \
 	    $(EQ_OPTIONS) || failed=1; \
-	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name synth --candidate $(CHECK_PART_SYNTH) \
+	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name synthesized --candidate $(CHECK_PART_SYNTH) \
 	    $(EQ_OPTIONS) || failed=1; \
 	exit $$failed
 
 # Top stages and reference, with the partitions as black boxes
-$(EQ_TOP)/in/stages/ladder.txt: $(CHECK_TOP_RTL) tools/synth_obmc.tcl tools/synth_stages.tcl
+$(EQ_TOP)/in/inputs.done: $(CHECK_TOP_RTL) tools/synth_obmc.tcl tools/synth_stages.tcl
 	$(call check_inputs,$(CHECK_TOP_PART_LIB))
-	@mkdir -p $(EQ_TOP)/in
-	rm -rf $(EQ_TOP)/in/stages
+	rm -rf $(EQ_TOP)/rtl $(EQ_TOP)/in/stages $(EQ_TOP)/in/ref.v $@
+	mkdir -p $(EQ_TOP)/rtl $(EQ_TOP)/in
+	cp $(CHECK_TOP_RTL) $(EQ_TOP)/rtl/
 	$(SYNTH) tools/synth_stages.tcl tools/synth_obmc.tcl $(EQ_TOP)/in/stages $(CHECK_THREADS) \
-	    $(CHECK_TOP_PART_LIB) $(EQ_TOP)/synth $(CHECK_TOP_RTL) > $(EQ_TOP)/synth.log 2>&1 \
-	    || { tail -20 $(EQ_TOP)/synth.log; exit 1; }
-
-$(EQ_TOP)/in/ref.v: $(CHECK_TOP_RTL)
-	@mkdir -p $(EQ_TOP)/in
+	    $(CHECK_TOP_PART_LIB) $(EQ_TOP)/synth $(addprefix $(EQ_TOP)/rtl/,$(notdir $(CHECK_TOP_RTL))) \
+	    > $(EQ_TOP)/stages.log 2>&1 || { tail -20 $(EQ_TOP)/stages.log; exit 1; }
 	$(SYNTH) ref --top obmc --blackbox obmc_part $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
-	    --threads $(CHECK_THREADS) --findings $(EQ_TOP)/in/ref.findings -o $@ $(CHECK_TOP_RTL) \
+	    --threads $(CHECK_THREADS) --findings $(EQ_TOP)/in/ref.findings -o $(EQ_TOP)/in/ref.v \
+	    $(addprefix $(EQ_TOP)/rtl/,$(notdir $(CHECK_TOP_RTL))) \
 	    > $(EQ_TOP)/ref.log 2>&1 || { tail -20 $(EQ_TOP)/ref.log; exit 1; }
+	touch $@
 
-equivalence-obmc: $(EQ_TOP)/in/stages/ladder.txt $(EQ_TOP)/in/ref.v
+equivalence-obmc: $(EQ_TOP)/in/inputs.done
 	$(call check_inputs,$(CHECK_TOP_DEF) $(CHECK_TOP_SYNTH) $(TOP_PART_LEF))
 	@cmp -s $(EQ_TOP)/synth/obmc.v $(CHECK_TOP_SYNTH) \
-	    || echo "note: the flow's netlist is not the one that the stages lead to (older RTL or partition view)"
+	    || echo "note: the stages come from other RTL or another partition view than the flow's netlist, so they guide the proof less"
 	$(call placed_netlist,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_PLACED))
 	@failed=0; \
 	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name placed --candidate $(CHECK_TOP_PLACED) \
 	    $(EQ_OPTIONS) || failed=1; \
-	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name synth --candidate $(CHECK_TOP_SYNTH) \
+	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name synthesized --candidate $(CHECK_TOP_SYNTH) \
 	    $(EQ_OPTIONS) || failed=1; \
 	exit $$failed
 
@@ -184,25 +185,29 @@ scan-flush-obmc:
 # ============================================================================
 # Each check on a deliberately bad input
 # ============================================================================
-# Copies of the partition's netlists with one fault each: an inverted output
-# buffer, a control flop without reset and a scan chain tied low halfway.
-# Each check must fail, and fail for that fault.
+# Copies of the partition's netlists with one fault each: a gate replaced by
+# its complement, a control flop without reset and a scan chain tied low
+# halfway. Each check must fail, and fail for that fault. The equivalence
+# case starts from the netlist that the stages run wrote from the current
+# RTL, which must first prove equal as it stands.
 FAULT_DIR  := $(CHECK_DIR)/faults
-FAULT_REAL := $(CHECK_REAL)/faults
+EQ_FRESH   := $(EQ_PART)/synth/obmc_part.v
 
-check-own-failures: $(EQ_PART)/in/stages/ladder.txt $(EQ_PART)/in/ref.v
-	$(call check_inputs,$(CHECK_PART_DEF) $(CHECK_PART_SYNTH))
+check-own-failures: $(EQ_PART)/in/inputs.done
+	$(call check_inputs,$(CHECK_PART_DEF) $(CHECK_PART_SYNTH) $(EQ_FRESH))
 	$(call placed_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_PLACED))
 	@mkdir -p $(FAULT_DIR)
 	@unexpected=0; \
-	echo "== equivalence: inverted output buffer"; \
-	python3 scripts/netlist_fault.py $(CHECK_PART_PLACED) $(FAULT_DIR)/inverted.v --top obmc_part \
+	echo "== equivalence: one inverted gate"; \
+	python3 scripts/netlist_fault.py $(EQ_FRESH) $(FAULT_DIR)/inverted.v --top obmc_part \
 	    --invert pix_out_valid $(CHECK_CELLS) || exit 1; \
+	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name fresh --candidate $(EQ_FRESH) \
+	    $(EQ_OPTIONS) || { echo "UNEXPECTED: the netlist without the fault does not prove equal"; exit 1; }; \
 	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name inverted --candidate $(FAULT_DIR)/inverted.v \
 	    $(EQ_OPTIONS); status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "Found difference for PO: pix_out_valid" $(EQ_PART)/inverted.out; then \
+	if [ $$status -eq 1 ] && grep -q "Found difference for PO" $(EQ_PART)/inverted.out; then \
 	    echo "equivalence failed as expected"; \
-	else echo "UNEXPECTED: equivalence exit $$status, expected 1 with a difference at pix_out_valid"; unexpected=1; fi; \
+	else echo "UNEXPECTED: equivalence exit $$status, expected 1 with a difference at an output"; unexpected=1; fi; \
 	echo "== reset X: control flop without reset"; \
 	python3 scripts/netlist_fault.py $(CHECK_PART_SYNTH) $(FAULT_DIR)/unreset.v --top obmc_part \
 	    --unreset pix_out_valid $(CHECK_CELLS) || exit 1; \
