@@ -8,7 +8,12 @@ lassign $argv lanes out_dir
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
 
-set_thread_count 6
+# Thread count from the make include (THREADS), at most 8
+if {[info exists ::env(THREADS)]} {
+    set_thread_count [expr {min($::env(THREADS), 8)}]
+} else {
+    set_thread_count 4
+}
 
 # ----------------------------------------------------------------------------
 # Libraries

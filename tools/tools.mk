@@ -2,7 +2,8 @@
 # tools.mk : commands of the installed synthesis, layout and check tools
 # ============================================================================
 
-THREADS     ?= 6
+# Threads of one tool run. The two levels run side by side on four each.
+THREADS     ?= 4
 
 # ----------------------------------------------------------------------------
 # Tools
@@ -15,7 +16,8 @@ EQUIVALENCE := eqcheck
 # ----------------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------------
-# Synthesis scripts take LANES, the output folder and the RTL files.
+# Synthesis scripts take LANES or the partition view, the output folder and
+# the RTL files, and their thread count from THREADS in the environment.
 SYNTH_PART  = $(SYNTH) tools/synth_obmc_part.tcl
 SYNTH_TOP   = $(SYNTH) tools/synth_obmc.tcl
 
