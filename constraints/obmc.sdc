@@ -108,8 +108,17 @@ set_output_delay {*}$ring_edge -min 0.0  [get_ports {ring_out_valid ring_out_dat
 # reset synchronizers, and scan_mode, which selects the raw resets, is static
 # in each mode. Only a bound on their wires is timed.
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n scan_mode}]
+# The partitions take the raw resets into their own synchronizers, and their
+# views carry no clocked arc on these pins. The top's wires to them get half
+# of the 6.45 ns bound, and each partition bounds its own side with the rest.
+set_max_delay 3.2 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n scan_mode}] \
+    -to [get_pins {u_part*/rst_n u_part*/ring_rst_n u_part*/scan_mode}]
 # Removal from these ports has no launching clock to check against
 set_false_path -hold -from [get_ports {rst_n ring_rst_n scan_mode}]
+# The bound counts from the port itself, so each of these inputs takes a
+# delay of zero on the clock of the domain that it resets.
+set_input_delay 0.0 -clock clk      [get_ports {rst_n scan_mode}]
+set_input_delay 0.0 -clock ring_clk [get_ports {ring_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk

@@ -60,10 +60,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Every hop between partitions is registered at both ends, so each side takes
 # about half the period. The output budget leaves the receiver its input delay.
-# The part_id strap is read in both domains and timed with the chain inputs
-# on clk, the faster clock.
 set chain_inputs [get_ports {
-    part_id[*]
     fill_in_valid fill_in_data[*]
     vec_in_valid  vec_in_data[*]  vec_out_ready
     pix_in_valid  pix_in_data[*]  pix_out_ready
@@ -102,10 +99,26 @@ set_output_delay {*}$ring_edge -min -0.1                        $ring_outputs
 # ----------------------------------------------------------------------------
 # rst_n and ring_rst_n are asserted asynchronously and released through the
 # reset synchronizers, and scan_mode, which selects the raw resets, is static
-# in each mode. Only a bound on their wires is timed.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n scan_mode}]
+# in each mode. Only a bound on their wires is timed. The 6.45 ns bound from
+# the top's ports is split at the partition pins, so the partition takes half.
+set_max_delay 3.2 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n scan_mode}]
 # Removal from these ports has no launching clock to check against
 set_false_path -hold -from [get_ports {rst_n ring_rst_n scan_mode}]
+# The bound counts from the port itself, so each of these inputs takes a
+# delay of zero on the clock of the domain that it resets.
+set_input_delay 0.0 -clock clk      [get_ports {rst_n scan_mode}]
+set_input_delay 0.0 -clock ring_clk [get_ports {ring_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Partition number strap
+# ----------------------------------------------------------------------------
+# part_id is tied at the top and read in both domains, so it never switches
+# while either clock runs. Only a bound on its wires is timed, which also
+# takes it out of the clk to ring_clk crossing bound.
+set_input_delay 0.0 -clock clk [get_ports {part_id[*]}]
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports {part_id[*]}]
+# A strap has no launching edge to check hold against
+set_false_path -hold -from [get_ports {part_id[*]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk

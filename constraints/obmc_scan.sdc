@@ -22,6 +22,18 @@ set_input_delay  {*}$clk_edge -min 0.0                        $clk_scan_in
 set_output_delay {*}$clk_edge -max [expr {0.4 * $clk_period}] $clk_scan_out
 set_output_delay {*}$clk_edge -min 0.0                        $clk_scan_out
 
+# The scan ports carry chain data only while the clocks shift at 40 ns, and
+# the partitions' chain ends lie up to 5 mm from these ports. The partitions'
+# views time their scan inputs in every mode. At the functional period the
+# setup paths of the scan ports get six clk periods, and hold stays at the
+# launch edge.
+if {$::mode ne "shift"} {
+    set_multicycle_path 6 -setup -to $clk_scan_out
+    set_multicycle_path 5 -hold  -to $clk_scan_out
+    set_multicycle_path 6 -setup -from [get_ports {scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
+    set_multicycle_path 5 -hold  -from [get_ports {scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
+}
+
 # ----------------------------------------------------------------------------
 # ring_clk: odd chains
 # ----------------------------------------------------------------------------
@@ -33,3 +45,23 @@ set_input_delay  {*}$ring_edge -max [expr {0.4 * $ring_period}] $ring_scan_in
 set_input_delay  {*}$ring_edge -min 0.0                         $ring_scan_in
 set_output_delay {*}$ring_edge -max [expr {0.4 * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_edge -min 0.0                         $ring_scan_out
+
+# ----------------------------------------------------------------------------
+# Scan enable in the flow
+# ----------------------------------------------------------------------------
+# Sign-off's modes hold scan_en constant. The flow's own reading leaves it
+# free with clk at 6.45 ns, but scan_en only switches while the clocks shift
+# at 40 ns. Its setup paths get six clk periods, close to the shift period,
+# and hold stays at the launch edge. It is timed against ring_clk as well,
+# with the budget of that domain's chain input.
+if {$::mode eq "flow"} {
+    set_multicycle_path 6 -setup -from [get_ports scan_en]
+    set_multicycle_path 5 -hold  -from [get_ports scan_en]
+    set_input_delay {*}$ring_edge -max [expr {0.4 * $ring_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports scan_en]
+    # scan_en is one static level for a whole shift, so the copies of its
+    # paths launched by the other domain's clock are no crossings
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    # Same for the ring_clk copy into the clk domain
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}

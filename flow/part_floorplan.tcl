@@ -16,30 +16,65 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells and the four SRAMs at 62% utilization,
-# with the aspect of the top's 2 x 2 partition grid (1,420 : 1,010).
+# The rows outside the SRAM block hold the cells at 62% utilization, counted
+# as placement sees them: every flop as the scan twin that replaces it, and
+# every cell of five or more signal pins with one site of padding on each
+# side. The top level counts its cells the same way.
+source flow/scan.tcl
+
 set row_height     3.78
 set site_width     0.48
 set reserved_pitch 1.68
 set utilization    0.62
-set aspect         [expr {1420.0 / 1010.0}]
+# The partitions are nearly square (PART_ASPECT, width over height), so
+# that the top, whose west strip takes the full height, keeps about 1.6:1.
+set aspect         $::env(PART_ASPECT)
+set channel        50.0
 
 # Core margins on the row and site grids
 set margin_x  [expr {10 * $site_width}]
 set margin_y  [expr {2 * $row_height}]
 
-set cell_area  0.0
-set macro_area 0.0
+proc signal_pins {master} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set db [ord::get_db]
+set cell_area   0.0
+set padded_area 0.0
+set macro_area  0.0
+set sram_master ""
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set sram_master $master
+        continue
     }
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set cell_area [expr {$cell_area + $width * $height}]
+    if {[signal_pins $master] >= 5} {
+        set width [expr {$width + 2 * $site_width}]
+    }
+    set padded_area [expr {$padded_area + $width * $height}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# The SRAM block, with its two capture channels and the rows cut around it,
+# is no placement area.
+set sram_width  [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set block_area  [expr {($sram_width + 2 * 0.96) * (4 * $sram_height + 2 * $channel + 4 * $reserved_pitch + 2 * $row_height)}]
+set core_area   [expr {$padded_area / $utilization + $block_area}]
 
 # The height is a multiple of both the row and the reserved-track period
 # (15.12 um), so that reserved Metal5 tracks meet the top's in R0 and MX.
@@ -51,8 +86,22 @@ set core_height [expr {$die_height - 2 * $margin_y}]
 set width_step 9.60
 set die_width [expr {$width_step * ceil(($core_area / $core_height + 2 * $margin_x) / $width_step)}]
 
-puts [format "Outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height]
+set area_mm2 [expr {$die_width * $die_height / 1e6}]
+puts [format "Outline: scan cells %.0f um2, padded %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um, %.3f mm2, aspect %.2f" \
+    $cell_area $padded_area $macro_area $die_width $die_height $area_mm2 [expr {$die_width / $die_height}]]
+
+# An outline over the plan's partition is built all the same, so that the
+# later stages give their figures, and the flag file marks the miss.
+set area_flag $build/outline_over_plan.txt
+file delete $area_flag
+if {$area_mm2 > $::env(PLAN_AREA_MM2)} {
+    set miss [format "outline %.2f x %.2f um, %.3f mm2, over the plan's %.3f mm2" \
+        $die_width $die_height $area_mm2 $::env(PLAN_AREA_MM2)]
+    puts "Warning: $miss"
+    set flag [open $area_flag w]
+    puts $flag $miss
+    close $flag
+}
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -75,10 +124,6 @@ make_tracks TopMetal2
 # Two facing pairs are stacked against the south edge, reference 0 on the
 # edge. The lower SRAM of a pair is mirrored so that its pins face up into a
 # capture channel of about 50 um, which the upper SRAM faces with its pins down.
-proc macro_height {inst} {
-    set master [$inst getMaster]
-    expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
 proc on_period {value period} {
     expr {$period * ceil($value / $period - 1e-9)}
 }
@@ -93,11 +138,6 @@ set macros [lsort -dictionary $macros]
 if {[llength $macros] != 4} {
     error "expected four SRAMs, found [llength $macros]"
 }
-
-set sram_inst   [$block findInst [lindex $macros 0]]
-set sram_width  [expr {[[$sram_inst getMaster] getWidth] / double($dbu)}]
-set sram_height [macro_height $sram_inst]
-set channel     50.0
 
 # Each SRAM's lower edge lies on the reserved-track period, so the Metal5
 # straps across its supply pins keep clear of the reserved tracks.

@@ -9,4 +9,7 @@ source flow/scan.tcl
 
 puts "Scan flops swapped: [scan_swap]"
 
+# The swapped flops are new instances, so their supply pins join the grid again
+global_connect
+
 save_stage 4_scan

@@ -10,6 +10,10 @@ source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 load_stage 6_place [list $corner]
 
+# Each level bounds its own side of the raw resets and scan_mode with a
+# set_max_delay, so the view carries no clocked arc on these pins.
+set_false_path -from [get_ports {rst_n ring_rst_n scan_mode}]
+
 # The placed partition has no clock tree yet. A tree is built in this
 # session only, so that the views carry a clock pin load and an insertion
 # delay close to those of the finished partition; nothing is saved.

@@ -11,8 +11,9 @@ read_lef $lefs/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
 # The GUI starts offscreen, takes the view and closes again
-set height [expr {[[[ord::get_db_block] getBBox] getDY] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set resolution [expr {$height / 1000.0}]
+# About 800 pixels across, small enough for the README
+set width [expr {[[[ord::get_db_block] getBBox] getDX] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set resolution [expr {$width / 800.0}]
 set view {
     gui::fit
     gui::set_display_controls "*" visible false

@@ -103,7 +103,6 @@ set free_area [expr {[$core dx] * double([$core dy]) - $macro_area}]
 set density [expr {min(0.90, $cell_area / $free_area + 0.10)}]
 puts [format "Placement density target %.2f" $density]
 
-set_thread_count 6
 global_placement -timing_driven -density $density -random_seed 1
 
 foreach capture $captures {
@@ -132,6 +131,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement
+
+# Buffers and resized cells take their supply pins from the grid's rules
+global_connect
 
 estimate_parasitics -placement
 report_stage 6_place

@@ -14,19 +14,22 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 # Inputs
 # ------
 
-TOP_KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TOP_TECH_LEF  ?= $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-TOP_SC_LEF    ?= $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's views, which the partition flow and sign-off read too, so
+# the DEF names the same via rules.
+TOP_TECH_LEF  ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+TOP_SC_LEF    ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 TOP_SRAM      ?= RM_IHPSG13_1P_256x64_c2_bm_bist
-TOP_SRAM_LEF  ?= $(TOP_KIT)/sg13g2_sram/lef/$(TOP_SRAM).lef
+TOP_SRAM_LEF  ?= $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef
 TOP_PART_LEF  ?= $(PART_BUILD)/obmc_part.lef
 TOP_PART_LIB  ?= $(PART_BUILD)/obmc_part_slow.lib
 TOP_PART_DEF  ?= $(PART_BUILD)/6_place.def
-TOP_LIBS      ?= $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(TOP_KIT)/sg13g2_sram/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
+TOP_LIBS      ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(PLATFORM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
                  $(TOP_PART_LIB)
-TOP_TYP_LIB   ?= $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-TOP_NETLIST   ?= build/synth/obmc/obmc.v
+TOP_TYP_LIB   ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TOP_SYNTH     ?= build/synth/obmc
+TOP_RTL       ?= $(filter-out rtl/obmc_part_%.v,$(sort $(wildcard rtl/*.v)))
+TOP_NETLIST   ?= $(TOP_SYNTH)/obmc.v
 TOP_SDC       ?= constraints/obmc.sdc constraints/obmc_scan.sdc
 TOP_RULES_TCL ?= flow/rules.tcl
 TOP_SCAN_TCL  ?= flow/scan.tcl
@@ -87,6 +90,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
+$(TOP_SYNTH)/inputs.sha: $(TOP_PART_LIB) FORCE
+	$(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth_obmc.tcl $(TOP_PART_LIB),THREADS=$(TOP_THREADS))
+
 $(TOP_BUILD)/floorplan.sha: $(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_LIB) FORCE
 	$(call content_hash,flow/top_floorplan.tcl $(TOP_SCAN_TCL) $(TOP_NETLIST) $(TOP_SDC) $(TOP_TECH_LEF) $(TOP_SC_LEF) \
 	  $(TOP_SRAM_LEF) $(TOP_PART_LEF) $(TOP_LIBS),$(TOP_FLOORPLAN_SETTINGS))
@@ -101,6 +107,19 @@ $(TOP_BUILD)/place.sha: $(TOP_BUILD)/2_grid.odb FORCE
 $(TOP_BUILD)/groute.sha: $(TOP_BUILD)/3_place.odb FORCE
 	$(call content_hash,flow/top_groute.tcl $(TOP_RULES_TCL) $(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_LIBS), \
 	  $(TOP_PLACE_SETTINGS))
+
+# Synthesis
+# ---------
+
+# The partitions are hardened blocks, timed by the partition's slow view.
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
+	@mkdir -p $(TOP_SYNTH) $(TOP_BUILD)
+	THREADS=$(TOP_THREADS) $(SYNTH_TOP) $(TOP_PART_LIB) $(TOP_SYNTH) $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	cp $(TOP_NETLIST) $(TOP_BUILD)/synth.v
 
 # Stages
 # ------
@@ -133,7 +152,7 @@ $(TOP_BUILD)/4_groute.odb: $(TOP_BUILD)/groute.sha
 # Pictures and checks
 # -------------------
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/3_place.odb
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/3_place.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_FILE=$(TOP_BUILD)/3_place.def IMAGE=$@ \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top_picture.tcl
 
@@ -159,6 +178,22 @@ top-checks: $(TOP_BUILD)/3_place.odb $(TOP_PART_DEF)
 	  --def $(TOP_BUILD)/3_place.def --child obmc_part=$(TOP_PART_DEF) --clock-layers Metal4,Metal5,TopMetal1 \
 	  > $(TOP_BUILD)/rule_report.rpt || failed=1; \
 	cat $(TOP_BUILD)/utilization.rpt $(TOP_BUILD)/floorplan_check.rpt; head -5 $(TOP_BUILD)/rule_report.rpt; \
+	exit $$failed
+
+# Flow checks of the placed top in each sign-off mode
+# ---------------------------------------------------
+
+.PHONY: top-flow-checks
+top-flow-checks: $(TOP_BUILD)/3_place.odb
+	@failed=0; \
+	for mode in func shift; do \
+	  rm -f $(TOP_BUILD)/flow_checks.$$mode.rpt; \
+	  LIB_FILES='$(strip $(TOP_LIBS))' PLACED_DB=$(TOP_BUILD)/3_place.odb SDC_FILES='$(TOP_SDC)' \
+	  SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(TOP_BUILD)/flow_checks.$$mode.rpt \
+	  $(ROUTER) -threads $(TOP_THREADS) -no_splash -exit flow/checks.tcl > $(TOP_BUILD)/flow_checks.$$mode.log 2>&1 || failed=1; \
+	  echo "obmc $$mode:"; cat $(TOP_BUILD)/flow_checks.$$mode.rpt 2>/dev/null \
+	    || { echo "no report"; tail -5 $(TOP_BUILD)/flow_checks.$$mode.log; failed=1; }; \
+	done; \
 	exit $$failed
 
 # Script checks

@@ -117,8 +117,18 @@ set die_width  [snap [expr {$west_width + 2 * $part_width + $channel + $east_wid
 set area_mm2 [expr {$die_width * $die_height / 1e6}]
 puts [format "outline: %.2f x %.2f um, %.3f mm2, aspect %.2f, cells %.0f um2 (padded %.0f), west strip %.1f um" \
         $die_width $die_height $area_mm2 [expr {$die_width / $die_height}] $cell_area $padded_area $west_width]
+# An outline over the limit is built all the same, so that the later stages
+# give their figures, and the flag file marks the miss. The floorplan check
+# fails on it.
+set area_flag $::env(RESULTS)/outline_over_limit.txt
+file delete $area_flag
 if {$area_mm2 > $::env(MAX_AREA_MM2)} {
-  error "outline of $area_mm2 mm2 exceeds $::env(MAX_AREA_MM2) mm2"
+  set miss [format "outline %.2f x %.2f um, %.3f mm2, over the limit of %.1f mm2" \
+    $die_width $die_height $area_mm2 $::env(MAX_AREA_MM2)]
+  puts "Warning: $miss"
+  set flag [open $area_flag w]
+  puts $flag $miss
+  close $flag
 }
 
 initialize_floorplan -site $::env(PLACE_SITE) \

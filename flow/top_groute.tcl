@@ -19,6 +19,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 global_route -congestion_report_file $::env(RESULTS)/4_groute.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+set report $::env(RESULTS)/4_groute.timing.txt
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_worst_slack -max -digits 3
 report_tns -digits 3
 

@@ -36,10 +36,59 @@ set_dont_use {
 source $::env(SCAN_TCL)
 puts "Scan flops swapped: [scan_swap]"
 
+# The swapped flops are new instances, so their supply pins join the grid again
+global_connect
+
+# Capture registers
+# -----------------
+
+# The row buffers' clock-to-output leaves about a nanosecond of the period,
+# so each register that an SRAM output drives alone starts in the row of its
+# pin, just east of the pin channel, and its net gets no buffer. Global
+# placement leaves it there and detailed placement legalizes it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [expr {round(0.48 * $dbu)}]
+set row_step [expr {round(3.78 * $dbu)}]
+set core_y [[$block getCoreArea] yMin]
+set reach [expr {round(($::env(MACRO_HALO) + $::env(SRAM_PIN_CHANNEL) + 1.0) * $dbu)}]
+
+set captures {}
+set row_ends [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(PARTITION_MASTER)} continue
+  set edge [expr {[[$inst getBBox] xMax] + $reach}]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+    set register [[lindex $loads 0] getInst]
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    set y [expr {$core_y + $row_step * int(($pin_y - $core_y) / $row_step)}]
+    set x [expr {$site * int(ceil(double($edge) / $site))}]
+    if {[dict exists $row_ends $y]} {
+      set x [expr {max($x, [dict get $row_ends $y])}]
+    }
+    $register setOrient [expr {(($y - $core_y) / $row_step) % 2 ? "MX" : "R0"}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    dict set row_ends $y [expr {$x + [[$register getMaster] getWidth] + $site}]
+    set_dont_touch [get_nets [$net getName]]
+    lappend captures $register
+  }
+}
+puts "Capture registers placed at the row buffer pins: [llength $captures]"
+
 # Global placement and chains
 # ---------------------------
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach register $captures {
+  $register setPlacementStatus PLACED
+}
 scan_stitch
 detailed_placement
 
@@ -49,15 +98,16 @@ detailed_placement
 # The channels' blockages kept the logic out of them in global placement.
 # They are removed now, so that repair places its repeaters in the channel
 # rows and not across the partitions from the wires that need them.
-set block [ord::get_db_block]
 set partitions [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER) ? [$inst getBBox] : [continue]}
 }]
+set channels {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   foreach part $partitions {
     if {[$box xMin] <= [$part xMax] && [$box xMax] >= [$part xMin] &&
         [$box yMin] <= [$part yMax] && [$box yMax] >= [$part yMin]} {
+      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbBlockage_destroy $blockage
       break
     }
@@ -67,21 +117,119 @@ foreach blockage [$block getBlockages] {
 # Port buffers and repair
 # -----------------------
 
+# repair_design keeps every net within the fanout limit of 8, so the reset,
+# scan enable and scan mode nets, each with thousands of loads, get buffer
+# trees here.
 estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+
+# Timing repair
+# -------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+
+# Channels hold repeaters and ties only
+# -------------------------------------
+
+# Legalization can push a logic cell into the end of a channel. The channels
+# are blocked again with their repeaters and ties held in place, so that one
+# more legalization moves the logic out, and are opened again after it.
+proc is_repeater {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } else {
+      incr outputs
+    }
+  }
+  expr {$inputs == 0 || ($inputs == 1 && $outputs == 1)}
+}
+set held {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      if {[is_repeater [$inst getMaster]]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      } else {
+        incr moved
+      }
+      break
+    }
+  }
+}
+set blockages [lmap channel $channels { odb::dbBlockage_create $block {*}$channel }]
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "Channels: [llength $held] repeaters and ties kept, $moved logic cells moved out"
 check_placement
+
+# Buffers and resized cells take their supply pins from the grid's rules
+global_connect
 
 # Reports
 # -------
 
+# Depth of the buffer tree behind each high-fanout port
+proc tree_depth {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set level 0
+  set buffers 0
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match *_buf_* [$master getName]] || [string match *_inv_* [$master getName]]} {
+          incr buffers
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr level
+    }
+    set frontier $next
+  }
+  puts [format "Buffer tree of %-10s %2d levels, %5d buffers" $port $level $buffers]
+}
+foreach port {rst_n ring_rst_n scan_en scan_mode} {
+  tree_depth $port
+}
+
 estimate_parasitics -placement
+set report $::env(RESULTS)/3_place.timing.txt
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -digits 3 -fields {slew cap fanout} >> $report
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -digits 3 -fields {slew cap fanout}
 
 # Save
 # ----

@@ -47,6 +47,9 @@ TARGETS = {
         "chains": 2,
         "capture_channel": 60.0,
         "srams": 4,
+        # The plan's partition of 1,420 x 1,010 um, with 5% for rounding
+        "max_area_mm2": 1.51,
+        "aspect": (1.2, 0.25),
     },
 }
 
@@ -578,6 +581,7 @@ def main():
             check_abstract_pins(report, library)
             check_top_orientation(report, design, library, boxes, target)
         else:
+            check_outline(report, design, target)
             check_partition_pins(report, design)
             check_partition_orientation(report, design, library, boxes, target)
         check_scan(report, design, library, target)

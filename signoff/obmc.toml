@@ -23,6 +23,17 @@ name = "shift"
 sdc  = ["constraints/obmc.sdc", "constraints/obmc_scan.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan port budgets
+# ----------------------------------------------------------------------------
+# In func mode the scan ports carry no data, and the chains only shift at
+# 40 ns; they get 40% of the functional period like the other clk ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.58]
+output_ns = [0.0, 2.58]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

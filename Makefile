@@ -1,0 +1,77 @@
+# ============================================================================
+# Makefile : Seaspray-OBMC build, check and hand-off targets
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include model/model.mk
+include model/murphi/murphi.mk
+include tb/bench.mk
+include flow/part.mk
+include flow/top.mk
+
+SIGNOFF     ?= signoff
+SIGNOFF_OUT ?= build/signoff
+LEVELS      := obmc_part obmc
+
+.PHONY: help ci test function flow early floorplan-check signoff-function signoff clean-signoff
+
+help:
+	@echo "make ci         checks of every landing (the README's test command)"
+	@echo "make function   sign-off function checks of both levels (lock, design, bench)"
+	@echo "make flow       both levels from synthesis through placement"
+	@echo "make flow-checks  placed levels: constraints, macros, supplies, connections"
+	@echo "make early      sign-off early checks on each placed level"
+	@echo "make model      protocol model checks (outside CI)"
+	@echo "make cases      regenerate tests/cases from the reference model"
+
+# ----------------------------------------------------------------------------
+# Sign-off function checks
+# ----------------------------------------------------------------------------
+# Each level runs in its own output folder, since a run empties its folder.
+FUNCTION_CHECKS ?= lock,design,bench
+
+function: $(addprefix function-,$(LEVELS))
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*.function
+
+# ----------------------------------------------------------------------------
+# Flow through placement
+# ----------------------------------------------------------------------------
+flow: part top-place top-picture
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed levels
+# ----------------------------------------------------------------------------
+early: early-obmc_part early-obmc
+
+early-obmc_part: part-place
+	$(SIGNOFF) run signoff/obmc_part.toml --early $(PART_BUILD)/6_place.def --out $(SIGNOFF_OUT)/obmc_part.early
+
+early-obmc: top-place
+	$(SIGNOFF) run signoff/obmc.toml --early $(TOP_BUILD)/3_place.def --out $(SIGNOFF_OUT)/obmc.early
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+floorplan-check: part-checks top-checks
+
+# ----------------------------------------------------------------------------
+# Flow checks on the placed levels
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies and undriven inputs fail here. Negative slack is
+# reported and judged after routing.
+.PHONY: flow-checks
+flow-checks: part-flow-checks top-flow-checks
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: model-selftest check-scripts function flow flow-checks early floorplan-check
+	@echo "ci: all steps passed"
+
+test: ci

@@ -1,0 +1,99 @@
+# ============================================================================
+# route.mk : partition clock tree, global and detailed routing
+# ============================================================================
+# Include from the repository root after tools/tools.mk and flow/part.mk.
+# The placed partition is taken as it stands: these stages read its database
+# by content and never rebuild it, so a rerun follows only a changed
+# placement, constraint or script.
+
+ROUTE_BUILD   ?= build/$(PART)_route
+ROUTE_PLACED  ?= $(PART_BUILD)/6_place.odb
+ROUTE_HOOKS   ?= tools/route_hooks.tcl
+# Settings by stage. An exploratory run can take a global route with
+# overflow on to detailed routing, or cut the router's iterations.
+ROUTE_ALLOW_OVERFLOW ?= 0
+ROUTE_END_ITER       ?= 64
+ROUTE_GLOBAL_SETTINGS := ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW)
+ROUTE_DETAIL_SETTINGS := ROUTE_END_ITER=$(ROUTE_END_ITER)
+ROUTE_ENV     := BUILD_DIR=$(ROUTE_BUILD) DESIGN=$(PART) ROUTE_HOOKS=$(ROUTE_HOOKS)
+
+# $(call route_run,NAME,SCRIPT,SETTINGS): one routing stage in its own session
+define route_run
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	$(ROUTE_ENV) $(3) $(ROUTER_RUN) $(2) > $(ROUTE_BUILD)/$(1).log 2>&1 \
+	    || { tail -20 $(ROUTE_BUILD)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ROUTE_BUILD)/runtimes.txt
+endef
+
+.PHONY: part-cts part-groute part-route part-route-picture part-route-rules \
+        part-clock-report part-clock-report-bad
+
+part-cts:    $(ROUTE_BUILD)/7_cts.odb
+part-groute: $(ROUTE_BUILD)/8_groute.odb
+part-route:  $(ROUTE_BUILD)/9_route.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The placed database is copied first, so that a placement written meanwhile
+# cannot change under the session.
+$(ROUTE_BUILD)/7_cts.sha: FORCE
+	$(call content_sum,$@,$(ROUTE_PLACED) $(PART_SDC) flow/common.tcl flow/rules.tcl flow/cts.tcl)
+$(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/7_cts.sha
+	cp $(ROUTE_PLACED) $(ROUTE_BUILD)/6_place.odb
+	$(call route_run,7_cts,flow/cts.tcl,PLACED_DB=$(ROUTE_BUILD)/6_place.odb)
+
+# ----------------------------------------------------------------------------
+# Global route and antenna repair
+# ----------------------------------------------------------------------------
+$(ROUTE_BUILD)/8_groute.sha: $(ROUTE_BUILD)/7_cts.odb FORCE
+	$(call content_sum,$@,$(ROUTE_BUILD)/7_cts.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_GLOBAL_SETTINGS))
+$(ROUTE_BUILD)/8_groute.odb: $(ROUTE_BUILD)/8_groute.sha
+	$(call route_run,8_groute,flow/route.tcl,ROUTE_STAGE=global $(ROUTE_GLOBAL_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+$(ROUTE_BUILD)/9_route.sha: $(ROUTE_BUILD)/8_groute.odb FORCE
+	$(call content_sum,$@,$(ROUTE_BUILD)/8_groute.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_DETAIL_SETTINGS))
+$(ROUTE_BUILD)/9_route.odb: $(ROUTE_BUILD)/9_route.sha
+	$(call route_run,9_route,flow/route.tcl,ROUTE_STAGE=detail $(ROUTE_DETAIL_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Picture and rule report of the routed partition
+# ----------------------------------------------------------------------------
+part-route-picture: $(ROUTE_BUILD)/routed.png
+
+$(ROUTE_BUILD)/routed.png: $(ROUTE_BUILD)/9_route.odb flow/route_picture.tcl
+	PICTURE_DEF=$(ROUTE_BUILD)/9_route.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_splash -exit flow/route_picture.tcl > $(ROUTE_BUILD)/picture.log 2>&1
+
+part-route-rules: $(ROUTE_BUILD)/9_route.odb
+	$(PYTHON) scripts/rule_report.py $(addprefix --lef ,$(PART_LEFS)) --liberty $(PART_TYP_LIB) \
+	    --def $(ROUTE_BUILD)/9_route.def --clock-layers Metal4,Metal5 \
+	    > $(ROUTE_BUILD)/rule_report.rpt || { cat $(ROUTE_BUILD)/rule_report.rpt; exit 1; }
+	cat $(ROUTE_BUILD)/rule_report.rpt
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ----------------------------------------------------------------------------
+# Insertion delay and skew to every flop and SRAM clock pin of clk, from the
+# routed DEF with extracted wires at the slow corner.
+CLOCK_LIMITS := CLOCK_INSERTION_MAX=5.1 CLOCK_SKEW_MAX=0.7
+
+part-clock-report: $(ROUTE_BUILD)/9_route.odb
+	CLOCK_DEF=$(ROUTE_BUILD)/9_route.def CLOCK_REPORT=$(ROUTE_BUILD)/clock_report.rpt $(CLOCK_LIMITS) \
+	    openroad -threads $(THREADS) -no_splash -exit flow/clock_report.tcl > $(ROUTE_BUILD)/clock_report.log 2>&1 \
+	    || { cat $(ROUTE_BUILD)/clock_report.rpt 2>/dev/null || tail -5 $(ROUTE_BUILD)/clock_report.log; exit 1; }
+	cat $(ROUTE_BUILD)/clock_report.rpt
+
+# A layout whose clock tree misses both limits: the report must fail it on
+# the limits (status 1), not on reading it (status 2)
+part-clock-report-bad:
+	@mkdir -p $(ROUTE_BUILD)
+	@CLOCK_DEF=tests/cases/clock_report_bad.def CLOCK_REPORT=$(ROUTE_BUILD)/clock_report_bad.rpt $(CLOCK_LIMITS) \
+	    openroad -threads 1 -no_splash -exit flow/clock_report.tcl > $(ROUTE_BUILD)/clock_report_bad.log 2>&1; \
+	status=$$?; cat $(ROUTE_BUILD)/clock_report_bad.rpt 2>/dev/null; \
+	if [ $$status -eq 1 ]; then echo "clock report failed the bad layout on its limits, as it must"; \
+	else echo "clock report ended with status $$status on the bad layout, not 1"; exit 1; fi
