@@ -97,3 +97,19 @@ part-clock-report-bad:
 	status=$$?; cat $(ROUTE_BUILD)/clock_report_bad.rpt 2>/dev/null; \
 	if [ $$status -eq 1 ]; then echo "clock report failed the bad layout on its limits, as it must"; \
 	else echo "clock report ended with status $$status on the bad layout, not 1"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Routed gate
+# ----------------------------------------------------------------------------
+# Router DRC markers and negative routed slack fail unless signoff/pending
+# lists them. The gate must also fail on its deliberately bad input.
+.PHONY: part-route-gate route-gate-bad
+part-route-gate: $(ROUTE_BUILD)/9_route.odb
+	$(PYTHON) scripts/route_gate.py --level partition --drc $(ROUTE_BUILD)/9_route.drc.rpt \
+	    --timing $(ROUTE_BUILD)/9_route.timing.txt --pending signoff/pending
+
+route-gate-bad:
+	@$(PYTHON) scripts/route_gate.py --level partition --drc tests/cases/route_gate_bad.drc.rpt \
+	    --timing tests/cases/route_gate_bad.timing.txt --pending signoff/pending; status=$$?; \
+	test $$status -eq 1 || { echo "route_gate.py: exit $$status, expected 1"; exit 1; }
+	@echo "route-gate-bad: the gate failed on its bad input as expected"

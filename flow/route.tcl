@@ -123,8 +123,10 @@ if {$stage eq "global"} {
         }
     }
 
-    # Overflow stops the stage unless ROUTE_ALLOW_OVERFLOW is 1, which lets an
-    # exploratory run go on to detailed routing to count what is left.
+    # A route that cannot finish stops the stage unless ROUTE_ALLOW_OVERFLOW
+    # is 1, which lets an exploratory run go on to detailed routing to count
+    # what is left. Overflow that the router expects to clear is only warned
+    # of, so its report is read before detailed routing is judged.
     set overflow_option {}
     if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)} {
         set overflow_option -allow_congestion

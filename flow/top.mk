@@ -168,7 +168,7 @@ top-checks: $(TOP_BUILD)/3_place.odb $(TOP_PART_DEF)
 	  --def start=$(TOP_BUILD)/2_grid.def --def placed=$(TOP_BUILD)/3_place.def \
 	  > $(TOP_BUILD)/utilization.rpt || failed=1; \
 	$(PYTHON) scripts/floorplan_check.py --level top $(addprefix --lef ,$(TOP_LEFS)) \
-	  --def $(TOP_BUILD)/3_place.def --start-def $(TOP_BUILD)/2_grid.def \
+	  --def $(TOP_BUILD)/3_place.def --start-def $(TOP_BUILD)/2_grid.def --pending signoff/pending \
 	  --halo $(TOP_MACRO_HALO),$(TOP_MACRO_HALO) \
 	  --setting MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) --setting MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
 	  --setting CORE_UTILIZATION=$(TOP_UTILIZATION) --setting CHANNEL_WIDTH=$(TOP_CHANNEL) \

@@ -64,16 +64,47 @@ METAL5_PITCH = 0.42
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, listed):
+        self.level = level
+        self.listed = listed
         self.lines = []
         self.failed = 0
 
+    def key(self, name):
+        return "floorplan_" + self.level + "_" + re.sub(r"\W+", "_", name).strip("_")
+
     def check(self, name, misses, note=""):
-        status = "FAIL" if misses else "PASS"
-        self.failed += bool(misses)
+        key = self.key(name)
+        if misses and key in self.listed:
+            status = "OPEN"
+        elif misses:
+            status = "FAIL"
+            self.failed += 1
+        elif key in self.listed:
+            # A listed miss that no longer fails must leave the pending list
+            status = "FAIL"
+            self.failed += 1
+            misses = [f"{key} is listed as open but passes"]
+        else:
+            status = "PASS"
         self.lines.append(f"{status}  {name:<28} {note}")
         for miss in misses:
             self.lines.append(f"      {miss}")
+        if status == "OPEN":
+            self.lines.append(f"      listed: {self.listed[key]}")
+
+
+def read_pending(path):
+    """Rows of the pending list whose keys are this script's own."""
+    listed = {}
+    if path is None:
+        return listed
+    with open(path) as stream:
+        for line in stream:
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan_"):
+                listed[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return listed
 
 
 # Geometry
@@ -561,10 +592,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--setting", action="append", default=[], metavar="KEY=VALUE")
     parser.add_argument("--halo", default="5,5", help="macro keep-out x,y in um")
+    parser.add_argument("--pending", help="pending list whose floorplan_* rows are open misses")
     args = parser.parse_args()
     target = TARGETS[args.level]
     settings = dict(item.split("=", 1) for item in args.setting)
-    report = Report()
+    try:
+        report = Report(args.level, read_pending(args.pending))
+    except OSError as error:
+        print(f"floorplan_check: cannot read input: {error}", file=sys.stderr)
+        return 2
     try:
         library = lf.read_library(args.lef)
         design = lf.read_def(args.def_file)
@@ -591,7 +627,8 @@ def main():
         return 2
     print(f"Floorplan check: {design.name} as {args.level} ({args.def_file})")
     print("\n".join(report.lines))
-    print(f"{report.failed} of {sum(1 for l in report.lines if not l.startswith(' '))} checks failed")
+    opened = sum(1 for line in report.lines if line.startswith("OPEN"))
+    print(f"{report.failed} of {sum(1 for l in report.lines if not l.startswith(' '))} checks failed, {opened} open")
     return 1 if report.failed else 0
 
 

@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. runs.rst : table of flow and check runs
+.. ===========================================================================
+
+=======================
+Seaspray-OBMC Run Table
+=======================
+
+Each run that decided something is listed in the following table. Slack
+is at the slow corner with 5% OCV and 0.2 ns setup uncertainty (hold at
+0.05 ns). A dash marks a figure that the run did not produce. Each run has
+a record in this folder.
+
+====  ===========  =====================  ========  ========  ========  ==========  =====  =============
+Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow    DRC    Area
+====  ===========  =====================  ========  ========  ========  ==========  =====  =============
+01    obmc_part    synthesis              -         -         -         -           -      48,235 cells
+01    obmc         synthesis              -         -         -         -           -      74,193 cells
+02    obmc_part    placement              -1.029    -266.1    -         -           -      2.243 mm2
+02    obmc         global route           -3.429    -207.7    -         0           -      12.93 mm2
+03    both         protocol models        -         -         -         -           -      -
+04    obmc_part    placement              +0.365    0.000     -         -           -      2.522 mm2
+04    obmc         global route           -0.013    -0.013    -         0           -      13.411 mm2
+05    obmc_part    detailed route         +0.133    0.000     +0.092    44 edges    0      1,677,940 um2
+====  ===========  =====================  ========  ========  ========  ==========  =====  =============
+
+Run 05's overflow is the global route's, cleared by the detailed router.
+Its area counts cells and SRAMs.
