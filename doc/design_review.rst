@@ -140,8 +140,10 @@ that covers it. Bench runs are named as the sign-off command names them
      - One shared scheduler needs 128 lookups a block against the 64
        cycles that four partitions leave it.
      - serious
-     - Eight tables and pipelines, one per partition and reference, each
-       with 256 cycles a block. The model counts at most 64 lookups.
+     - One table per partition and reference, and one lookup pipeline per
+       partition serving its two tables. A block needs at most 128 lookups
+       (the model counts at most 64 per reference) of the partition's 256
+       cycles.
      - reference model counts, top bench ``case=pan,test=workload``
    * - C4
      - The latency counted from the second token hides the round trip of
@@ -173,10 +175,11 @@ that covers it. Bench runs are named as the sign-off command names them
      - A hit on a slot that stage 2 is giving to another key reads the
        evicted tile (protocol model).
      - serious
-     - Such a hit stalls until the write is done.
-     - protocol model ``lookup_plan``; top bench ``case=random,test=frames``
-       (evictions under slot pressure; the exact interleaving is not
-       measured)
+     - Such a hit is taken as a miss through a mask of the slots being
+       allocated, which gives the outcome of a stall and a new read.
+     - protocol model ``lookup_plan`` (with a stall), a unit run of the
+       lookup pipeline that forces S4 in both references; top bench
+       ``case=random,test=frames``
    * - A1
      - The registers that the plan's cell estimate leaves out (tile tables,
        block accumulator, slot lists, filter rows, output buffer) need an

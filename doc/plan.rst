@@ -255,10 +255,12 @@ windows, and has at most two such requests.
 3.4 Tile tables and lookup
 --------------------------
 
-The fetch scheduler keeps one table and one lookup pipeline for each partition
-and reference (eight in all). A table has 52 slots, each with a tile key
-(plane, tx, ty), a valid bit and a use count. Slot s occupies words 4s to 4s+3
-of the reference's two banks in that partition.
+The fetch scheduler keeps one table for each partition and reference (eight
+in all), and one lookup pipeline for each partition, which serves both of
+its tables. A table has 52 slots, each with a tile key (plane, tx, ty), a
+valid bit and two holder bits, one for each of the partition's two request
+trackers. Slot s occupies words 4s to 4s+3 of the reference's two banks in
+that partition.
 
 A window's tile area is computed from its clamped sample area per plane and
 reference (section 2.5): luma x from ``8j-5+(vx>>>2)`` to 10 samples on,
@@ -268,29 +270,33 @@ chroma interleaved index from ``2*(4j-3+(cvx>>>2))`` to 13 on, rows from
 entry ``plane * 8 + row offset * 2 + column offset`` (plane 0 luma, 1
 chroma) names the slot of that tile. Entries outside the area are 0.
 
-For each request the pipeline looks up every tile of every named window in
-slot-list order. A hit on a valid key takes that slot. A miss allocates the
-first slot with a use count of zero, searching from the slot after the last
-allocation, and issues the tile's burst. A request counts each distinct slot
-once, so the use count is the number of requests that hold the slot. The
-pipeline reads the table in its first stage and writes it in its third, and
-there is no bypass. Two interlocks compare slot numbers:
+For each request the pipeline looks up every tile inside the area of every
+named window, in slot-list order, reference 0 and then reference 1. A
+window needs at most 32 lookups, so a block needs at most 128 of the
+partition's 256 cycles. A hit on a valid key takes that slot. A miss
+allocates the first slot that no request holds, searching from the slot
+after the last allocation, and issues the tile's burst. The request's holder
+bit is set on each slot it takes, so a slot is held while either request
+holds it. The pipeline reads the table in its first stage and writes it in
+its third, and there is no bypass. Two interlocks compare slot numbers:
 
 - the free-slot search skips every slot that stage 2 or 3 names, and starts
   after the newest allocation even before it is written, so two misses in
   consecutive cycles never take one slot;
-- a lookup whose tile matches a key held by stage 2 or 3, or that hits a slot
-  that stage 2 or 3 is allocating to another key, stalls until the write is
-  done, so a lookup never hits an evicted key.
+- a lookup that hits a slot which stage 2 or 3 is giving to another key is
+  taken as a miss, through a mask of the slots being allocated, so a lookup
+  never hits an evicted key. The outcome equals a stall and a new read.
 
-Stage 3 updates the use count from its current value, so a release in the
-same cycle is never lost. A request that finds no free slot waits, and holds
-only its own partition and reference. "Oldest first" applies within a
-partition only.
+A release clears the holder bit of its tracker, so a release in the same
+cycle as a lookup is never lost. The first window of a request waits until
+the request two before it, which used the same tracker, has been released.
+A request that finds no free slot waits, and holds only its own partition.
+"Oldest first" applies within a partition only. The slot lists of a token
+are read back from the tables once the request's lookups are done, one
+window at a time.
 
 Every frame start clears the tables' valid bits and returns the allocation
 pointer to slot 0, since a tile key does not hold the plane's base address.
-A use count has 3 bits.
 
 A partition releases a request's slots once the read path has read all of its
 windows: the phase-1 request after the phase-1 windows (or after window 4 when

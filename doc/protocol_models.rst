@@ -185,3 +185,13 @@ S4 Hit on a slot being reallocated
   request so that a cached tile's count drops to 0, then looks up a new tile
   followed directly by the cached one, and checks the slot lists against
   the tiles.
+
+4 Differences from the RTL
+==========================
+
+The RTL keeps two holder bits per slot, one for each of a partition's two
+request trackers, in place of a use count, and takes a hit on a slot being
+allocated as a miss in place of a stall. Both rest on the limit of two
+requests per partition and give the same outcomes as the modelled counts and
+stall, but the models were not rerun with them. The RTL's lookup pipeline
+serves both references of a partition, where the models have one table.

@@ -148,9 +148,10 @@ module obmc_distrib (
     // Token senders, one per chain
     // ------------------------------------------------------------------------
     // A token beat is prepared one cycle ahead and leaves in the first cycle
-    // without a data beat for its chain. The tracker count behind token_ready
-    // drops only as the last data beat enters the fill register, so a token
-    // always follows the data of its request.
+    // without a data beat for its chain. Each window waits until its slot
+    // lists have been read back from the tables. The tracker count behind
+    // token_ready drops only as the last data beat enters the fill register,
+    // so a token always follows the data of its request.
     reg  [1:0]   sender_active;
     reg  [1:0]   sender_upper;
     reg  [1:0]   sender_ref;
@@ -231,7 +232,7 @@ module obmc_distrib (
                 24'd0,
                 word
             };
-            if (sender_active[c] && (!token_valid[c] || token_taken[c])) begin
+            if (sender_active[c] && token_ready[part] && (!token_valid[c] || token_taken[c])) begin
                 token_load[c] = 1'b1;
                 ref_next[c]   = ~sender_ref[c];
                 if (sender_ref[c]) begin
@@ -304,16 +305,18 @@ module obmc_distrib (
     wire fill_south_clk;
     wire fill_north_clk;
 
+    // Gates of banks with a reset also open while the reset is asserted, so
+    // the flops reach their reset values even without a falling reset edge.
     obmc_clock_gate u_gate_fill_south (
         .clk         (clk),
-        .enable      (south_load),
+        .enable      (south_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (fill_south_clk)
     );
 
     obmc_clock_gate u_gate_fill_north (
         .clk         (clk),
-        .enable      (north_load),
+        .enable      (north_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (fill_north_clk)
     );

@@ -128,29 +128,32 @@ module obmc_fetch (
             wire [1:0]  window_index = beat[82] ? 2'd3 : beat[87:86];
 
             // part, index, phase, last
-            reg  [2:0]  stage_valid;
+            reg  [3:0]  stage_valid;
             reg  [5:0]  meta1;
             reg  [5:0]  meta2;
             reg  [5:0]  meta3;
+            reg  [5:0]  meta4;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    stage_valid <= 3'd0;
+                    stage_valid <= 4'd0;
                     meta1       <= 6'd0;
                     meta2       <= 6'd0;
                     meta3       <= 6'd0;
+                    meta4       <= 6'd0;
                 end else begin
-                    stage_valid <= {stage_valid[1:0], window};
+                    stage_valid <= {stage_valid[2:0], window};
                     meta1       <= {beat[81:80], window_index, beat[82], beat[84]};
                     meta2       <= meta1;
                     meta3       <= meta2;
+                    meta4       <= meta3;
                 end
             end
 
             obmc_fetch_area u_area_ref0 (
                 .clk          (clk),
                 .scan_en      (scan_en),
-                .stage_load   ({stage_valid[1:0], window}),
+                .stage_load   ({stage_valid[2:0], window}),
                 .vector_x     (beat[15:0]),
                 .vector_y     (beat[31:16]),
                 .block_row    (beat[71:64]),
@@ -163,7 +166,7 @@ module obmc_fetch (
             obmc_fetch_area u_area_ref1 (
                 .clk          (clk),
                 .scan_en      (scan_en),
-                .stage_load   ({stage_valid[1:0], window}),
+                .stage_load   ({stage_valid[2:0], window}),
                 .vector_x     (beat[47:32]),
                 .vector_y     (beat[63:48]),
                 .block_row    (beat[71:64]),
@@ -173,9 +176,9 @@ module obmc_fetch (
                 .area         (chain_out_area[c * 58 + 29 +: 29])
             );
 
-            assign chain_out_valid[c]         = stage_valid[2];
-            assign chain_out_part[c * 2 +: 2] = meta3[5:4];
-            assign chain_out_meta[c * 4 +: 4] = {meta3[0], meta3[1], meta3[3:2]};
+            assign chain_out_valid[c]         = stage_valid[3];
+            assign chain_out_part[c * 2 +: 2] = meta4[5:4];
+            assign chain_out_meta[c * 4 +: 4] = {meta4[0], meta4[1], meta4[3:2]};
         end
     endgenerate
 
@@ -203,33 +206,30 @@ module obmc_fetch (
             // Trackers, one per request awaiting its token
             // ----------------------------------------------------------------
             reg  [1:0] tracker_valid;
-            reg  [1:0] tracker_done0;
-            reg  [1:0] tracker_done1;
+            reg  [1:0] tracker_done;
             reg  [6:0] tracker_bursts0;
             reg  [6:0] tracker_bursts1;
             reg        tracker_tail;
             reg        tracker_head;
 
-            wire       push0;
-            wire       push1;
-            wire       tracker0;
-            wire       tracker1;
-            wire       done0;
-            wire       done1;
-            wire       done_tracker0;
-            wire       done_tracker1;
-            wire       returned = burst_done & (burst_done_part == p);
+            wire        burst_push;
+            wire        burst_ref;
+            wire [5:0]  burst_slot;
+            wire [17:0] burst_key;
+            wire        burst_tracker;
+            wire        done;
+            wire        done_tracker;
+            wire        returned = burst_done & (burst_done_part == p);
 
-            wire [1:0] add0 = {1'b0, push0 & ~tracker0} + {1'b0, push1 & ~tracker1};
-            wire [1:0] add1 = {1'b0, push0 & tracker0} + {1'b0, push1 & tracker1};
+            wire       add0 = burst_push & ~burst_tracker;
+            wire       add1 = burst_push & burst_tracker;
             wire       sub0 = returned & ~burst_done_tracker;
             wire       sub1 = returned & burst_done_tracker;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     tracker_valid   <= 2'd0;
-                    tracker_done0   <= 2'd0;
-                    tracker_done1   <= 2'd0;
+                    tracker_done    <= 2'd0;
                     tracker_bursts0 <= 7'd0;
                     tracker_bursts1 <= 7'd0;
                     tracker_tail    <= 1'b0;
@@ -241,42 +241,43 @@ module obmc_fetch (
                             tracker_tail <= ~tracker_tail;
                         end
                     end
-                    if (done0) begin
-                        tracker_done0[done_tracker0] <= 1'b1;
-                    end
-                    if (done1) begin
-                        tracker_done1[done_tracker1] <= 1'b1;
+                    if (done) begin
+                        tracker_done[done_tracker] <= 1'b1;
                     end
                     if (token_done[p]) begin
                         tracker_valid[tracker_head] <= 1'b0;
-                        tracker_done0[tracker_head] <= 1'b0;
-                        tracker_done1[tracker_head] <= 1'b0;
+                        tracker_done[tracker_head]  <= 1'b0;
                         tracker_head                <= ~tracker_head;
                     end
-                    tracker_bursts0 <= tracker_bursts0 + {5'd0, add0} - {6'd0, sub0};
-                    tracker_bursts1 <= tracker_bursts1 + {5'd0, add1} - {6'd0, sub1};
+                    tracker_bursts0 <= tracker_bursts0 + {6'd0, add0} - {6'd0, sub0};
+                    tracker_bursts1 <= tracker_bursts1 + {6'd0, add1} - {6'd0, sub1};
                 end
             end
 
             wire [6:0] head_bursts = tracker_head ? tracker_bursts1 : tracker_bursts0;
 
-            assign token_ready[p] = tracker_valid[tracker_head] &
-                                    tracker_done0[tracker_head] &
-                                    tracker_done1[tracker_head] &
+            // the slot lists are read back as soon as the lookups are done
+            wire       token_pending = tracker_valid[tracker_head] &
+                                       tracker_done[tracker_head];
+            wire       token_built;
+
+            assign token_ready[p] = token_pending & token_built &
                                     (head_bursts == 7'd0);
 
             // ----------------------------------------------------------------
-            // Window queue, shared by both tables
+            // Window queue
             // ----------------------------------------------------------------
+            // A window stays until its token has left, because the token
+            // rebuilds the slot lists from the window areas. A partition has
+            // at most two requests without a token, so six windows.
             reg  [2:0] queue_write;
-            reg  [2:0] queue_read0;
-            reg  [2:0] queue_read1;
-            reg  [2:0] queue_count0;
-            reg  [2:0] queue_count1;
+            reg  [2:0] queue_read;
+            reg  [2:0] queue_lookup;
+            reg  [2:0] queue_token;
+            reg  [2:0] queue_count;
             wire [377:0] queue_flat;
 
-            wire take0;
-            wire take1;
+            wire take;
 
             genvar e;
             for (e = 0; e < 6; e = e + 1) begin : g_entry
@@ -300,54 +301,60 @@ module obmc_fetch (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     queue_write  <= 3'd0;
-                    queue_read0  <= 3'd0;
-                    queue_read1  <= 3'd0;
-                    queue_count0 <= 3'd0;
-                    queue_count1 <= 3'd0;
+                    queue_read   <= 3'd0;
+                    queue_lookup <= 3'd0;
+                    queue_token  <= 3'd0;
+                    queue_count  <= 3'd0;
                 end else begin
                     if (push) begin
                         queue_write <= (queue_write == 3'd5) ? 3'd0 : queue_write + 3'd1;
                     end
-                    if (take0) begin
-                        queue_read0 <= (queue_read0 == 3'd5) ? 3'd0 : queue_read0 + 3'd1;
+                    if (take) begin
+                        queue_read   <= (queue_read == 3'd5) ? 3'd0 : queue_read + 3'd1;
+                        queue_lookup <= queue_read;
                     end
-                    if (take1) begin
-                        queue_read1 <= (queue_read1 == 3'd5) ? 3'd0 : queue_read1 + 3'd1;
+                    if (token_pop[p]) begin
+                        queue_token <= (queue_token == 3'd5) ? 3'd0 : queue_token + 3'd1;
                     end
-                    queue_count0 <= queue_count0 + {2'd0, push} - {2'd0, take0};
-                    queue_count1 <= queue_count1 + {2'd0, push} - {2'd0, take1};
+                    queue_count <= queue_count + {2'd0, push} - {2'd0, take};
                 end
             end
 
-            reg  [62:0] head0;
-            reg  [62:0] head1;
+            // next window to take, window under lookup, window of the token
+            reg  [4:0]  next_meta;
+            reg  [62:0] lookup_window;
+            reg  [61:0] token_head;
 
             always @(*) begin
-                case (queue_read0)
-                    3'd0:    head0 = queue_flat[62:0];
-                    3'd1:    head0 = queue_flat[125:63];
-                    3'd2:    head0 = queue_flat[188:126];
-                    3'd3:    head0 = queue_flat[251:189];
-                    3'd4:    head0 = queue_flat[314:252];
-                    default: head0 = queue_flat[377:315];
+                case (queue_read)
+                    3'd0:    next_meta = queue_flat[62:58];
+                    3'd1:    next_meta = queue_flat[125:121];
+                    3'd2:    next_meta = queue_flat[188:184];
+                    3'd3:    next_meta = queue_flat[251:247];
+                    3'd4:    next_meta = queue_flat[314:310];
+                    default: next_meta = queue_flat[377:373];
                 endcase
-                case (queue_read1)
-                    3'd0:    head1 = queue_flat[62:0];
-                    3'd1:    head1 = queue_flat[125:63];
-                    3'd2:    head1 = queue_flat[188:126];
-                    3'd3:    head1 = queue_flat[251:189];
-                    3'd4:    head1 = queue_flat[314:252];
-                    default: head1 = queue_flat[377:315];
+                case (queue_lookup)
+                    3'd0:    lookup_window = queue_flat[62:0];
+                    3'd1:    lookup_window = queue_flat[125:63];
+                    3'd2:    lookup_window = queue_flat[188:126];
+                    3'd3:    lookup_window = queue_flat[251:189];
+                    3'd4:    lookup_window = queue_flat[314:252];
+                    default: lookup_window = queue_flat[377:315];
+                endcase
+                case (queue_token)
+                    3'd0:    token_head = queue_flat[61:0];
+                    3'd1:    token_head = queue_flat[124:63];
+                    3'd2:    token_head = queue_flat[187:126];
+                    3'd3:    token_head = queue_flat[250:189];
+                    3'd4:    token_head = queue_flat[313:252];
+                    default: token_head = queue_flat[376:315];
                 endcase
             end
 
             // ----------------------------------------------------------------
-            // Tables
+            // Tables of both references
             // ----------------------------------------------------------------
-            wire [5:0]  slot0;
-            wire [5:0]  slot1;
-            wire [17:0] key0;
-            wire [17:0] key1;
             wire        burst_room;
 
             wire        release_valid = beat_valid[CHAIN] &
@@ -356,54 +363,38 @@ module obmc_fetch (
             wire        release_ref   = beat_pair[CHAIN * 88 + 85];
             wire [51:0] release_mask  = beat_pair[CHAIN * 88 +: 52];
 
-            obmc_fetch_table u_table_ref0 (
+            obmc_fetch_table u_table (
                 .clk             (clk),
                 .rst_n           (rst_n),
                 .scan_en         (scan_en),
                 .invalidate      (frame_start),
-                .window_valid    (queue_count0 != 3'd0),
-                .window_area     (head0[28:0]),
-                .window_meta     (head0[62:58]),
-                .window_take     (take0),
-                .release_valid   (release_valid & ~release_ref),
+                .window_valid    (queue_count != 3'd0),
+                .window_next     (next_meta),
+                .window_take     (take),
+                .window_area     (lookup_window[57:0]),
+                .window_meta     (lookup_window[62:58]),
+                .release_valid   (release_valid),
+                .release_ref     (release_ref),
                 .release_mask    (release_mask),
                 .burst_room      (burst_room),
-                .burst_push      (push0),
-                .burst_slot      (slot0),
-                .burst_key       (key0),
-                .burst_tracker   (tracker0),
-                .request_done    (done0),
-                .request_tracker (done_tracker0),
-                .token_word      (token_words[(2 * p) * 96 +: 96]),
-                .token_meta      (token_meta[(2 * p) * 4 +: 4]),
+                .burst_push      (burst_push),
+                .burst_ref       (burst_ref),
+                .burst_slot      (burst_slot),
+                .burst_key       (burst_key),
+                .burst_tracker   (burst_tracker),
+                .request_done    (done),
+                .request_tracker (done_tracker),
+                .token_pending   (token_pending),
+                .token_area      (token_head[57:0]),
+                .token_built     (token_built),
+                .token_words     (token_words[p * 192 +: 192]),
                 .token_pop       (token_pop[p])
             );
 
-            obmc_fetch_table u_table_ref1 (
-                .clk             (clk),
-                .rst_n           (rst_n),
-                .scan_en         (scan_en),
-                .invalidate      (frame_start),
-                .window_valid    (queue_count1 != 3'd0),
-                .window_area     (head1[57:29]),
-                .window_meta     (head1[62:58]),
-                .window_take     (take1),
-                .release_valid   (release_valid & release_ref),
-                .release_mask    (release_mask),
-                .burst_room      (burst_room),
-                .burst_push      (push1),
-                .burst_slot      (slot1),
-                .burst_key       (key1),
-                .burst_tracker   (tracker1),
-                .request_done    (done1),
-                .request_tracker (done_tracker1),
-                .token_word      (token_words[(2 * p + 1) * 96 +: 96]),
-                .token_meta      (token_meta[(2 * p + 1) * 4 +: 4]),
-                .token_pop       (token_pop[p])
-            );
+            assign token_meta[p * 8 +: 8] = {2{token_head[61:58]}};
 
             // ----------------------------------------------------------------
-            // Burst queue, oldest first, ref 0 ahead of ref 1 in one cycle
+            // Burst queue, oldest first
             // ----------------------------------------------------------------
             // entry: 25 tracker, 24 ref, 23:18 slot, 17:0 key
             reg  [3:0] burst_write;
@@ -411,28 +402,25 @@ module obmc_fetch (
             wire [3:0] burst_count = burst_write - burst_read;
             wire [207:0] burst_flat;
 
-            wire [25:0] burst_entry0 = {tracker0, 1'b0, slot0, key0};
-            wire [25:0] burst_entry1 = {tracker1, 1'b1, slot1, key1};
-            wire [2:0]  second_write = push0 ? burst_write[2:0] + 3'd1 : burst_write[2:0];
+            wire [25:0] burst_entry = {burst_tracker, burst_ref, burst_slot, burst_key};
 
-            assign burst_room = (burst_count <= 4'd4);
+            // room for the entries of stages 2 and 3
+            assign burst_room = (burst_count <= 4'd6);
 
             genvar b;
             for (b = 0; b < 8; b = b + 1) begin : g_burst
                 reg  [25:0] entry;
-                wire        first  = push0 & (burst_write[2:0] == b);
-                wire        second = push1 & (second_write == b);
                 wire        entry_clk;
 
                 obmc_clock_gate u_gate_entry (
                     .clk         (clk),
-                    .enable      (first | second),
+                    .enable      (burst_push & (burst_write[2:0] == b)),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
                 );
 
                 always @(posedge entry_clk) begin
-                    entry <= first ? burst_entry0 : burst_entry1;
+                    entry <= burst_entry;
                 end
 
                 assign burst_flat[b * 26 +: 26] = entry;
@@ -443,7 +431,7 @@ module obmc_fetch (
                     burst_write <= 4'd0;
                     burst_read  <= 4'd0;
                 end else begin
-                    burst_write <= burst_write + {3'd0, push0} + {3'd0, push1};
+                    burst_write <= burst_write + {3'd0, burst_push};
                     if (fifo_pop[p]) begin
                         burst_read <= burst_read + 4'd1;
                     end
@@ -617,9 +605,11 @@ module obmc_fetch (
         .gated_clk   (a3_clk)
     );
 
+    // Gates of banks with a reset also open while the reset is asserted, so
+    // the flops reach their reset values even without a falling reset edge.
     obmc_clock_gate u_gate_ar (
         .clk         (clk),
-        .enable      (ar_advance & a3_valid),
+        .enable      ((ar_advance & a3_valid) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (ar_clk)
     );

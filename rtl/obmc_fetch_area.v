@@ -6,7 +6,7 @@ module obmc_fetch_area (
     input  wire        clk,
     input  wire        scan_en,
 
-    input  wire [2:0]  stage_load,
+    input  wire [3:0]  stage_load,
     input  wire [15:0] vector_x,
     input  wire [15:0] vector_y,
     input  wire [7:0]  block_row,
@@ -14,7 +14,7 @@ module obmc_fetch_area (
     input  wire [10:0] width_limit,
     input  wire [10:0] height_limit,
 
-    output wire [28:0] area
+    output reg  [28:0] area
 );
 
     // area fields: 28:20 first tile row, 19:18 tile rows minus one,
@@ -116,7 +116,7 @@ module obmc_fetch_area (
     // Stage 3: upper half of the tile column division (x / 12)
     // ------------------------------------------------------------------------
     // quotient bits 8:4 of (x >> 2) / 3, remainder, and the bits still to go
-    function [10:0] divide_upper;
+    function [12:0] divide_upper;
         input [10:0] value;
         reg   [1:0]  remainder;
         reg   [2:0]  step;
@@ -130,32 +130,33 @@ module obmc_fetch_area (
                 quotient    = {quotient[3:0], step[2]};
                 remainder   = step[1:0];
             end
-            divide_upper = {quotient, remainder, value[5:2]};
+            divide_upper = {quotient, remainder, value[5:0]};
         end
     endfunction
 
-    function [7:0] divide_lower;
-        input [10:0] partial;
+    // tile column and the position of x inside its tile
+    function [11:0] divide_lower;
+        input [12:0] partial;
         reg   [1:0]  remainder;
         reg   [2:0]  step;
         reg   [8:0]  quotient;
         integer b;
         begin
-            quotient  = {4'd0, partial[10:6]};
-            remainder = partial[5:4];
-            for (b = 3; b >= 0; b = b - 1) begin
+            quotient  = {4'd0, partial[12:8]};
+            remainder = partial[7:6];
+            for (b = 5; b >= 2; b = b - 1) begin
                 step      = divide_step(remainder, partial[b]);
                 quotient  = {quotient[7:0], step[2]};
                 remainder = step[1:0];
             end
-            divide_lower = quotient[7:0];
+            divide_lower = {quotient[7:0], remainder, partial[1:0]};
         end
     endfunction
 
-    reg [10:0] luma_first_d;
-    reg [10:0] luma_last_d;
-    reg [10:0] chroma_first_d;
-    reg [10:0] chroma_last_d;
+    reg [12:0] luma_first_d;
+    reg [12:0] chroma_first_d;
+    reg [3:0]  luma_span;
+    reg [3:0]  chroma_span;
     reg [8:0]  tile_row_first;
     reg [1:0]  tile_rows;
 
@@ -168,30 +169,45 @@ module obmc_fetch_area (
         .gated_clk   (stage3_clk)
     );
 
+    // the last sample lies at most 13 samples on, so in the next tile at most
+    wire [10:0] luma_span_full   = luma_last_c - luma_first_c;
+    wire [10:0] chroma_span_full = chroma_last_c - chroma_first_c;
+
     always @(posedge stage3_clk) begin
         luma_first_d   <= divide_upper(luma_first_c);
-        luma_last_d    <= divide_upper(luma_last_c);
         chroma_first_d <= divide_upper(chroma_first_c);
-        chroma_last_d  <= divide_upper(chroma_last_c);
+        luma_span      <= luma_span_full[3:0];
+        chroma_span    <= chroma_span_full[3:0];
         tile_row_first <= row_first_c[10:2];
         tile_rows      <= row_last_c[3:2] - row_first_c[3:2];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: tile columns, consumed by the queue write
+    // Stage 4: tile columns
     // ------------------------------------------------------------------------
-    wire [7:0] luma_tile_first   = divide_lower(luma_first_d);
-    wire [7:0] luma_tile_last    = divide_lower(luma_last_d);
-    wire [7:0] chroma_tile_first = divide_lower(chroma_first_d);
-    wire [7:0] chroma_tile_last  = divide_lower(chroma_last_d);
+    wire [11:0] luma_tile   = divide_lower(luma_first_d);
+    wire [11:0] chroma_tile = divide_lower(chroma_first_d);
 
-    assign area = {
-        tile_row_first,
-        tile_rows,
-        chroma_tile_first,
-        chroma_tile_last != chroma_tile_first,
-        luma_tile_first,
-        luma_tile_last != luma_tile_first
-    };
+    // position in the tile (0 to 11) plus the span reaches the next tile
+    wire [4:0]  luma_reach   = {1'b0, luma_tile[3:2], luma_tile[1:0]} + {1'b0, luma_span};
+    wire [4:0]  chroma_reach = {1'b0, chroma_tile[3:2], chroma_tile[1:0]} + {1'b0, chroma_span};
+
+    wire stage4_clk;
+
+    obmc_clock_gate u_gate_stage4 (
+        .clk         (clk),
+        .enable      (stage_load[3]),
+        .test_enable (scan_en),
+        .gated_clk   (stage4_clk)
+    );
+
+    always @(posedge stage4_clk) begin
+        area <= {tile_row_first,
+                 tile_rows,
+                 chroma_tile[11:4],
+                 chroma_reach >= 5'd12,
+                 luma_tile[11:4],
+                 luma_reach >= 5'd12};
+    end
 
 endmodule

@@ -272,16 +272,18 @@ module obmc_intake (
     wire south_clk;
     wire north_clk;
 
+    // Gates of banks with a reset also open while the reset is asserted, so
+    // the flops reach their reset values even without a falling reset edge.
     obmc_clock_gate u_gate_south (
         .clk         (clk),
-        .enable      (south_load),
+        .enable      (south_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (south_clk)
     );
 
     obmc_clock_gate u_gate_north (
         .clk         (clk),
-        .enable      (north_load),
+        .enable      (north_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (north_clk)
     );

@@ -327,16 +327,18 @@ module obmc_intake_median (
     wire best_forward_clk;
     wire best_backward_clk;
 
+    // Gates of banks with a reset also open while the reset is asserted, so
+    // the flops reach their reset values even without a falling reset edge.
     obmc_clock_gate u_gate_best_forward (
         .clk         (clk),
-        .enable      (s5_valid & take_forward),
+        .enable      ((s5_valid & take_forward) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (best_forward_clk)
     );
 
     obmc_clock_gate u_gate_best_backward (
         .clk         (clk),
-        .enable      (s5_valid & take_backward),
+        .enable      ((s5_valid & take_backward) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (best_backward_clk)
     );
@@ -378,7 +380,7 @@ module obmc_intake_median (
 
     obmc_clock_gate u_gate_result (
         .clk         (clk),
-        .enable      (finish),
+        .enable      (finish | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
     );

@@ -112,16 +112,18 @@ module obmc_merge (
     wire head_clk;
     wire second_clk;
 
+    // Gates of banks with a reset also open while the reset is asserted, so
+    // the flops reach their reset values even without a falling reset edge.
     obmc_clock_gate u_gate_head (
         .clk         (clk),
-        .enable      (head_load),
+        .enable      (head_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
 
     obmc_clock_gate u_gate_second (
         .clk         (clk),
-        .enable      (second_load),
+        .enable      (second_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (second_clk)
     );

@@ -128,37 +128,39 @@ module obmc_ring (
     wire ring_byte4_clk;
     wire ring_read_clk;
 
+    // Gates of banks with a reset also open while the reset is asserted, so
+    // the flops reach their reset values even without a falling reset edge.
     obmc_clock_gate u_gate_address (
         .clk         (ring_clk),
-        .enable      (byte1),
+        .enable      (byte1 | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (ring_address_clk)
     );
 
     obmc_clock_gate u_gate_byte2 (
         .clk         (ring_clk),
-        .enable      (ring_in_valid & (byte_index == 3'd2)),
+        .enable      ((ring_in_valid & (byte_index == 3'd2)) | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (ring_byte2_clk)
     );
 
     obmc_clock_gate u_gate_byte3 (
         .clk         (ring_clk),
-        .enable      (ring_in_valid & (byte_index == 3'd3)),
+        .enable      ((ring_in_valid & (byte_index == 3'd3)) | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (ring_byte3_clk)
     );
 
     obmc_clock_gate u_gate_byte4 (
         .clk         (ring_clk),
-        .enable      (ring_in_valid & (byte_index == 3'd4)),
+        .enable      ((ring_in_valid & (byte_index == 3'd4)) | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (ring_byte4_clk)
     );
 
     obmc_clock_gate u_gate_read (
         .clk         (ring_clk),
-        .enable      (byte1),
+        .enable      (byte1 | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (ring_read_clk)
     );
@@ -282,35 +284,35 @@ module obmc_ring (
 
     obmc_clock_gate u_gate_geometry (
         .clk         (ring_clk),
-        .enable      (write_geometry),
+        .enable      (write_geometry | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (geometry_clk)
     );
 
     obmc_clock_gate u_gate_r0_luma (
         .clk         (ring_clk),
-        .enable      (write_r0_luma),
+        .enable      (write_r0_luma | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (r0_luma_clk)
     );
 
     obmc_clock_gate u_gate_r0_chroma (
         .clk         (ring_clk),
-        .enable      (write_r0_chrom),
+        .enable      (write_r0_chrom | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (r0_chroma_clk)
     );
 
     obmc_clock_gate u_gate_r1_luma (
         .clk         (ring_clk),
-        .enable      (write_r1_luma),
+        .enable      (write_r1_luma | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (r1_luma_clk)
     );
 
     obmc_clock_gate u_gate_r1_chroma (
         .clk         (ring_clk),
-        .enable      (write_r1_chrom),
+        .enable      (write_r1_chrom | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (r1_chroma_clk)
     );
@@ -361,7 +363,7 @@ module obmc_ring (
 
     obmc_clock_gate u_gate_frames_ring (
         .clk         (ring_clk),
-        .enable      (frames_take | ~alive_sync),
+        .enable      (frames_take | ~alive_sync | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (frames_ring_clk)
     );
@@ -491,7 +493,7 @@ module obmc_ring (
 
     obmc_clock_gate u_gate_config (
         .clk         (clk),
-        .enable      (take_start),
+        .enable      (take_start | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (config_clk)
     );
@@ -536,7 +538,7 @@ module obmc_ring (
 
     obmc_clock_gate u_gate_frames_count (
         .clk         (clk),
-        .enable      (frame_done),
+        .enable      (frame_done | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (frames_count_clk)
     );
@@ -555,7 +557,7 @@ module obmc_ring (
 
     obmc_clock_gate u_gate_frames_hold (
         .clk         (clk),
-        .enable      (frames_load),
+        .enable      (frames_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (frames_hold_clk)
     );
