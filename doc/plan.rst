@@ -349,12 +349,23 @@ R2        capture registers beside the macro pins
 R3        bank select and gather of the 12 samples of a pair
 R4        per-lane sample select across words, repeating edge samples
 H1, H2    horizontal 4-tap filter
-V1, V2    vertical 4-tap filter
-B1, B2    weighting and accumulation
+V1, V2    vertical 4-tap filter, and the sum of the two predictions in V2
+B1        weighting and accumulation into the newest accumulator entry
 ========  ===============================================================
 
 Fill writes take priority at the banks, then the read path, then the vector
-store. The read path runs ahead of the lanes through a short buffer.
+store. The read path runs ahead of the lanes through a buffer of 10 half
+rows shared by both references, and a half row may overtake queued half
+rows bound for other lanes, so that a pass change leaves no gap. The output
+beat leaves a register through multiplexers only.
+
+Every chain input of the partition (``vec_in``, ``req_in``, ``pix_in``) and
+``part_id`` pass a register before any logic. The vector and request
+buffers hold one entry, so those chains carry a beat every other cycle on
+each hop, well above their rates (one vector and a few request beats a
+block). The pixel chain's buffer holds two entries and runs at full rate.
+The input register is the first of the 18 cycles of section 3.8, which a
+block started by its vector uses in full (17 from a token).
 
 3.7 Lanes and accumulation
 --------------------------

@@ -5,7 +5,8 @@
 `default_nettype none
 
 module obmc_part #(
-    parameter LANES = 4
+    parameter LANES = 4,
+    parameter DEPTH = 10
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -69,6 +70,20 @@ module obmc_part #(
     );
 
     // ========================================================================
+    // Partition number
+    // ========================================================================
+
+    // The strap is static; a register keeps it off the timed paths
+    reg [1:0] part_number;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            part_number <= 2'd0;
+        else
+            part_number <= part_id;
+    end
+
+    // ========================================================================
     // Interconnect
     // ========================================================================
 
@@ -129,9 +144,7 @@ module obmc_part #(
 
     // contexts
     wire         read_context;
-    wire         read_waiting;
     wire [1:0]   read_window;
-    wire         read_list_load;
     wire         read_block_done;
     wire         context_valid;
     wire [7:0]   context_row;
@@ -167,8 +180,7 @@ module obmc_part #(
     wire [111:0] horizontal;
     wire [895:0] rows0;
     wire [895:0] rows1;
-    wire [15:0]  row_valid0;
-    wire [15:0]  row_valid1;
+    wire [15:0]  row_valid;
     wire [17:0]  set_info0;
     wire [17:0]  set_info1;
     wire         free_valid;
@@ -176,7 +188,6 @@ module obmc_part #(
     wire [1:0]   free_slot;
     wire         free_all;
     wire         free_half;
-    wire         unused_credit;
     wire         beat_valid;
     wire [4:0]   beat_index;
     wire [39:0]  beat_data;
@@ -286,7 +297,7 @@ module obmc_part #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
-        .part_id         (part_id),
+        .part_id         (part_number),
         .fill_in_valid   (fill_in_valid),
         .fill_in_data    (fill_in_data),
         .fill_out_valid  (fill_out_valid),
@@ -308,7 +319,7 @@ module obmc_part #(
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
-        .part_id        (part_id),
+        .part_id        (part_number),
         .vec_in_valid   (vec_in_valid),
         .vec_in_ready   (vec_in_ready),
         .vec_in_data    (vec_in_data),
@@ -362,7 +373,7 @@ module obmc_part #(
         .clk                   (clk),
         .rst_n                 (core_rst_n),
         .scan_en               (scan_en),
-        .part_id               (part_id),
+        .part_id               (part_number),
         .frame_start           (frame_ready),
         .vector_rows           (vector_rows),
         .column_first          (column_first),
@@ -397,9 +408,7 @@ module obmc_part #(
         .release_mask1         (release_mask1),
         .release_done          (release_done),
         .read_context          (read_context),
-        .read_waiting          (read_waiting),
         .read_window           (read_window),
-        .read_list_load        (read_list_load),
         .read_block_done       (read_block_done),
         .context_valid         (context_valid),
         .context_row           (context_row),
@@ -419,7 +428,9 @@ module obmc_part #(
         .requests_done         (requests_done)
     );
 
-    obmc_part_readpath u_readpath (
+    obmc_part_readpath #(
+        .CREDITS (DEPTH)
+    ) u_readpath (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
         .scan_en               (scan_en),
@@ -427,9 +438,7 @@ module obmc_part #(
         .half_word_last        (half_word_last),
         .edge_offset           (edge_offset),
         .read_context          (read_context),
-        .read_waiting          (read_waiting),
         .read_window           (read_window),
-        .read_list_load        (read_list_load),
         .read_block_done       (read_block_done),
         .context_valid         (context_valid),
         .context_row           (context_row),
@@ -492,43 +501,25 @@ module obmc_part #(
         end
     endgenerate
 
-    obmc_part_hstore u_hstore0 (
+    obmc_part_hstore #(
+        .DEPTH (DEPTH)
+    ) u_hstore (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .write_valid   (store_valid),
-        .write_data    (horizontal[55:0]),
+        .write_data    (horizontal),
         .write_row     (store_row),
         .write_half    (store_half),
         .write_set     (store_set),
         .write_info    (store_info),
-        .write_phase_y (store_phase_y[1:0]),
+        .write_phase_y (store_phase_y),
         .credit        (store_credit),
-        .rows          (rows0),
-        .row_valid     (row_valid0),
-        .set_info      (set_info0),
-        .free_valid    (free_valid),
-        .free_set      (free_set),
-        .free_slot     (free_slot),
-        .free_all      (free_all),
-        .free_half     (free_half)
-    );
-
-    obmc_part_hstore u_hstore1 (
-        .clk           (clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .write_valid   (store_valid),
-        .write_data    (horizontal[111:56]),
-        .write_row     (store_row),
-        .write_half    (store_half),
-        .write_set     (store_set),
-        .write_info    (store_info),
-        .write_phase_y (store_phase_y[3:2]),
-        .credit        (unused_credit),
-        .rows          (rows1),
-        .row_valid     (row_valid1),
-        .set_info      (set_info1),
+        .rows0         (rows0),
+        .rows1         (rows1),
+        .row_valid     (row_valid),
+        .set_info0     (set_info0),
+        .set_info1     (set_info1),
         .free_valid    (free_valid),
         .free_set      (free_set),
         .free_slot     (free_slot),
@@ -548,8 +539,7 @@ module obmc_part #(
         .scan_en    (scan_en),
         .rows0      (rows0),
         .rows1      (rows1),
-        .row_valid0 (row_valid0),
-        .row_valid1 (row_valid1),
+        .row_valid  (row_valid),
         .set_info0  (set_info0),
         .set_info1  (set_info1),
         .free_valid (free_valid),
@@ -567,7 +557,7 @@ module obmc_part #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .part_id       (part_id),
+        .part_id       (part_number),
         .frame_start   (frame_start),
         .vector_rows   (vector_rows),
         .stripe        (stripe),

@@ -34,9 +34,11 @@ module obmc_part_fill (
     // One register is both the hop and the write stage
     wire beat_clk;
 
+    // Reset opens the gate, so that the register below is reset even
+    // when the reset starts low and never falls
     obmc_clock_gate u_gate_beat (
         .clk         (clk),
-        .enable      (fill_in_valid),
+        .enable      (fill_in_valid | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
     );

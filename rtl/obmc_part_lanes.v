@@ -14,8 +14,7 @@ module obmc_part_lanes #(
     // h' stores of both references
     input  wire [895:0] rows0,
     input  wire [895:0] rows1,
-    input  wire [15:0]  row_valid0,
-    input  wire [15:0]  row_valid1,
+    input  wire [15:0]  row_valid,
     input  wire [17:0]  set_info0,
     input  wire [17:0]  set_info1,
     output wire         free_valid,
@@ -50,17 +49,15 @@ module obmc_part_lanes #(
     wire       has_third    = (first_column <= 5'd3) & (last_column >= 5'd3);
     wire       has_seventh  = (last_column >= 5'd7);
 
-    wire [8:0] info0 = vertical_set ? set_info0[17:9] : set_info0[8:0];
-    wire [8:0] info1 = vertical_set ? set_info1[17:9] : set_info1[8:0];
-    wire       pass_plane  = info0[6];
-    wire [1:0] pass_wx     = info0[5:4];
-    wire [1:0] pass_wy     = info0[3:2];
-    wire       pass_first  = info0[1];
-    wire       pass_last   = info0[0];
+    // Pass fields, the same in both stores; the phases are read ahead below
+    wire [6:0] pass_info   = vertical_set ? set_info0[15:9] : set_info0[6:0];
+    wire       pass_plane  = pass_info[6];
+    wire [1:0] pass_wx     = pass_info[5:4];
+    wire [1:0] pass_wy     = pass_info[3:2];
+    wire       pass_first  = pass_info[1];
+    wire       pass_last   = pass_info[0];
 
-    wire [7:0] set_valid0  = vertical_set ? row_valid0[15:8] : row_valid0[7:0];
-    wire [7:0] set_valid1  = vertical_set ? row_valid1[15:8] : row_valid1[7:0];
-    wire [7:0] both_valid  = set_valid0 & set_valid1;
+    wire [7:0] both_valid  = vertical_set ? row_valid[15:8] : row_valid[7:0];
     wire       low_ready   = both_valid[0] & both_valid[2] & both_valid[4] & both_valid[6];
     wire       high_ready  = both_valid[1] & both_valid[3] & both_valid[5] & both_valid[7];
 
@@ -70,24 +67,64 @@ module obmc_part_lanes #(
                              (~block_start | (blocks_pending == 2'd0));
     wire       row_end     = (vertical_cycle == CYCLES - 1);
 
+    // Next position, with one-hot copies that drive the operand selects
+    wire       set_next    = (issue & row_end & (vertical_row == 3'd7)) ? ~vertical_set : vertical_set;
+    wire [2:0] row_next    = (issue & row_end) ? vertical_row + 3'd1 : vertical_row;
+    wire [2:0] cycle_next  = ~issue ? vertical_cycle :
+                             row_end ? 3'd0 : vertical_cycle + 3'd1;
+
+    reg [15:0] position_select;
+    reg [15:0] operand_select0;
+    reg [15:0] operand_select1;
+    reg [2:0]  phase_select0;
+    reg [2:0]  phase_select1;
+
+    // Tap k reads slot (row + k) mod 4, or slot (row + 3 - k) mod 4 for phase 3
+    function [15:0] operands;
+        input [1:0] row;
+        input [1:0] phase;
+        integer     tap;
+        reg   [1:0] slot;
+        begin
+            operands = 16'd0;
+            for (tap = 0; tap < 4; tap = tap + 1) begin
+                slot = (phase == 2'd3) ? row + 2'd3 - tap[1:0] : row + tap[1:0];
+                operands[4*tap + slot] = 1'b1;
+            end
+        end
+    endfunction
+
+    function [2:0] phases;
+        input [1:0] phase;
+        begin
+            phases = {phase[0], phase == 2'd2, phase == 2'd0};
+        end
+    endfunction
+
+    wire [1:0] next_phase0 = set_next ? set_info0[17:16] : set_info0[8:7];
+    wire [1:0] next_phase1 = set_next ? set_info1[17:16] : set_info1[8:7];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            vertical_set   <= 1'b0;
-            vertical_row   <= 3'd0;
-            vertical_cycle <= 3'd0;
-            blocks_pending <= 2'd0;
+            vertical_set    <= 1'b0;
+            vertical_row    <= 3'd0;
+            vertical_cycle  <= 3'd0;
+            position_select <= 16'd1;
+            operand_select0 <= 16'h8421;
+            operand_select1 <= 16'h8421;
+            phase_select0   <= 3'b001;
+            phase_select1   <= 3'b001;
+            blocks_pending  <= 2'd0;
         end else begin
-            if (issue) begin
-                if (row_end) begin
-                    vertical_cycle <= 3'd0;
-                    vertical_row   <= vertical_row + 3'd1;
-                    if (vertical_row == 3'd7)
-                        vertical_set <= ~vertical_set;
-                end else begin
-                    vertical_cycle <= vertical_cycle + 3'd1;
-                end
-            end
-            blocks_pending <= blocks_pending + {1'b0, issue & block_start} - {1'b0, block_sent};
+            vertical_set    <= set_next;
+            vertical_row    <= row_next;
+            vertical_cycle  <= cycle_next;
+            position_select <= 16'd1 << {set_next, cycle_next};
+            operand_select0 <= operands(row_next[1:0], next_phase0);
+            operand_select1 <= operands(row_next[1:0], next_phase1);
+            phase_select0   <= phases(next_phase0);
+            phase_select1   <= phases(next_phase1);
+            blocks_pending  <= blocks_pending + {1'b0, issue & block_start} - {1'b0, block_sent};
         end
     end
 
@@ -153,14 +190,13 @@ module obmc_part_lanes #(
 
     reg  [SIDE-1:0]    b1_valid;
     reg  [3*SIDE-1:0]  b1_column;
-    reg  [23*SIDE-1:0] b1_product;
     reg  [2:0]         b1_row;
     reg                b1_plane;
-    reg                b1_first;
     reg                b1_last;
 
     wire [10*SIDE-1:0] prediction0;
     wire [10*SIDE-1:0] prediction1;
+    reg  [11*SIDE-1:0] prediction_sum;
     wire [23*SIDE-1:0] sums;
     wire [SIDE-1:0]    lane_active;
     wire [3*SIDE-1:0]  lane_column;
@@ -195,35 +231,44 @@ module obmc_part_lanes #(
                     end
                 end
             end
-            wire [55:0] lane_slots0 = slots0[{vertical_set, vertical_cycle}];
-            wire [55:0] lane_slots1 = slots1[{vertical_set, vertical_cycle}];
+            reg  [55:0] lane_slots0;
+            reg  [55:0] lane_slots1;
+            integer     position;
+            always @(*) begin
+                lane_slots0 = 56'd0;
+                lane_slots1 = 56'd0;
+                for (position = 0; position < 16; position = position + 1) begin
+                    if ((position % 8) < CYCLES) begin
+                        lane_slots0 = lane_slots0 | ({56{position_select[position]}} & slots0[position]);
+                        lane_slots1 = lane_slots1 | ({56{position_select[position]}} & slots1[position]);
+                    end
+                end
+            end
 
             obmc_part_vlane u_vertical0 (
-                .clk         (clk),
-                .scan_en     (scan_en),
-                .load        (lane_active[lane]),
-                .phase       (info0[8:7]),
-                .rotate      (vertical_row[1:0]),
-                .slot0       (lane_slots0[13:0]),
-                .slot1       (lane_slots0[27:14]),
-                .slot2       (lane_slots0[41:28]),
-                .slot3       (lane_slots0[55:42]),
-                .result_load (v1_valid[lane]),
-                .result      (prediction0[10*lane +: 10])
+                .clk            (clk),
+                .scan_en        (scan_en),
+                .load           (lane_active[lane]),
+                .phase_select   (phase_select0),
+                .operand_select (operand_select0),
+                .slot0          (lane_slots0[13:0]),
+                .slot1          (lane_slots0[27:14]),
+                .slot2          (lane_slots0[41:28]),
+                .slot3          (lane_slots0[55:42]),
+                .result         (prediction0[10*lane +: 10])
             );
 
             obmc_part_vlane u_vertical1 (
-                .clk         (clk),
-                .scan_en     (scan_en),
-                .load        (lane_active[lane]),
-                .phase       (info1[8:7]),
-                .rotate      (vertical_row[1:0]),
-                .slot0       (lane_slots1[13:0]),
-                .slot1       (lane_slots1[27:14]),
-                .slot2       (lane_slots1[41:28]),
-                .slot3       (lane_slots1[55:42]),
-                .result_load (v1_valid[lane]),
-                .result      (prediction1[10*lane +: 10])
+                .clk            (clk),
+                .scan_en        (scan_en),
+                .load           (lane_active[lane]),
+                .phase_select   (phase_select1),
+                .operand_select (operand_select1),
+                .slot0          (lane_slots1[13:0]),
+                .slot1          (lane_slots1[27:14]),
+                .slot2          (lane_slots1[41:28]),
+                .slot3          (lane_slots1[55:42]),
+                .result         (prediction1[10*lane +: 10])
             );
         end
     endgenerate
@@ -267,6 +312,9 @@ module obmc_part_lanes #(
 
     integer weight_lane;
     always @(posedge v2_clk) begin
+        for (weight_lane = 0; weight_lane < SIDE; weight_lane = weight_lane + 1)
+            prediction_sum[11*weight_lane +: 11] <= {1'b0, prediction0[10*weight_lane +: 10]} +
+                                                    {1'b0, prediction1[10*weight_lane +: 10]};
         v2_column <= v1_column;
         v2_row    <= v1_row;
         v2_plane  <= v1_plane;
@@ -276,18 +324,12 @@ module obmc_part_lanes #(
             v2_weight[13*weight_lane +: 13] <= v1_weight_x[7*weight_lane +: 7] * v1_weight_y;
     end
 
-    // B1: weight times the sum of both predictions
-    integer product_lane;
+    // B1 tags; the weighted sum itself accumulates in the rings below
     always @(posedge b1_clk) begin
         b1_column <= v2_column;
         b1_row    <= v2_row;
         b1_plane  <= v2_plane;
-        b1_first  <= v2_first;
         b1_last   <= v2_last;
-        for (product_lane = 0; product_lane < SIDE; product_lane = product_lane + 1)
-            b1_product[23*product_lane +: 23] <= v2_weight[13*product_lane +: 13] *
-                                                 ({1'b0, prediction0[10*product_lane +: 10]} +
-                                                  {1'b0, prediction1[10*product_lane +: 10]});
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -303,35 +345,37 @@ module obmc_part_lanes #(
     end
 
     // ========================================================================
-    // B2: accumulation rings, one per lane
+    // B1: multiply and accumulate into rings, one per lane
     // ========================================================================
 
     // Each lane visits its own columns in the same order in every window,
-    // so its sums can circulate in a plain shift register.
+    // so its sums circulate in a plain shift register. The newest sum is
+    // the B1 register, so the output beat needs no adder after it.
     generate
         for (lane = 0; lane < SIDE; lane = lane + 1) begin : g_ring
             localparam COLUMNS = (8 - lane + SIDE - 1) / SIDE;
             localparam LENGTH  = 16 * COLUMNS;
 
-            reg  [22:0] ring [0:LENGTH-1];
-            wire [22:0] base = b1_first ? 23'd4096 : ring[0];
-            wire [22:0] sum  = base + b1_product[23*lane +: 23];
+            reg  [22:0] ring [0:LENGTH-2];
+            reg  [22:0] newest;
+            wire [22:0] base = v2_first ? 23'd4096 : ring[0];
             wire        ring_clk;
 
-            assign sums[23*lane +: 23] = sum;
+            assign sums[23*lane +: 23] = newest;
 
             obmc_clock_gate u_gate_ring (
                 .clk         (clk),
-                .enable      (b1_valid[lane]),
+                .enable      (v2_valid[lane]),
                 .test_enable (scan_en),
                 .gated_clk   (ring_clk)
             );
 
             integer position;
             always @(posedge ring_clk) begin
-                for (position = 0; position < LENGTH - 1; position = position + 1)
+                for (position = 0; position < LENGTH - 2; position = position + 1)
                     ring[position] <= ring[position + 1];
-                ring[LENGTH-1] <= sum;
+                ring[LENGTH-2] <= newest;
+                newest         <= base + v2_weight[13*lane +: 13] * prediction_sum[11*lane +: 11];
             end
         end
     endgenerate

@@ -122,9 +122,11 @@ module obmc_part_outbuf (
     wire [39:0] own_data = entry_valid[beat] ? entry[beat] : beat_data;
     wire        out_clk;
 
+    // Reset opens the gate, so that the register below is reset even
+    // when the reset starts low and never falls
     obmc_clock_gate u_gate_out (
         .clk         (clk),
-        .enable      (take),
+        .enable      (take | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
@@ -157,28 +159,22 @@ module obmc_part_outbuf (
             from_west   <= 1'b0;
             in_extra    <= 1'b0;
             block_index <= 6'd0;
-            block_row   <= 8'd0;
             beat        <= 5'd0;
-            blocks_done <= 16'd0;
         end else if (frame_start) begin
             frame_open  <= 1'b1;
             from_west   <= merge;
             in_extra    <= 1'b0;
             block_index <= 6'd0;
-            block_row   <= 8'd0;
             beat        <= 5'd0;
-            blocks_done <= 16'd0;
         end else if (take) begin
             beat <= beat + 5'd1;
             if (block_end) begin
                 if (from_west) begin
                     from_west <= 1'b0;
                 end else begin
-                    blocks_done <= blocks_done + 16'd1;
                     if (row_end) begin
                         in_extra    <= 1'b0;
                         block_index <= 6'd0;
-                        block_row   <= block_row + 8'd1;
                         from_west   <= merge;
                         if (block_row == vector_rows)
                             frame_open <= 1'b0;
@@ -191,6 +187,46 @@ module obmc_part_outbuf (
                 end
             end
         end
+    end
+
+    // Output block row
+    wire next_row = take & block_end & ~from_west & row_end;
+    wire row_clk;
+
+    obmc_clock_gate u_gate_row (
+        .clk         (clk),
+        .enable      (frame_start | next_row | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n)
+            block_row <= 8'd0;
+        else if (frame_start)
+            block_row <= 8'd0;
+        else
+            block_row <= block_row + 8'd1;
+    end
+
+    // Finished blocks, kept until the next frame
+    wire block_count = frame_start | (take & block_end & ~from_west);
+    wire count_clk;
+
+    obmc_clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (block_count | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n)
+            blocks_done <= 16'd0;
+        else if (frame_start)
+            blocks_done <= 16'd0;
+        else
+            blocks_done <= blocks_done + 16'd1;
     end
 
 endmodule

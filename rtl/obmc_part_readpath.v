@@ -4,7 +4,9 @@
 
 `default_nettype none
 
-module obmc_part_readpath (
+module obmc_part_readpath #(
+    parameter CREDITS = 10
+) (
     input  wire          clk,
     input  wire          rst_n,
     input  wire          scan_en,
@@ -16,9 +18,7 @@ module obmc_part_readpath (
 
     // block context of the read path
     output reg           read_context,
-    output wire          read_waiting,
     output wire [1:0]    read_window,
-    output wire          read_list_load,
     output wire          read_block_done,
     input  wire          context_valid,
     input  wire [7:0]    context_row,
@@ -93,13 +93,14 @@ module obmc_part_readpath (
     reg        pass_set;
     reg  [4:0] step;
     reg  [1:0] age;
-    reg  [3:0] credit;
+    reg  [4:0] credit;
     reg        phase1_released;
 
     wire [1:0] window_count = (context_split_row & context_split_column) ? 2'd3 :
                               (context_split_row | context_split_column) ? 2'd1 : 2'd0;
     wire       window4      = (window == 2'd3);
     wire       use_container = window4 & context_contained;
+    wire       to_phase2     = window4 & ~context_contained;
     wire       window_ready = window4 ? context_window4_ready : context_phase1_ready;
 
     // Weight types: column 0 left, 1 right, 2 full; row 0 top, 1 bottom, 2 full
@@ -176,7 +177,7 @@ module obmc_part_readpath (
     wire phase1_settled = ~window4 | context_contained | phase1_released;
     wire window_go  = (state == P_WAIT) & window_ready & phase1_settled & (age == 2'd2) &
                       ~(vector3_write & window4);
-    wire step_load  = ((state == P_RUN) | window_go) & r0_free & (~step_needs_credit | (credit != 4'd0));
+    wire step_load  = ((state == P_RUN) | window_go) & r0_free & (~step_needs_credit | (credit != 5'd0));
     wire pass_end   = step_load & (step == pass_steps);
 
     wire window_last_phase1 = ~window4 & (window == window_count - 2'd1);
@@ -251,9 +252,7 @@ module obmc_part_readpath (
         end
     end
 
-    assign read_waiting    = (state == P_LOAD) | (state == P_WAIT);
     assign read_window     = window;
-    assign read_list_load  = (state == P_LOAD);
     assign read_block_done = (state == P_NEXT) & window4 & release_free;
 
     // ========================================================================
@@ -353,7 +352,6 @@ module obmc_part_readpath (
     wire [15:0] next_address  [0:1];
     wire [1:0]  next_enable   [0:1];
     wire [5:0]  next_gather   [0:1];
-    wire [51:0] next_slots    [0:1];
 
     generate
         for (reference = 0; reference < 2; reference = reference + 1) begin : g_address
@@ -390,7 +388,6 @@ module obmc_part_readpath (
             assign next_enable[reference]  = {held_a[0] | held_b[0], ~held_a[0] | ~held_b[0]};
             assign next_gather[reference]  = {word_mode(word_b, half_word_last), word_mode(word_a, half_word_last),
                                               held_b[0], held_a[0]};
-            assign next_slots[reference]   = (52'd1 << slot_a) | (52'd1 << slot_b);
         end
     endgenerate
 
@@ -424,8 +421,11 @@ module obmc_part_readpath (
     end
 
     reg [5:0] r0_offsets;
-    always @(posedge r0_clk)
+    reg       r0_phase2;
+    always @(posedge r0_clk) begin
         r0_offsets <= {word_offset[1], word_offset[0]};
+        r0_phase2  <= to_phase2;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -444,9 +444,9 @@ module obmc_part_readpath (
     // Credits for the h' store queue
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            credit <= 4'd8;
+            credit <= CREDITS;
         else
-            credit <= credit - {3'd0, step_load & step_needs_credit} + {3'd0, store_credit};
+            credit <= credit - {4'd0, step_load & step_needs_credit} + {4'd0, store_credit};
     end
 
     // ========================================================================
@@ -455,29 +455,35 @@ module obmc_part_readpath (
 
     wire [51:0] phase1_mask [0:1];
     wire [51:0] phase2_mask [0:1];
-    wire        to_phase2   = window4 & ~context_contained;
-    wire        mask_add    = step_load & ~step_drain;
     wire        release_block  = read_block_done;
 
+    // Slots are collected from the R0 register as each read issues
+    wire        mask_add    = r0_issue & ~r0_drain;
+
     wire clear_phase1 = release_phase1 | (release_block & ~phase1_released);
-    wire add_phase1   = mask_add & ~to_phase2;
-    wire add_phase2   = mask_add & to_phase2;
+    wire add_phase1   = mask_add & ~r0_phase2;
+    wire add_phase2   = mask_add & r0_phase2;
 
     generate
         for (reference = 0; reference < 2; reference = reference + 1) begin : g_mask
-            wire phase1_clk;
-            wire phase2_clk;
+            wire [5:0]  slot_low  = r0_address[16*reference+2 +: 6];
+            wire [5:0]  slot_high = r0_address[16*reference+10 +: 6];
+            wire [51:0] slots     = (52'd1 << slot_low) | (52'd1 << slot_high);
+            wire        phase1_clk;
+            wire        phase2_clk;
 
+            // Reset opens the gate, so that the register below is reset even
+            // when the reset starts low and never falls
             obmc_clock_gate u_gate_phase1 (
                 .clk         (clk),
-                .enable      (clear_phase1 | add_phase1),
+                .enable      ((clear_phase1 | add_phase1) | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (phase1_clk)
             );
 
             obmc_clock_gate u_gate_phase2 (
                 .clk         (clk),
-                .enable      (release_block | add_phase2),
+                .enable      ((release_block | add_phase2) | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (phase2_clk)
             );
@@ -491,7 +497,7 @@ module obmc_part_readpath (
                 else if (clear_phase1)
                     phase1 <= 52'd0;
                 else
-                    phase1 <= phase1 | next_slots[reference];
+                    phase1 <= phase1 | slots;
             end
 
             always @(posedge phase2_clk or negedge rst_n) begin
@@ -500,7 +506,7 @@ module obmc_part_readpath (
                 else if (release_block)
                     phase2 <= 52'd0;
                 else
-                    phase2 <= phase2 | next_slots[reference];
+                    phase2 <= phase2 | slots;
             end
 
             assign phase1_mask[reference] = phase1;
@@ -514,7 +520,7 @@ module obmc_part_readpath (
 
     obmc_clock_gate u_gate_release (
         .clk         (clk),
-        .enable      (release_load),
+        .enable      (release_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (release_clk)
     );

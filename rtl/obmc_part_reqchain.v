@@ -27,7 +27,8 @@ module obmc_part_reqchain (
     wire [87:0] east_data;
 
     obmc_part_skid #(
-        .WIDTH (88)
+        .WIDTH   (88),
+        .ENTRIES (1)
     ) u_skid (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -79,9 +80,11 @@ module obmc_part_reqchain (
 
     wire out_clk;
 
+    // Reset opens the gate, so that the register below is reset even
+    // when the reset starts low and never falls
     obmc_clock_gate u_gate_out (
         .clk         (clk),
-        .enable      (take),
+        .enable      (take | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );

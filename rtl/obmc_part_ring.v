@@ -44,9 +44,11 @@ module obmc_part_ring (
     wire snapshot_load = clk_alive & (acknowledge_seen == request_toggle);
     wire snapshot_clk;
 
+    // Reset opens the gate, so that the register below is reset even
+    // when the reset starts low and never falls
     obmc_clock_gate u_gate_snapshot (
         .clk         (clk),
-        .enable      (snapshot_load),
+        .enable      (snapshot_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
     );
@@ -97,7 +99,7 @@ module obmc_part_ring (
 
     obmc_clock_gate u_gate_status (
         .clk         (ring_clk),
-        .enable      (status_capture),
+        .enable      (status_capture | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (status_clk)
     );
@@ -164,7 +166,7 @@ module obmc_part_ring (
 
     obmc_clock_gate u_gate_address (
         .clk         (ring_clk),
-        .enable      (address_byte),
+        .enable      (address_byte | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
     );
@@ -194,7 +196,7 @@ module obmc_part_ring (
 
     obmc_clock_gate u_gate_write_low (
         .clk         (ring_clk),
-        .enable      (write_low_load),
+        .enable      (write_low_load | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (write_low_clk)
     );
@@ -212,7 +214,7 @@ module obmc_part_ring (
 
     obmc_clock_gate u_gate_scratch (
         .clk         (ring_clk),
-        .enable      (scratch_load),
+        .enable      (scratch_load | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (scratch_clk)
     );
@@ -230,7 +232,7 @@ module obmc_part_ring (
 
     obmc_clock_gate u_gate_read_shift (
         .clk         (ring_clk),
-        .enable      (read_shift_load),
+        .enable      (read_shift_load | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_shift_clk)
     );

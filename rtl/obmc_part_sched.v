@@ -57,9 +57,7 @@ module obmc_part_sched (
 
     // read path view of the contexts
     input  wire         read_context,
-    input  wire         read_waiting,
     input  wire [1:0]   read_window,
-    input  wire         read_list_load,
     input  wire         read_block_done,
     output wire         context_valid,
     output wire [7:0]   context_row,
@@ -83,24 +81,26 @@ module obmc_part_sched (
     // Request-side block sequencer
     // ========================================================================
 
-    localparam [3:0] S_IDLE      = 4'd0;
-    localparam [3:0] S_ALLOCATE  = 4'd1;
-    localparam [3:0] S_P1_WAIT   = 4'd2;
-    localparam [3:0] S_P1_READ   = 4'd3;
-    localparam [3:0] S_P1_ACCESS = 4'd4;
-    localparam [3:0] S_P1_DATA   = 4'd5;
-    localparam [3:0] S_P1_LUMA   = 4'd6;
-    localparam [3:0] S_P1_CHROMA = 4'd7;
-    localparam [3:0] S_P1_SEND   = 4'd8;
-    localparam [3:0] S_W4_WAIT   = 4'd9;
-    localparam [3:0] S_W4_READ   = 4'd10;
-    localparam [3:0] S_W4_ACCESS = 4'd11;
-    localparam [3:0] S_W4_DATA   = 4'd12;
-    localparam [3:0] S_DECIDE    = 4'd13;
-    localparam [3:0] S_P2_SEND   = 4'd14;
-    localparam [3:0] S_NEXT      = 4'd15;
+    localparam [4:0] S_IDLE      = 5'd0;
+    localparam [4:0] S_ALLOCATE  = 5'd1;
+    localparam [4:0] S_P1_WAIT   = 5'd2;
+    localparam [4:0] S_P1_READ   = 5'd3;
+    localparam [4:0] S_P1_ACCESS = 5'd4;
+    localparam [4:0] S_P1_DATA   = 5'd5;
+    localparam [4:0] S_P1_START  = 5'd6;
+    localparam [4:0] S_P1_LUMA   = 5'd7;
+    localparam [4:0] S_P1_CHROMA = 5'd8;
+    localparam [4:0] S_P1_SEND   = 5'd9;
+    localparam [4:0] S_W4_WAIT   = 5'd10;
+    localparam [4:0] S_W4_READ   = 5'd11;
+    localparam [4:0] S_W4_ACCESS = 5'd12;
+    localparam [4:0] S_W4_DATA   = 5'd13;
+    localparam [4:0] S_W4_START  = 5'd14;
+    localparam [4:0] S_DECIDE    = 5'd15;
+    localparam [4:0] S_P2_SEND   = 5'd16;
+    localparam [4:0] S_NEXT      = 5'd17;
 
-    reg [3:0] state;
+    reg [4:0] state;
     reg [7:0] block_row;
     reg [7:0] block_column;
     reg [1:0] row_mod3;
@@ -171,9 +171,35 @@ module obmc_part_sched (
     wire [7:0] entry_column   = (store_window4 ? column_right : window_column) + 8'd1 - column_first;
     wire [7:0] entry          = entry_row_base + entry_column;
 
-    assign store_read_valid = (state == S_P1_READ) | (state == S_W4_READ);
-    assign store_read_bank  = entry[1:0];
-    assign store_read_word  = 8'd210 + {2'd0, entry[7:2]};
+    // The store address is registered a cycle ahead of the bank request
+    wire       store_state = (state == S_P1_READ) | (state == S_W4_READ);
+    reg        store_armed;
+    reg  [1:0] store_bank;
+    reg  [7:0] store_word;
+    wire       store_address_clk;
+
+    obmc_clock_gate u_gate_store_address (
+        .clk         (clk),
+        .enable      (store_state & ~store_armed),
+        .test_enable (scan_en),
+        .gated_clk   (store_address_clk)
+    );
+
+    always @(posedge store_address_clk) begin
+        store_bank <= entry[1:0];
+        store_word <= 8'd210 + {2'd0, entry[7:2]};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            store_armed <= 1'b0;
+        else
+            store_armed <= store_state & ~store_read_grant;
+    end
+
+    assign store_read_valid = store_state & store_armed;
+    assign store_read_bank  = store_bank;
+    assign store_read_word  = store_word;
 
     reg  [1:0]  read_bank;
     wire [63:0] store_data = capture_data[64*read_bank +: 64];
@@ -186,18 +212,34 @@ module obmc_part_sched (
     reg [7:0] arrived_row;
     reg [7:0] arrived_column;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire arrived_clk;
+
+    // Reset opens the gate, so that the register below is reset even
+    // when the reset starts low and never falls
+    obmc_clock_gate u_gate_arrived (
+        .clk         (clk),
+        .enable      ((arrive_valid & ~frame_start) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (arrived_clk)
+    );
+
+    always @(posedge arrived_clk or negedge rst_n) begin
         if (!rst_n) begin
-            arrived_any    <= 1'b0;
             arrived_row    <= 8'd0;
             arrived_column <= 8'd0;
-        end else if (frame_start) begin
-            arrived_any <= 1'b0;
-        end else if (arrive_valid) begin
-            arrived_any    <= 1'b1;
+        end else begin
             arrived_row    <= arrive_row;
             arrived_column <= arrive_column;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            arrived_any <= 1'b0;
+        else if (frame_start)
+            arrived_any <= 1'b0;
+        else if (arrive_valid)
+            arrived_any <= 1'b1;
     end
 
     wire phase1_stored = arrived_any & ~write_pending &
@@ -304,9 +346,6 @@ module obmc_part_sched (
         end
     endgenerate
 
-    assign range_start_load = (state == S_P1_DATA) | (state == S_W4_DATA) |
-                              ((state == S_W4_WAIT) & window4_now);
-    assign range_vector     = (state == S_W4_WAIT) ? arrive_vector : store_data;
 
     // Ranges of the phase-1 windows: luma low/high, chroma low/high, rows
     wire [49:0] window_range [0:2][0:1];
@@ -403,10 +442,10 @@ module obmc_part_sched (
     // ========================================================================
 
     reg         ctx_valid            [0:1];
-    reg  [7:0]  ctx_row              [0:1];
-    reg  [7:0]  ctx_column           [0:1];
-    reg         ctx_split_row        [0:1];
-    reg         ctx_split_column     [0:1];
+    wire [7:0]  ctx_row              [0:1];
+    wire [7:0]  ctx_column           [0:1];
+    wire        ctx_split_row        [0:1];
+    wire        ctx_split_column     [0:1];
     reg         ctx_phase1_ready     [0:1];
     reg         ctx_window4_ready    [0:1];
     reg         ctx_contained        [0:1];
@@ -416,6 +455,15 @@ module obmc_part_sched (
     wire [63:0] ctx_vector           [0:1][0:3];
     wire [95:0] ctx_list             [0:1][0:3][0:1];
 
+    // Stored vectors reach the range units from their context register, a
+    // cycle after the store read, which keeps the bank outputs off this path
+    wire        start_stored  = (state == S_P1_START) | (state == S_W4_START);
+    wire [1:0]  start_slot    = (state == S_P1_START) ? window_index : 2'd3;
+    wire [63:0] stored_vector = ctx_vector[block_context][start_slot];
+
+    assign range_start_load = start_stored | ((state == S_W4_WAIT) & window4_now);
+    assign range_vector     = (state == S_W4_WAIT) ? arrive_vector : stored_vector;
+
     wire allocate = (state == S_ALLOCATE) & ~ctx_valid[block_context];
 
     wire vector_store = (state == S_P1_DATA) | (state == S_W4_DATA) |
@@ -423,8 +471,9 @@ module obmc_part_sched (
     wire [1:0]  vector_slot = (state == S_P1_DATA) ? window_index : 2'd3;
     wire [63:0] vector_value = (state == S_W4_WAIT) ? arrive_vector : store_data;
 
-    assign vector3_write = vector_store & (vector_slot == 2'd3) & (block_context == read_context);
-    assign vector3_data  = vector_value;
+    assign vector3_write = (((state == S_W4_WAIT) & window4_now) | (state == S_W4_START)) &
+                           (block_context == read_context);
+    assign vector3_data  = (state == S_W4_WAIT) ? arrive_vector : ctx_vector[block_context][3];
 
     // Origins of the containing window: luma and chroma first tile column, first tile row
     wire [49:0] container_origin = {window_range[container][1][40:32],
@@ -439,10 +488,6 @@ module obmc_part_sched (
         if (!rst_n) begin
             for (context_index = 0; context_index < 2; context_index = context_index + 1) begin
                 ctx_valid[context_index]         <= 1'b0;
-                ctx_row[context_index]           <= 8'd0;
-                ctx_column[context_index]        <= 8'd0;
-                ctx_split_row[context_index]     <= 1'b0;
-                ctx_split_column[context_index]  <= 1'b0;
                 ctx_phase1_ready[context_index]  <= 1'b0;
                 ctx_window4_ready[context_index] <= 1'b0;
                 ctx_contained[context_index]     <= 1'b0;
@@ -452,10 +497,6 @@ module obmc_part_sched (
         end else begin
             if (allocate) begin
                 ctx_valid[block_context]         <= 1'b1;
-                ctx_row[block_context]           <= block_row;
-                ctx_column[block_context]        <= block_column;
-                ctx_split_row[block_context]     <= split_row;
-                ctx_split_column[block_context]  <= split_column;
                 ctx_phase1_ready[block_context]  <= 1'b0;
                 ctx_window4_ready[block_context] <= 1'b0;
                 ctx_contained[block_context]     <= 1'b0;
@@ -485,6 +526,39 @@ module obmc_part_sched (
     genvar slot_reference;
     generate
         for (slot_context = 0; slot_context < 2; slot_context = slot_context + 1) begin : g_context
+            wire position_clk;
+
+            obmc_clock_gate u_gate_position (
+                .clk         (clk),
+                .enable      ((allocate & (block_context == slot_context)) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (position_clk)
+            );
+
+            reg [7:0] row;
+            reg [7:0] column;
+            reg       row_split;
+            reg       column_split;
+
+            always @(posedge position_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    row          <= 8'd0;
+                    column       <= 8'd0;
+                    row_split    <= 1'b0;
+                    column_split <= 1'b0;
+                end else begin
+                    row          <= block_row;
+                    column       <= block_column;
+                    row_split    <= split_row;
+                    column_split <= split_column;
+                end
+            end
+
+            assign ctx_row[slot_context]          = row;
+            assign ctx_column[slot_context]       = column;
+            assign ctx_split_row[slot_context]    = row_split;
+            assign ctx_split_column[slot_context] = column_split;
+
             wire origin_load = decide_contained & (block_context == slot_context);
             wire origin_clk;
 
@@ -562,40 +636,12 @@ module obmc_part_sched (
     // Slot lists of the window being read
     // ========================================================================
 
+    // Lists are read in place: a context's lists stay unchanged until its
+    // block is done, and window 4 inside a phase-1 area reads that window's
     wire [1:0] load_window = ((read_window == 2'd3) & ctx_contained[read_context]) ?
                              ctx_container[read_context] : read_window;
-    wire       decide_for_reader = decide_contained & (block_context == read_context) &
-                                   read_waiting & (read_window == 2'd3);
 
-    genvar list_reference;
-    generate
-        for (list_reference = 0; list_reference < 2; list_reference = list_reference + 1) begin : g_current
-            wire snoop = token_valid & read_waiting & (token_context == read_context) &
-                         (token_window == read_window) & (token_reference == list_reference);
-            wire current_load = snoop | read_list_load | decide_for_reader;
-            wire current_clk;
-
-            obmc_clock_gate u_gate_current (
-                .clk         (clk),
-                .enable      (current_load),
-                .test_enable (scan_en),
-                .gated_clk   (current_clk)
-            );
-
-            reg [95:0] current;
-
-            always @(posedge current_clk) begin
-                if (snoop)
-                    current <= token_list;
-                else if (decide_for_reader)
-                    current <= ctx_list[block_context][container][list_reference];
-                else
-                    current <= ctx_list[read_context][load_window][list_reference];
-            end
-
-            assign current_list[96*list_reference +: 96] = current;
-        end
-    endgenerate
+    assign current_list = {ctx_list[read_context][load_window][1], ctx_list[read_context][load_window][0]};
 
     // ========================================================================
     // Own messages: requests and releases
@@ -626,7 +672,7 @@ module obmc_part_sched (
 
     obmc_clock_gate u_gate_own (
         .clk         (clk),
-        .enable      (own_load),
+        .enable      (own_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (own_clk)
     );
@@ -669,8 +715,6 @@ module obmc_part_sched (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= S_IDLE;
-            block_row     <= 8'd0;
-            block_column  <= 8'd0;
             row_mod3      <= 2'd0;
             block_context <= 1'b0;
             window_index  <= 2'd0;
@@ -683,8 +727,6 @@ module obmc_part_sched (
                 S_IDLE: begin
                     if (frame_start) begin
                         state         <= S_ALLOCATE;
-                        block_row     <= 8'd0;
-                        block_column  <= column_first;
                         row_mod3      <= 2'd0;
                     end
                 end
@@ -704,7 +746,8 @@ module obmc_part_sched (
                         state <= S_P1_ACCESS;
                 end
                 S_P1_ACCESS: state <= S_P1_DATA;
-                S_P1_DATA:   state <= S_P1_LUMA;
+                S_P1_DATA:   state <= S_P1_START;
+                S_P1_START:  state <= S_P1_LUMA;
                 S_P1_LUMA:   state <= S_P1_CHROMA;
                 S_P1_CHROMA: state <= S_P1_SEND;
                 S_P1_SEND: begin
@@ -730,7 +773,8 @@ module obmc_part_sched (
                         state <= S_W4_ACCESS;
                 end
                 S_W4_ACCESS: state <= S_W4_DATA;
-                S_W4_DATA:   state <= S_DECIDE;
+                S_W4_DATA:   state <= S_W4_START;
+                S_W4_START:  state <= S_DECIDE;
                 S_DECIDE: begin
                     state <= (contains != 3'd0) ? S_NEXT : S_P2_SEND;
                 end
@@ -742,11 +786,8 @@ module obmc_part_sched (
                 end
                 default: begin
                     block_context <= ~block_context;
-                    block_column  <= column_next;
-                    if (row_wrap) begin
-                        block_row <= block_row + 8'd1;
-                        row_mod3  <= (row_mod3 == 2'd2) ? 2'd0 : row_mod3 + 2'd1;
-                    end
+                    if (row_wrap)
+                        row_mod3 <= (row_mod3 == 2'd2) ? 2'd0 : row_mod3 + 2'd1;
                     if (row_wrap & last_row)
                         state <= S_IDLE;
                     else
@@ -758,13 +799,48 @@ module obmc_part_sched (
 
     assign requests_done = (state == S_IDLE);
 
+    // Block position
+    wire position_start = (state == S_IDLE) & frame_start;
+    wire position_clk;
+
+    obmc_clock_gate u_gate_position (
+        .clk         (clk),
+        .enable      ((position_start | (state == S_NEXT)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_row    <= 8'd0;
+            block_column <= 8'd0;
+        end else if (position_start) begin
+            block_row    <= 8'd0;
+            block_column <= column_first;
+        end else begin
+            block_column <= column_next;
+            if (row_wrap)
+                block_row <= block_row + 8'd1;
+        end
+    end
+
     // Block rows fully read free their vector-store rows
-    always @(posedge clk or negedge rst_n) begin
+    wire row_read = read_block_done & (ctx_column[read_context] == column_last);
+    wire rows_clk;
+
+    obmc_clock_gate u_gate_rows (
+        .clk         (clk),
+        .enable      ((frame_start | row_read) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rows_clk)
+    );
+
+    always @(posedge rows_clk or negedge rst_n) begin
         if (!rst_n)
             rows_done <= 8'd0;
         else if (frame_start)
             rows_done <= 8'd0;
-        else if (read_block_done & (ctx_column[read_context] == column_last))
+        else
             rows_done <= ctx_row[read_context] + 8'd1;
     end
 

@@ -1,11 +1,12 @@
 // ============================================================================
-// obmc_part_skid.v : two-entry input buffer with registered ready
+// obmc_part_skid.v : registered chain input buffer of one or two entries
 // ============================================================================
 
 `default_nettype none
 
 module obmc_part_skid #(
-    parameter WIDTH = 8
+    parameter WIDTH   = 8,
+    parameter ENTRIES = 2
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -22,16 +23,17 @@ module obmc_part_skid #(
 
     reg  [1:0]       count;
     reg  [WIDTH-1:0] entry0;
-    reg  [WIDTH-1:0] entry1;
+    wire [WIDTH-1:0] entry1;
 
     wire take = in_valid & in_ready;
     wire pop  = out_valid & out_ready;
 
-    // An empty buffer passes the input straight through
-    assign out_valid = (count != 2'd0) | take;
-    assign out_data  = (count != 2'd0) ? entry0 : in_data;
+    // The port is registered before any logic sees it
+    assign out_valid = (count != 2'd0);
+    assign out_data  = entry0;
 
-    // Occupancy
+    // Occupancy; with one entry the ready is registered, so the chain runs
+    // at half rate
     reg [1:0] count_next;
     always @(*) begin
         count_next = count;
@@ -47,18 +49,15 @@ module obmc_part_skid #(
             in_ready <= 1'b0;
         end else begin
             count    <= count_next;
-            in_ready <= (count_next != 2'd2);
+            in_ready <= (count_next < ENTRIES);
         end
     end
 
-    // Entry loads
-    wire entry0_load = ((count == 2'd0) & take & ~pop) |
+    // Head entry
+    wire entry0_load = ((count == 2'd0) & take) |
                        ((count == 2'd1) & take & pop) |
                        ((count == 2'd2) & pop);
-    wire entry1_load = (count == 2'd1) & take & ~pop;
-
     wire entry0_clk;
-    wire entry1_clk;
 
     obmc_clock_gate u_gate_entry0 (
         .clk         (clk),
@@ -67,18 +66,32 @@ module obmc_part_skid #(
         .gated_clk   (entry0_clk)
     );
 
-    obmc_clock_gate u_gate_entry1 (
-        .clk         (clk),
-        .enable      (entry1_load),
-        .test_enable (scan_en),
-        .gated_clk   (entry1_clk)
-    );
-
     always @(posedge entry0_clk)
         entry0 <= (count == 2'd2) ? entry1 : in_data;
 
-    always @(posedge entry1_clk)
-        entry1 <= in_data;
+    // Second entry
+    generate
+        if (ENTRIES > 1) begin : g_second
+            wire entry1_load = (count == 2'd1) & take & ~pop;
+            wire entry1_clk;
+
+            obmc_clock_gate u_gate_entry1 (
+                .clk         (clk),
+                .enable      (entry1_load),
+                .test_enable (scan_en),
+                .gated_clk   (entry1_clk)
+            );
+
+            reg [WIDTH-1:0] second;
+
+            always @(posedge entry1_clk)
+                second <= in_data;
+
+            assign entry1 = second;
+        end else begin : g_single
+            assign entry1 = {WIDTH{1'b0}};
+        end
+    endgenerate
 
 endmodule
 

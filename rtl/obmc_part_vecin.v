@@ -54,7 +54,8 @@ module obmc_part_vecin (
     wire [80:0] head_data;
 
     obmc_part_skid #(
-        .WIDTH (81)
+        .WIDTH   (81),
+        .ENTRIES (1)
     ) u_skid (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -110,9 +111,11 @@ module obmc_part_vecin (
     wire out_load = take_header | take_pass;
     wire out_clk;
 
+    // Reset opens the gate, so that the register below is reset even
+    // when the reset starts low and never falls
     obmc_clock_gate u_gate_out (
         .clk         (clk),
-        .enable      (out_load),
+        .enable      (out_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
@@ -142,14 +145,14 @@ module obmc_part_vecin (
 
     obmc_clock_gate u_gate_header (
         .clk         (clk),
-        .enable      (take_header),
+        .enable      (take_header | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (header_clk)
     );
 
     obmc_clock_gate u_gate_derived (
         .clk         (clk),
-        .enable      (geometry_update),
+        .enable      (geometry_update | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (derived_clk)
     );
@@ -216,14 +219,23 @@ module obmc_part_vecin (
     wire [7:0] row_base  = (row_mod3 == 2'd0) ? 8'd0 : (row_mod3 == 2'd1) ? 8'd61 : 8'd122;
     wire [7:0] entry     = row_base + column + 8'd1 - column_first;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire row_clk;
+
+    obmc_clock_gate u_gate_row (
+        .clk         (clk),
+        .enable      (take_header | take_own | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always @(posedge row_clk or negedge rst_n) begin
         if (!rst_n) begin
             current_row  <= 8'd0;
             current_mod3 <= 2'd0;
         end else if (take_header) begin
             current_row  <= 8'd0;
             current_mod3 <= 2'd0;
-        end else if (take_own) begin
+        end else begin
             current_row  <= row;
             current_mod3 <= row_mod3;
         end
@@ -234,7 +246,7 @@ module obmc_part_vecin (
 
     obmc_clock_gate u_gate_store (
         .clk         (clk),
-        .enable      (store_load),
+        .enable      (store_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (store_clk)
     );

@@ -8,82 +8,55 @@ module obmc_part_vlane (
     input  wire               clk,
     input  wire               scan_en,
     input  wire               load,
-    input  wire [1:0]         phase,
-    input  wire [1:0]         rotate,
+    input  wire [2:0]         phase_select,
+    input  wire [15:0]        operand_select,
     input  wire signed [13:0] slot0,
     input  wire signed [13:0] slot1,
     input  wire signed [13:0] slot2,
     input  wire signed [13:0] slot3,
-    input  wire               result_load,
-    output reg  [9:0]         result
+    output wire [9:0]         result
 );
 
     // ========================================================================
     // V1: row order, inner and outer products
     // ========================================================================
 
-    // Rows sit in a four-slot ring; slot (row mod 4) holds each row
-    reg signed [13:0] row0;
-    reg signed [13:0] row1;
-    reg signed [13:0] row2;
-    reg signed [13:0] row3;
-    always @(*) begin
-        case (rotate)
-            2'd0: begin
-                row0 = slot0;
-                row1 = slot1;
-                row2 = slot2;
-                row3 = slot3;
-            end
-            2'd1: begin
-                row0 = slot1;
-                row1 = slot2;
-                row2 = slot3;
-                row3 = slot0;
-            end
-            2'd2: begin
-                row0 = slot2;
-                row1 = slot3;
-                row2 = slot0;
-                row3 = slot1;
-            end
-            default: begin
-                row0 = slot3;
-                row1 = slot0;
-                row2 = slot1;
-                row3 = slot2;
-            end
-        endcase
-    end
+    // Rows sit in a four-slot ring; one-hot selects name the slot of each
+    // tap, with the rotation and the mirror of phase 3 already applied
+    function signed [13:0] pick;
+        input [3:0]         select;
+        input signed [13:0] value0;
+        input signed [13:0] value1;
+        input signed [13:0] value2;
+        input signed [13:0] value3;
+        begin
+            pick = ({14{select[0]}} & value0) | ({14{select[1]}} & value1) |
+                   ({14{select[2]}} & value2) | ({14{select[3]}} & value3);
+        end
+    endfunction
 
-    wire mirror = (phase == 2'd3);
-    wire signed [13:0] outer_near = mirror ? row3 : row0;
-    wire signed [13:0] inner_near = mirror ? row2 : row1;
-    wire signed [13:0] inner_far  = mirror ? row1 : row2;
-    wire signed [13:0] outer_far  = mirror ? row0 : row3;
+    wire signed [13:0] outer_near = pick(operand_select[3:0], slot0, slot1, slot2, slot3);
+    wire signed [13:0] inner_near = pick(operand_select[7:4], slot0, slot1, slot2, slot3);
+    wire signed [13:0] inner_far  = pick(operand_select[11:8], slot0, slot1, slot2, slot3);
+    wire signed [13:0] outer_far  = pick(operand_select[15:12], slot0, slot1, slot2, slot3);
 
-    wire signed [14:0] inner_sum = inner_near + inner_far;
-    wire signed [14:0] outer_sum = outer_near + outer_far;
+    // Terms of each phase group, summed without an intermediate carry chain
+    wire signed [20:0] near_wide  = {{7{inner_near[13]}}, inner_near};
+    wire signed [20:0] far_wide   = {{7{inner_far[13]}}, inner_far};
+    wire signed [17:0] outer_low  = {{4{outer_near[13]}}, outer_near};
+    wire signed [17:0] outer_high = {{4{outer_far[13]}}, outer_far};
 
-    reg signed [20:0] inner_term;
-    reg signed [17:0] outer_term;
-    always @(*) begin
-        case (phase)
-            2'd0: begin
-                inner_term = inner_near * 21'sd64;
-                outer_term = 18'sd0;
-            end
-            2'd2: begin
-                inner_term = (inner_sum <<< 5) + (inner_sum <<< 2);
-                outer_term = outer_sum <<< 2;
-            end
-            default: begin
-                inner_term = (inner_near <<< 6) - (inner_near <<< 3) - (inner_near <<< 1)
-                           + (inner_far <<< 4);
-                outer_term = (outer_near <<< 2) + (outer_far <<< 1);
-            end
-        endcase
-    end
+    wire signed [20:0] inner_whole = near_wide <<< 6;
+    wire signed [20:0] inner_half  = (near_wide <<< 5) + (far_wide <<< 5) + (near_wide <<< 2) + (far_wide <<< 2);
+    wire signed [20:0] inner_skew  = (near_wide <<< 6) - (near_wide <<< 3) - (near_wide <<< 1) + (far_wide <<< 4);
+    wire signed [17:0] outer_half  = (outer_low <<< 2) + (outer_high <<< 2);
+    wire signed [17:0] outer_skew  = (outer_low <<< 2) + (outer_high <<< 1);
+
+    wire signed [20:0] inner_term = ({21{phase_select[0]}} & inner_whole) |
+                                    ({21{phase_select[1]}} & inner_half) |
+                                    ({21{phase_select[2]}} & inner_skew);
+    wire signed [17:0] outer_term = ({18{phase_select[1]}} & outer_half) |
+                                    ({18{phase_select[2]}} & outer_skew);
 
     reg signed [20:0] inner_reg;
     reg signed [17:0] outer_reg;
@@ -102,26 +75,14 @@ module obmc_part_vlane (
     end
 
     // ========================================================================
-    // V2: difference, rounding and clip to 10 bits
+    // V2: difference, rounding and clip to 10 bits, summed by the caller
     // ========================================================================
 
     wire signed [21:0] sum     = inner_reg - outer_reg + 22'sd128;
     wire signed [13:0] shifted = sum[21:8];
-    wire [9:0]         clipped = shifted[13] ? 10'd0 :
-                                 (shifted > 14'sd1023) ? 10'd1023 :
-                                 shifted[9:0];
-
-    wire result_clk;
-
-    obmc_clock_gate u_gate_result (
-        .clk         (clk),
-        .enable      (result_load),
-        .test_enable (scan_en),
-        .gated_clk   (result_clk)
-    );
-
-    always @(posedge result_clk)
-        result <= clipped;
+    assign result = shifted[13] ? 10'd0 :
+                    (shifted > 14'sd1023) ? 10'd1023 :
+                    shifted[9:0];
 
 endmodule
 

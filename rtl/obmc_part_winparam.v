@@ -90,26 +90,33 @@ module obmc_part_winparam (
     // Stage 2: six-sample words and tile rows
     // ========================================================================
 
-    // Division by 6 of the offset position: halve, then multiply by 683/2048
+    // Six-sample word of the first sample, floor((x + 66) / 6) - 11, as one
+    // sum: with h = floor(x / 2) it is floor((683 h + 11) / 2048), exact over
+    // the saturated range, and the remainder needs only two bits
     wire signed [11:0] start_x    = plane ? chroma_x : luma_x;
-    wire [11:0]        offset_x   = start_x + 12'sd66;
-    wire [10:0]        halved     = offset_x[11:1];
-    wire [21:0]        scaled     = {halved, 9'd0} + {2'd0, halved, 7'd0} + {4'd0, halved, 5'd0}
-                                  + {6'd0, halved, 3'd0} + {8'd0, halved, 1'd0} + {11'd0, halved};
-    wire [9:0]         quotient   = scaled[20:11];
-    wire [10:0]        remainder  = halved - {quotient, 1'b0} - {1'b0, quotient};
-    wire signed [10:0] word_first = $signed({1'b0, quotient}) - 11'sd11;
-    wire [2:0]         offset     = {remainder[1:0], offset_x[0]};
+    wire signed [10:0] half_x     = start_x[11:1];
+    wire signed [22:0] half_wide  = {{12{half_x[10]}}, half_x};
+    wire signed [22:0] scaled     = (half_wide <<< 9) + (half_wide <<< 7) + (half_wide <<< 5) +
+                                    (half_wide <<< 3) + (half_wide <<< 1) + half_wide + 23'sd11;
+    wire signed [11:0] word_first = scaled[22:11];
+    wire [1:0]         remainder  = half_x[1:0] + word_first[1:0];
+    wire [2:0]         offset     = {remainder, start_x[0]};
 
-    // Luma needs 11 samples, chroma 14 interleaved samples
-    wire [1:0]         span       = (plane | (offset >= 3'd2)) ? 2'd2 : 2'd1;
-    wire signed [10:0] word_last  = word_first + $signed({9'd0, span});
-    wire signed [10:0] word_limit = $signed({2'd0, half_word_last});
+    // Luma needs 11 samples, chroma 14 interleaved samples; both ends of
+    // the word range are clamped with compares on the first word
+    wire               span_two   = plane | (remainder != 2'd0);
+    wire signed [11:0] word_limit = $signed({3'd0, half_word_last});
+    wire signed [11:0] limit_less = word_limit - 12'sd1;
+    wire signed [11:0] first_one  = word_first + 12'sd1;
+    wire signed [11:0] first_two  = word_first + 12'sd2;
 
-    wire [8:0] word_low  = word_first[10] ? 9'd0 :
+    wire [8:0] word_low  = word_first[11] ? 9'd0 :
                            (word_first > word_limit) ? half_word_last : word_first[8:0];
-    wire [8:0] word_high = word_last[10] ? 9'd0 :
-                           (word_last > word_limit) ? half_word_last : word_last[8:0];
+    wire [8:0] high_one  = (word_first < -12'sd1) ? 9'd0 :
+                           (word_first >= word_limit) ? half_word_last : first_one[8:0];
+    wire [8:0] high_two  = (word_first < -12'sd2) ? 9'd0 :
+                           (word_first >= limit_less) ? half_word_last : first_two[8:0];
+    wire [8:0] word_high = span_two ? high_two : high_one;
 
     // Rows of the area
     wire signed [12:0] row_limit = $signed({2'd0, height_last});
