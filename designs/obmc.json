@@ -74,7 +74,7 @@
       "+case=random +test=frames",
       "+case=edges +test=frames",
       "+case=twoframes +test=frames",
-      "+case=collide +test=frames",
+      "+case=collide +test=frames +stall=2 +pause=1500",
       "+case=burst +test=frames",
       "+case=error +test=error",
       "+case=random +test=frames +stall=2",

@@ -149,7 +149,7 @@ def case_list():
                 base_pad=0x40, seed=4)
     rand.fields = [random_field(rand.geometry, 41, 24 * 4)]
 
-    edges = Case("edges", 8, 2, latency=16, seed=5)
+    edges = Case("edges", 8, 16, latency=16, seed=5)
     edges.fields = [edge_field(edges.geometry)]
 
     two = Case("twoframes", 8, 2, latency=16, backpressure=2, seed=6)

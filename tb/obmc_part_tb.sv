@@ -66,6 +66,7 @@ module obmc_part_tb;
     logic         ring_out_valid;
     logic [7:0]   ring_out_data;
     logic [1:0]   scan_out;
+    logic         scan_mode = 1'b0;
 
     obmc_part dut (
         .clk            (clk),
@@ -73,7 +74,7 @@ module obmc_part_tb;
         .ring_clk       (ring_clk),
         .ring_rst_n     (ring_rst_n),
         .scan_en        (1'b0),
-        .scan_mode      (1'b0),
+        .scan_mode      (scan_mode),
         .scan_in        (2'd0),
         .scan_out       (scan_out),
         .part_id        (part_id),
@@ -131,6 +132,8 @@ module obmc_part_tb;
     int           fill_gap;
     int           foreign_rate;
     bit           stress;
+    bit           table_full;
+    bit           request_hold;
     bit           last_of_chain;
     int           errors;
     int           checks;
@@ -412,20 +415,38 @@ module obmc_part_tb;
     longint cycle;
     int     clk_reset_age;
     int     ring_reset_age;
+    int     clk_reset_edges;
+    int     ring_reset_edges;
 
     initial begin
-        cycle          = 0;
-        clk_reset_age  = 0;
-        ring_reset_age = 0;
+        cycle            = 0;
+        clk_reset_age    = 0;
+        ring_reset_age   = 0;
+        clk_reset_edges  = 0;
+        ring_reset_edges = 0;
     end
 
     always @(posedge clk)
         cycle <= cycle + 1;
 
-    // Every output is a register that the clk reset clears
+    // Edges since rst_n rose. Drivers that read 1 put a beat on a port for the
+    // first edge after the partition's reset synchronizer has released.
+    int release_edges;
+
+    initial
+        release_edges = 0;
+
+    always @(posedge clk)
+        release_edges <= rst_n ? release_edges + 1 : 0;
+
+    // Every output is a register that the clk reset clears. The first edge in
+    // reset is not judged, because a flop whose reset synchronizer starts low
+    // sees no reset edge in a two-state simulation until its clock ticks.
     always @(posedge clk) begin
-        clk_reset_age = rst_n ? clk_reset_age + 1 : 0;
-        if (clk_reset_age <= 2) begin
+        clk_reset_age   = rst_n ? clk_reset_age + 1 : 0;
+        clk_reset_edges = rst_n ? 0 : clk_reset_edges + 1;
+        // In scan mode the reset acts at the pin, so only the reset itself is judged
+        if (clk_reset_age <= (scan_mode ? 0 : 2) && (rst_n || clk_reset_edges >= 2)) begin
             if (vec_in_ready)
                 fail("vec_in_ready high in clk reset");
             if (pix_in_ready)
@@ -444,8 +465,9 @@ module obmc_part_tb;
     end
 
     always @(posedge ring_clk) begin
-        ring_reset_age = ring_rst_n ? ring_reset_age + 1 : 0;
-        if (ring_reset_age <= 2 && ring_out_valid)
+        ring_reset_age   = ring_rst_n ? ring_reset_age + 1 : 0;
+        ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
+        if (ring_reset_age <= 2 && (ring_rst_n || ring_reset_edges >= 2) && ring_out_valid)
             fail("ring_out_valid high in ring reset");
     end
 
@@ -642,8 +664,9 @@ module obmc_part_tb;
             last_beat_cycle = cycle;
             merged_index++;
         end
-        // The paced block gets a free pixel chain, so that its latency counts
-        if (quiet_block >= 0)
+        // The paced block gets a free pixel chain from its last vector on, so
+        // that its latency counts
+        if (quiet_block >= 0 || trigger_due())
             pix_out_ready <= 1'b1;
         else case (pixel_stall)
             0:       pix_out_ready <= 1'b1;
@@ -829,7 +852,10 @@ module obmc_part_tb;
                 end
             end
         end
-        req_out_ready <= 1'b1;
+        if (request_hold)
+            req_out_ready <= 1'b0;
+        else
+            req_out_ready <= stress ? ($urandom_range(0, 3) != 0) : 1'b1;
     end
 
     // ========================================================================
@@ -841,7 +867,8 @@ module obmc_part_tb;
         req_in_data  = '0;
     end
 
-    // Messages of a made-up east partition, passed on whole
+    // Messages of a made-up east partition, passed on whole. Under stress they
+    // come often enough to meet the partition's own requests.
     task automatic make_east_messages(input int count);
         for (int m = 0; m < count; m++) begin
             int          kind;
@@ -871,7 +898,9 @@ module obmc_part_tb;
             void'(east_pending.pop_front());
         if (req_in_valid && !req_in_ready && vector_enable) begin
             // Hold the offered beat
-        end else if (vector_enable && east_pending.size() != 0 && $urandom_range(0, 15) == 0) begin
+        end else if (east_pending.size() != 0 &&
+                     ((vector_enable && (request_hold || $urandom_range(0, stress ? 3 : 15) == 0)) ||
+                      release_edges == 1)) begin
             req_in_valid <= 1'b1;
             req_in_data  <= east_pending[0];
         end else begin
@@ -1087,8 +1116,10 @@ module obmc_part_tb;
                 if (requests[item.request].phase == 2 || !block_phase2[b])
                     block_token_cycle[b] = cycle + 1;
             end
-        end else if (clk_reset_age > 4 && vector_enable && merged_index < merged.size() && quiet_block < 0 &&
-                     !trigger_due() && foreign_rate != 0 && $urandom_range(1, foreign_rate) == 1) begin
+        end else if (foreign_rate != 0 &&
+                     (release_edges == 1 ||
+                      (clk_reset_age > 4 && vector_enable && merged_index < merged.size() && quiet_block < 0 &&
+                       !trigger_due() && $urandom_range(1, foreign_rate) == 1))) begin
             // Beats for the partition across the chain, which this one must only pass on
             logic [143:0] beat;
 
@@ -1212,6 +1243,7 @@ module obmc_part_tb;
         east_pending.delete();
         east_expected.delete();
         east_seen           = 0;
+        releases_seen       = 0;
         foreach (block_row[b]) begin
             block_vector_cycle[b]  = -1;
             block_phase1_cycle[b]  = -1;
@@ -1282,6 +1314,11 @@ module obmc_part_tb;
               $sformatf("pix_in took %0d of %0d west beats", west_next, west_beats.size()));
         $display("check requests: %0d requests, %0d releases, %0d tiles fetched, %0d cycles of lookups waiting for a free slot",
                  requests.size(), releases_seen, tiles_fetched, lookup_wait_cycles);
+
+        // A phase-2 request that finds the table full waits for its own block's
+        // phase-1 release (protocol scenario S1)
+        if (table_full)
+            check(lookup_wait_cycles > 0, "the table never ran full, so the wait for a release is untested");
         $display("check chains: %0d fill beats passed (%0d for another partition), %0d vector beats passed, %0d east beats passed",
                  fill_passed_count, foreign_beats, vector_passed_index, east_seen);
         $display("check pixels: %0d beats, %0d own blocks, %0d mismatches",
@@ -1336,30 +1373,45 @@ module obmc_part_tb;
         $display("FIGURE block_latency %0d", worst);
     endtask
 
-    // Steady state from the second block to the last one
+    // Steady state: the blocks of output rows 1 to VH-1. Row 0 fills the
+    // tables and row VH has two windows a block, so both are left out.
     task automatic report_block_cycles();
-        int     last;
+        int     first;
+        int     finish;
+        int     count;
         longint longest;
         int     longest_block;
 
-        last = blocks_per_frame() - 1;
-        if (last < 2 || block_first_cycle[1] < 0 || block_first_cycle[last] < 0) begin
+        first  = -1;
+        finish = -1;
+        count  = 0;
+        for (int b = 0; b < blocks_per_frame(); b++) begin
+            if (block_row[b] == settings.vh && finish < 0)
+                finish = b;
+            if (block_row[b] >= 1 && block_row[b] < settings.vh) begin
+                if (first < 0)
+                    first = b;
+                count++;
+            end
+        end
+        if (first < 0 || finish < 0 || count == 0 ||
+            block_first_cycle[first] < 0 || block_first_cycle[finish] < 0) begin
             fail("block cycles unmeasured");
             return;
         end
         longest       = 0;
-        longest_block = 1;
-        for (int b = 2; b <= last; b++) begin
+        longest_block = first;
+        for (int b = first + 1; b <= finish; b++) begin
             if (block_first_cycle[b] - block_first_cycle[b - 1] > longest) begin
                 longest       = block_first_cycle[b] - block_first_cycle[b - 1];
                 longest_block = b;
             end
         end
-        $display("check block cycles: longest gap %0d cycles, ahead of block (%0d,%0d) with %0d windows",
-                 longest, block_row[longest_block], block_column[longest_block],
+        $display("check block cycles: %0d blocks of rows 1 to %0d, longest gap %0d cycles, ahead of block (%0d,%0d) with %0d windows",
+                 count, settings.vh - 1, longest, block_row[longest_block], block_column[longest_block],
                  block_window_count[longest_block]);
         $display("FIGURE block_cycles %0d",
-                 int'((block_first_cycle[last] - block_first_cycle[1]) / (last - 1)));
+                 int'((block_first_cycle[finish] - block_first_cycle[first]) / count));
     endtask
 
     // ========================================================================
@@ -1368,7 +1420,7 @@ module obmc_part_tb;
 
     task automatic test_frames();
         if (!last_of_chain)
-            make_east_messages(30);
+            make_east_messages(stress ? 120 : 30);
         run_stream();
         final_checks();
         expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), "BLOCKS after the case");
@@ -1425,25 +1477,61 @@ module obmc_part_tb;
         vector_enable = 1'b1;
         wait_output(merged.size() / 2, 200.0);
 
+        // East beats held in the partition's input buffer are lost with the reset
+        if (!last_of_chain) begin
+            request_hold = 1'b1;
+            make_east_messages(4);
+            for (int k = 0; k < 200 && !(req_in_valid && !req_in_ready); k++)
+                @(posedge clk);
+            check(req_in_valid && !req_in_ready, "req_in_ready never fell with req_out held");
+        end
+
         clk_reset_assert();
+        request_hold = 1'b0;
         restart_stream();
         expect_register(part + 1, PART_BLOCKS, 32'd0, "BLOCKS in clk reset");
         expect_register(part + 1, PART_STATUS, 32'd0, "STATUS in clk reset");
         expect_register(part + 1, PART_SCRATCH, 32'h0000_ABCD, "SCRATCH in clk reset");
         expect_register(part + 1, PART_ID, 32'(part), "PART_ID in clk reset");
 
-        // The frame header is offered from within the reset on
+        // The frame header, an east request and a fill beat for another partition
+        // are offered for the first cycle after the reset
+        if (!last_of_chain)
+            make_east_messages(10);
         vector_enable = 1'b1;
         @(posedge clk);
         #(clk_period_ns * 0.61);
         rst_n = 1'b1;
-        if (!last_of_chain)
-            make_east_messages(10);
         run_stream();
         final_checks();
         expect_register(part + 1, PART_SCRATCH, 32'h0000_ABCD, "SCRATCH after clk reset");
         expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), "BLOCKS after the frame");
         $display("check clk reset: frame rerun with %0d mismatches", pixel_errors);
+        test_scan_mode_reset();
+    endtask
+
+    // With scan_mode high both resets bypass their synchronizers
+    task automatic test_scan_mode_reset();
+        scan_mode = 1'b1;
+        vector_enable = 1'b0;
+        @(posedge clk);
+        #(clk_period_ns * 0.37);
+        rst_n = 1'b0;
+        ring_reset_assert();
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.53);
+        ring_rst_n = 1'b1;
+        @(posedge clk);
+        #(clk_period_ns * 0.61);
+        rst_n = 1'b1;
+        @(posedge clk);
+        #(clk_period_ns * 0.1);
+        check(vec_in_ready === 1'b1, "vec_in_ready low one edge after a reset in scan mode");
+        expect_register(part + 1, PART_SCRATCH, 32'd0, "SCRATCH after a ring reset in scan mode");
+        expect_register(part + 1, PART_ID, 32'(part), "PART_ID after resets in scan mode");
+        expect_register(part + 1, PART_BLOCKS, 32'd0, "BLOCKS after a clk reset in scan mode");
+        scan_mode = 1'b0;
+        $display("check scan mode: both resets act at their pins");
     endtask
 
     function automatic string packet_outcome(input logic [31:0] scratch);
@@ -1472,6 +1560,19 @@ module obmc_part_tb;
               $sformatf("SCRATCH after a write at ring reset release: 0x%08h", scratch));
         expect_register(part + 1, PART_ID, 32'(part), "PART_ID after ring reset");
         $display("check ring reset: SCRATCH at default, first packet %s", packet_outcome(scratch));
+
+        // A packet that starts in the first ring cycle after the synchronizer
+        // has released is taken
+        ring_reset_assert();
+        repeat (2) @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.24);
+        ring_rst_n = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        #1.0;
+        u_ring.send_packet(1'b0, part + 1, PART_SCRATCH, 32'h5A5A_0002, 1'b1);
+        u_ring.drain(10);
+        expect_register(part + 1, PART_SCRATCH, 32'h5A5A_0002,
+                        "SCRATCH after a write in the first cycle out of ring reset");
 
         run_stream();
         final_checks();
@@ -1502,6 +1603,7 @@ module obmc_part_tb;
         part_id       = 2'(part);
         last_of_chain = (part >= 2);
         stress        = $test$plusargs("stress");
+        table_full    = $test$plusargs("full");
 
         load_case();
         void'(read_hex({case_dir, "/memory.hex"}, words, addresses));

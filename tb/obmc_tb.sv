@@ -57,6 +57,7 @@ module obmc_tb;
     logic         ring_out_valid;
     logic [7:0]   ring_out_data;
     logic [9:0]   scan_out;
+    logic         scan_mode = 1'b0;
 
     obmc dut (
         .clk            (clk),
@@ -85,7 +86,7 @@ module obmc_tb;
         .ring_out_valid (ring_out_valid),
         .ring_out_data  (ring_out_data),
         .scan_en        (1'b0),
-        .scan_mode      (1'b0),
+        .scan_mode      (scan_mode),
         .scan_in        (10'd0),
         .scan_out       (scan_out)
     );
@@ -148,20 +149,28 @@ module obmc_tb;
     longint cycle;
     int     clk_reset_age;
     int     ring_reset_age;
+    int     clk_reset_edges;
+    int     ring_reset_edges;
 
     initial begin
-        cycle          = 0;
-        clk_reset_age  = 0;
-        ring_reset_age = 0;
+        cycle            = 0;
+        clk_reset_age    = 0;
+        ring_reset_age   = 0;
+        clk_reset_edges  = 0;
+        ring_reset_edges = 0;
     end
 
     always @(posedge clk)
         cycle <= cycle + 1;
 
-    // No port takes a transfer while its domain is in reset
+    // No port takes a transfer while its domain is in reset. The first edge in
+    // reset is not judged, because a flop whose reset synchronizer starts low
+    // sees no reset edge in a two-state simulation until its clock ticks.
     always @(posedge clk) begin
-        clk_reset_age = rst_n ? clk_reset_age + 1 : 0;
-        if (clk_reset_age <= 2) begin
+        clk_reset_age   = rst_n ? clk_reset_age + 1 : 0;
+        clk_reset_edges = rst_n ? 0 : clk_reset_edges + 1;
+        // In scan mode the reset acts at the pin, so only the reset itself is judged
+        if (clk_reset_age <= (scan_mode ? 0 : 2) && (rst_n || clk_reset_edges >= 2)) begin
             if (vec_ready)
                 fail("vec_ready high in clk reset");
             if (axi_arvalid)
@@ -176,8 +185,9 @@ module obmc_tb;
     end
 
     always @(posedge ring_clk) begin
-        ring_reset_age = ring_rst_n ? ring_reset_age + 1 : 0;
-        if (ring_reset_age <= 2 && ring_out_valid)
+        ring_reset_age   = ring_rst_n ? ring_reset_age + 1 : 0;
+        ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
+        if (ring_reset_age <= 2 && (ring_rst_n || ring_reset_edges >= 2) && ring_out_valid)
             fail("ring_out_valid high in ring reset");
     end
 
@@ -189,6 +199,9 @@ module obmc_tb;
     int     vector_next;
     int     vector_gap_left;
     int     vector_gap;
+    int     vector_pause;
+    int     pause_left;
+    int     paused_at;
 
     initial begin
         vec_valid       = 1'b0;
@@ -197,7 +210,17 @@ module obmc_tb;
         vector_next     = 0;
         vector_gap_left = 0;
         vector_gap      = 0;
+        vector_pause    = 0;
+        pause_left      = 0;
+        paused_at       = -1;
     end
+
+    // With +pause=N the stream stops for N cycles ahead of partition 3's first
+    // own column in every row, so that partition 2 runs well ahead of it
+    function automatic bit pause_due();
+        return vector_pause > 0 && vector_next < vectors.size() && paused_at != vector_next &&
+               vector_next % settings.vw == 3 * (settings.vw / 4);
+    endfunction
 
     always @(posedge clk) begin
         if (vec_valid && vec_ready) begin
@@ -206,7 +229,13 @@ module obmc_tb;
         end else if (!vec_valid && vector_gap_left > 0) begin
             vector_gap_left--;
         end
-        if (vector_enable && vector_next < vectors.size() && vector_gap_left == 0) begin
+        if (vector_enable && pause_due() && !(vec_valid && !vec_ready)) begin
+            pause_left = vector_pause;
+            paused_at  = vector_next;
+        end else if (pause_left > 0) begin
+            pause_left--;
+        end
+        if (vector_enable && vector_next < vectors.size() && vector_gap_left == 0 && pause_left == 0) begin
             vec_valid <= 1'b1;
             vec_data  <= vectors[vector_next][63:0];
         end else begin
@@ -218,6 +247,8 @@ module obmc_tb;
         vector_enable   = 1'b0;
         vector_next     = first;
         vector_gap_left = 0;
+        pause_left      = 0;
+        paused_at       = -1;
     endtask
 
     // ========================================================================
@@ -430,35 +461,42 @@ module obmc_tb;
                  frames, pixel_index, pixel_errors);
     endtask
 
-    // Cycles per block of one partition between its first and last block
+    // Steady state of each partition: its blocks of output rows 1 to VH-1.
+    // Row 0 fills the tables and row VH has two windows a block, so both are left out.
     task automatic report_block_cycles();
         int     worst;
         int     blocks_per_row;
         longint first;
-        longint last;
+        longint finish;
         int     count;
         int     value;
+        int     row;
 
         worst          = 0;
         blocks_per_row = settings.vw + 1;
         for (int p = 0; p < 4; p++) begin
-            first = -1;
-            last  = -1;
-            count = 0;
-            for (int b = 0; b < (settings.vh + 1) * blocks_per_row && b < block_start.size(); b++) begin
+            first  = -1;
+            finish = -1;
+            count  = 0;
+            for (int b = blocks_per_row; b < (settings.vh + 1) * blocks_per_row && b < block_start.size(); b++) begin
                 if (owner_of(output_column(b % blocks_per_row, settings.vw), settings.vw) != p)
                     continue;
+                row = b / blocks_per_row;
+                if (row == settings.vh) begin
+                    finish = block_start[b];
+                    break;
+                end
                 if (first < 0)
                     first = block_start[b];
-                last = block_start[b];
                 count++;
             end
-            if (count < 2) begin
-                fail($sformatf("block cycles of partition %0d: %0d blocks seen", p, count));
+            if (first < 0 || finish < 0 || count == 0) begin
+                fail($sformatf("block cycles of partition %0d unmeasured: %0d blocks seen", p, count));
                 continue;
             end
-            value = int'((last - first) / (count - 1));
-            $display("partition %0d: %0d blocks, %0d cycles a block", p, count, value);
+            value = int'((finish - first) / count);
+            $display("partition %0d: %0d blocks of rows 1 to %0d, %0d cycles a block", p, count,
+                     settings.vh - 1, value);
             if (value > worst)
                 worst = value;
         end
@@ -640,14 +678,35 @@ module obmc_tb;
         clk_reset_release();
         finish_frames(1, 32'd0);
         $display("check clk reset, pending START: %0d beats, %0d mismatches", pixel_index, pixel_errors);
+        test_scan_mode_reset();
     endtask
 
-    function automatic string packet_outcome(input logic [31:0] scratch);
-        return (scratch == 32'd0) ? "dropped" : "taken";
-    endfunction
+    // With scan_mode high every reset synchronizer is bypassed
+    task automatic test_scan_mode_reset();
+        scan_mode = 1'b1;
+        clk_reset_assert();
+        ring_reset_assert();
+        ring_reset_release();
+        clk_reset_release();
+        @(posedge clk);
+        #(clk_period_ns * 0.1);
+        check(axi_rready === 1'b1, "axi_rready low one edge after a clk reset in scan mode");
+        expect_register(0, TOP_REF0_LUMA, 32'd0, "REF0_LUMA after a ring reset in scan mode");
+        expect_register(0, TOP_FRAMES, 32'd0, "FRAMES after a clk reset in scan mode");
+        for (int p = 0; p < 4; p++) begin
+            expect_register(p + 1, PART_ID, 32'(p), $sformatf("PART_ID of partition %0d in scan mode", p));
+            expect_register(p + 1, PART_BLOCKS, 32'd0,
+                            $sformatf("BLOCKS of partition %0d after a clk reset in scan mode", p));
+        end
+        scan_mode = 1'b0;
+        $display("check scan mode: every reset acts at its pin");
+    endtask
 
     task automatic test_ring_reset();
+        localparam logic [31:0] FIRST_VALUE = 32'h0003_0A0C;
+        logic [31:0] geometry;
         logic [31:0] scratch;
+        bit          taken;
 
         program_unit();
         u_ring.write_register(1, PART_SCRATCH, 32'h0000_1234);
@@ -661,26 +720,49 @@ module obmc_tb;
         u_ring.send_packet(1'b0, 2, PART_SCRATCH, 32'h0BAD_0BAD);
         repeat (3) @(posedge ring_clk);
 
-        // A packet in the first ring cycle after the reset is either taken whole or dropped
+        // A write to every node in the first ring cycle after the reset is taken
+        // whole by all of them or dropped by the top node
         @(posedge ring_clk);
         #(RING_PERIOD_NS * 0.53);
         ring_rst_n = 1'b1;
-        u_ring.send_packet(1'b0, 1, PART_SCRATCH, 32'h5A5A_0001, 1'b1);
+        u_ring.send_packet(1'b0, 7, TOP_GEOMETRY, FIRST_VALUE, 1'b1);
         u_ring.drain(20);
 
+        u_ring.read_register(0, TOP_GEOMETRY, geometry);
+        taken = (geometry == FIRST_VALUE);
+        checks++;
+        if (!taken && geometry != TOP_GEOMETRY_DEFAULT)
+            fail($sformatf("GEOMETRY after ring reset: 0x%08h, default 0x%08h or 0x%08h from the first packet",
+                           geometry, TOP_GEOMETRY_DEFAULT, FIRST_VALUE));
+        for (int p = 0; p < 4; p++) begin
+            u_ring.read_register(p + 1, PART_SCRATCH, scratch);
+            checks++;
+            if (scratch != (taken ? FIRST_VALUE : 32'd0))
+                fail($sformatf("SCRATCH of partition %0d after ring reset: 0x%08h with the first packet %s at the top",
+                               p, scratch, taken ? "taken" : "dropped"));
+        end
         expect_register(0, TOP_ID, TOP_ID_VALUE, "ID after ring reset");
-        expect_register(0, TOP_GEOMETRY, TOP_GEOMETRY_DEFAULT, "GEOMETRY after ring reset");
         expect_register(0, TOP_REF0_LUMA, 32'd0, "REF0_LUMA after ring reset");
         expect_register(0, TOP_REF0_CHROMA, 32'd0, "REF0_CHROMA after ring reset");
         expect_register(0, TOP_REF1_LUMA, 32'd0, "REF1_LUMA after ring reset");
         expect_register(0, TOP_REF1_CHROMA, 32'd0, "REF1_CHROMA after ring reset");
         expect_register(0, TOP_CONTROL, 32'd0, "CONTROL after ring reset");
-        expect_register(2, PART_SCRATCH, 32'd0, "SCRATCH of partition 1 after ring reset");
-        expect_register(4, PART_SCRATCH, 32'd0, "SCRATCH of partition 3 after ring reset");
-        u_ring.read_register(1, PART_SCRATCH, scratch);
-        check(scratch == 32'd0 || scratch == 32'h5A5A_0001,
-              $sformatf("SCRATCH of partition 0 after a write at ring reset release: 0x%08h", scratch));
-        $display("check ring reset: registers at defaults, first packet %s", packet_outcome(scratch));
+        $display("check ring reset: registers at defaults, first packet %s", taken ? "taken" : "dropped");
+
+        // A packet that starts in the first ring cycle after the synchronizers
+        // have released is taken by every node
+        ring_reset_assert();
+        repeat (2) @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.24);
+        ring_rst_n = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        #1.0;
+        u_ring.send_packet(1'b0, 7, TOP_GEOMETRY, FIRST_VALUE, 1'b1);
+        u_ring.drain(20);
+        expect_register(0, TOP_GEOMETRY, FIRST_VALUE, "GEOMETRY after a write in the first cycle out of ring reset");
+        for (int p = 0; p < 4; p++)
+            expect_register(p + 1, PART_SCRATCH, FIRST_VALUE,
+                            $sformatf("SCRATCH of partition %0d after a write in the first cycle out of ring reset", p));
 
         // The frame runs on with the configuration it copied
         finish_frames(1, 32'd0);
@@ -714,10 +796,12 @@ module obmc_tb;
         vector_gap  = settings.vector_gap;
         pixel_stall = settings.pixel_stall;
         void'($value$plusargs("stall=%d", pixel_stall));
+        void'($value$plusargs("pause=%d", vector_pause));
         check(vectors.size() == settings.vw * settings.vh * settings.frames, "vectors.hex length");
         check(expected.size() == frame_beats * settings.frames, "expected.hex length");
-        $display("run: case %s, test %s, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns",
-                 case_name, test_name, settings.vw, settings.vh, settings.frames, clk_period_ns);
+        $display("run: case %s, test %s, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns, pixel stall %0d, vector pause %0d",
+                 case_name, test_name, settings.vw, settings.vh, settings.frames, clk_period_ns,
+                 pixel_stall, vector_pause);
 
         // Every ring node delays the stream by one ring cycle
         u_ring.expected_delay = 5;

@@ -46,8 +46,15 @@ module obmc_tb_ring_master (
     // Monitor
     // ========================================================================
 
+    // Judged from the second edge in reset on, as the benches do
+    int reset_edges;
+
+    initial
+        reset_edges = 0;
+
     always @(posedge ring_clk) begin
-        if (!ring_rst_n && ring_out_valid) begin
+        reset_edges = ring_rst_n ? 0 : reset_edges + 1;
+        if (!ring_rst_n && reset_edges >= 2 && ring_out_valid) begin
             $error("ring: ring_out_valid high in ring reset at %0.2f ns", $realtime);
             errors++;
         end
