@@ -65,6 +65,7 @@ coarse_cells: true
 clock: $(quoted "${clocks[@]}")
 control_rule: off
 constants: $constants
+reset: {rst_n: 0, ring_rst_n: 0}
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $budget
