@@ -25,6 +25,44 @@ module obmc_merge (
 );
 
     // ------------------------------------------------------------------------
+    // Frame settings beside the port
+    // ------------------------------------------------------------------------
+    // The start pulse and the geometry come from the ring node in the west
+    // strip. The merger keeps its own copy and starts one cycle later, long
+    // before the first block arrives, so that its block order has no path
+    // across the die.
+    reg        start_local;
+    reg [7:0]  width_local;
+    reg [7:0]  height_local;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_local <= 1'b0;
+        end else begin
+            start_local <= frame_start;
+        end
+    end
+
+    wire settings_clk;
+
+    obmc_clock_gate u_gate_settings (
+        .clk         (clk),
+        .enable      (frame_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            width_local  <= 8'd0;
+            height_local <= 8'd0;
+        end else begin
+            width_local  <= frame_width;
+            height_local <= frame_height;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Input block order
     // ------------------------------------------------------------------------
     reg        in_active;
@@ -42,12 +80,12 @@ module obmc_merge (
     assign north_ready = in_active & space & in_north;
 
     wire       last_beat  = (in_beat == 5'd31);
-    wire       last_block = (in_block == frame_width);
-    wire       last_row   = (in_row == frame_height);
+    wire       last_block = (in_block == width_local);
+    wire       last_row   = (in_row == height_local);
 
     // the block after the row's last group is column VW from the north chain
     wire [7:0] next_block = in_block + 8'd1;
-    wire       next_north = (next_block == frame_width) | next_block[0];
+    wire       next_north = (next_block == width_local) | next_block[0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -56,7 +94,7 @@ module obmc_merge (
             in_beat   <= 5'd0;
             in_block  <= 8'd0;
             in_row    <= 8'd0;
-        end else if (frame_start) begin
+        end else if (start_local) begin
             in_active <= 1'b1;
             in_north  <= 1'b0;
             in_beat   <= 5'd0;
@@ -154,8 +192,8 @@ module obmc_merge (
     reg [7:0]  out_block;
     reg [7:0]  out_row;
 
-    wire       out_last = (out_beat == 5'd31) & (out_block == frame_width) &
-                          (out_row == frame_height);
+    wire       out_last = (out_beat == 5'd31) & (out_block == width_local) &
+                          (out_row == height_local);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -166,7 +204,7 @@ module obmc_merge (
             frame_done <= 1'b0;
         end else begin
             frame_done <= 1'b0;
-            if (frame_start) begin
+            if (start_local) begin
                 out_active <= 1'b1;
                 out_beat   <= 5'd0;
                 out_block  <= 8'd0;
@@ -174,7 +212,7 @@ module obmc_merge (
             end else if (pop & out_active) begin
                 out_beat <= out_beat + 5'd1;
                 if (out_beat == 5'd31) begin
-                    if (out_block == frame_width) begin
+                    if (out_block == width_local) begin
                         out_block <= 8'd0;
                         out_row   <= out_row + 8'd1;
                     end else begin
