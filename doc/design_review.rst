@@ -34,7 +34,7 @@ that covers it. Bench runs are named as the sign-off command names them
        reserved words of each bank and paces itself with two-phase requests
        on the westward request chain. ``vec_ready`` follows the partitions'
        room.
-     - top bench ``case=still,test=frame`` (first block row and frame),
+     - top bench ``case=still,test=frames`` (first block row and frame),
        ``case=pan,test=workload`` (block_cycles)
    * - R2
      - Tiles made for one block's window need about 84 beats a block in a
@@ -50,7 +50,8 @@ that covers it. Bench runs are named as the sign-off command names them
      - serious
      - ``LANES`` counts final samples and the horizontal stage is 11/8 as
        wide.
-     - partition bench ``case=pan,test=workload`` (block_cycles)
+     - partition bench ``case=pan,test=workload,part=3,stall=0,latency=1``
+       (block_cycles)
    * - R4
      - The output grid is 241 x 136 but the vector field 240 x 135, so edge
        blocks never start, and partition 3's extra block shifts the chain
@@ -58,14 +59,14 @@ that covers it. Bench runs are named as the sign-off command names them
      - serious
      - The intake emits the replicated column and row. The chain merges and
        the merger count blocks from the frame geometry.
-     - top bench ``case=still,test=frame``, ``case=twoframes,test=frame``
+     - top bench ``case=still,test=frames``, ``case=twoframes,test=frames``
    * - R5
      - A vector of -2.25 pixels in column 0 reads the last sample of the row
        above, and row 0's halo reads before the plane's base address.
      - serious
      - Tile areas are clamped to the frame and every sample read is clamped
        (edge repetition).
-     - top bench ``case=edges,test=frame``
+     - top bench ``case=edges,test=frames``
    * - R6
      - Replicated edge windows took the block's own last vector, so the
        first request could not be prepared and 376 blocks a frame missed the
@@ -73,7 +74,9 @@ that covers it. Bench runs are named as the sign-off command names them
      - moderate
      - A replicated window has the same patch as the window it copies, so
        its weight is folded into that window.
-     - partition bench runs on edge blocks (block_latency in every run)
+     - partition bench ``case=edges,test=latency,part=3,stall=0`` and
+       ``case=edges,test=latency,part=0,stall=0`` (block_latency in every
+       run)
    * - R7
      - 44 fill beats arrive back to back at banks that the read path uses
        176 of 256 cycles, and about 30 beats find no write cycle.
@@ -81,7 +84,8 @@ that covers it. Bench runs are named as the sign-off command names them
      - Fill writes take priority at the banks, the read path runs ahead
        through a short buffer, at most 8 bursts are outstanding for each
        partition, and a token acts only after every older beat is written.
-     - top bench ``case=burst,test=frame``
+     - top bench ``case=burst,test=frames``, partition bench
+       ``case=burst,test=frames,part=0,stress``
    * - R8
      - Two facing SRAM pairs side by side need 1,569 um in a 1,420 um
        partition, and a 30 um capture channel cannot carry 280 wires.
@@ -117,8 +121,8 @@ that covers it. Bench runs are named as the sign-off command names them
      - minor
      - Hold at every corner, the fixed first beat, and the cell count of
        the first synthesis.
-     - hold at every corner, partition bench block_latency, first
-       synthesis record
+     - hold at every corner (not run yet), partition bench block_latency,
+       first synthesis (run 01)
    * - C1
      - Four motions meet at a block. Each window needs 16 tiles per
        reference, 64 in all against 52 slots. The first request holds 48
@@ -126,8 +130,10 @@ that covers it. Bench runs are named as the sign-off command names them
      - serious
      - Each request's slots are released once its windows have been read,
        not at block end, so the phase-1 windows make room for window 4.
-     - top bench ``case=collide,test=frames``, partition bench
-       ``case=collide,test=frames,part=0,stress``, protocol model S1
+     - top bench ``case=collide,test=frames,stall=2,pause=1500``, partition
+       bench ``case=collide,test=frames,part=2,full`` (the table runs full
+       and phase 2 waits 563 cycles for the phase-1 release), protocol model
+       S1
    * - C2
      - One oldest-first queue across partitions: partition 0's request
        waits for slots held by a block that waits for the merger, which
@@ -135,7 +141,9 @@ that covers it. Bench runs are named as the sign-off command names them
      - serious
      - One table, lookup pipeline and queue per partition and reference.
        Releases are always accepted.
-     - protocol model S2, top bench ``case=random,test=frames``
+     - protocol model S2, top bench ``case=collide,test=frames,stall=2,pause=1500``
+       (partition 3's vectors held back every row, so partition 2 runs ahead
+       with a full table under pixel stalls)
    * - C3
      - One shared scheduler needs 128 lookups a block against the 64
        cycles that four partitions leave it.
@@ -155,7 +163,7 @@ that covers it. Bench runs are named as the sign-off command names them
        needs tiles outside the phase-1 areas that happen to be resident,
        the count still starts at the token. That case is open.
      - partition bench ``case=pan,test=latency,part=3,stall=0`` and the
-       edge-block runs (block_latency)
+       edge-block runs (block_latency 18, limit 18)
    * - C5
      - The scheduler allocates any free slot, but nothing tells the
        partition which slot holds a tile.
@@ -169,17 +177,18 @@ that covers it. Bench runs are named as the sign-off command names them
        first one's write and take the same slot (protocol model).
      - serious
      - The free-slot search skips every slot that stage 2 or 3 names.
-     - protocol model ``lookup_plan``; top bench ``case=still,test=frames``
-       (a block's first lookups miss back to back)
+     - protocol model ``lookup_plan``; the lookup pipeline's unit bench
+       (16 misses in consecutive cycles); every top bench run (104 to 143
+       back-to-back misses a run)
    * - S4
      - A hit on a slot that stage 2 is giving to another key reads the
        evicted tile (protocol model).
      - serious
      - Such a hit is taken as a miss through a mask of the slots being
        allocated, which gives the outcome of a stall and a new read.
-     - protocol model ``lookup_plan`` (with a stall), a unit run of the
-       lookup pipeline that forces S4 in both references; top bench
-       ``case=random,test=frames``
+     - protocol model ``lookup_plan`` (with a stall); the lookup pipeline's
+       unit bench (``make bench-units``), which forces S4 with stage 2 and
+       with stage 3 allocating. No top bench run reaches S4 from the ports.
    * - A1
      - The registers that the plan's cell estimate leaves out (tile tables,
        block accumulator, slot lists, filter rows, output buffer) need an

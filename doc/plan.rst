@@ -480,7 +480,10 @@ netlist changes leave the outline as it is.
 
 The SRAM pairs are stacked against the south edge, reference 0 on the edge.
 The lower SRAM of each pair is mirrored, so that both face a capture channel
-of 50.9 um whose wires leave through its two ends on Metal3 and Metal5. The
+of 64 um whose wires leave through its two ends on Metal3 and Metal5. The
+plan's 50 um channel left too few tracks at the channel ends once Metal1 to
+Metal4 are blocked over the macros and a quarter of Metal5 is reserved, and
+global routing could not finish (run 06). The
 256 capture registers are placed beside the SRAM data pins. The chain ports
 lie on the west and east edges at equal heights above the SRAM block, on
 Metal3 at a 0.84 um pitch, and the clock, reset, scan and identity pins lie

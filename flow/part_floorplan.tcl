@@ -29,7 +29,8 @@ set utilization    0.62
 # The partitions are nearly square (PART_ASPECT, width over height), so
 # that the top, whose west strip takes the full height, keeps about 1.6:1.
 set aspect         $::env(PART_ASPECT)
-set channel        50.0
+# Capture channel height between the SRAMs of a pair (PART_CHANNEL)
+set channel        $::env(PART_CHANNEL)
 
 # Core margins on the row and site grids
 set margin_x  [expr {10 * $site_width}]

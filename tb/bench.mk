@@ -101,3 +101,22 @@ bench-top: $(BENCH_DIR)/top/obj/bench
 
 bench-part: $(BENCH_DIR)/part/obj/bench
 	$(call run_bench,part,$(PART_RUNS))
+
+# ============================================================================
+# Unit bench of the lookup pipeline
+# ============================================================================
+# Forces protocol scenarios S3 and S4 on one table, which the top bench can't
+# place from the ports, and checks every token entry against the allocations.
+UNIT_DIR := $(BENCH_DIR)/unit
+
+.PHONY: bench-units
+bench-units:
+	@mkdir -p $(UNIT_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module obmc_fetch_table_tb --Mdir $(UNIT_DIR)/obj -o fetch_table \
+	    tb/unit/obmc_fetch_table_tb.sv rtl/obmc_fetch_table.v rtl/obmc_clock_gate.v $(BENCH_CELLS) \
+	    > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
+	$(UNIT_DIR)/obj/fetch_table > $(UNIT_DIR)/fetch_table.log 2>&1; \
+	grep -E "^S4 events|^third request" $(UNIT_DIR)/fetch_table.log; \
+	grep -qx "LOOKUP PASS" $(UNIT_DIR)/fetch_table.log || { tail -20 $(UNIT_DIR)/fetch_table.log; exit 1; }
+	@echo "bench-units: lookup pipeline scenarios passed"
