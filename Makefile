@@ -30,12 +30,14 @@ help:
 	@echo "make logic-checks  equivalence, reset X simulation and scan flush of both levels"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make pictures   reduced layout pictures for doc/images"
 
 # ----------------------------------------------------------------------------
 # Sign-off function checks
 # ----------------------------------------------------------------------------
 # Each level runs in its own output folder, since a run empties its folder.
-FUNCTION_CHECKS ?= lock,design,bench
+# Mutants run since both benches pass; coverage joins at RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function: $(addprefix function-,$(LEVELS))
 
@@ -75,8 +77,19 @@ flow-checks: part-flow-checks top-flow-checks
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-selftest check-scripts route-gate-bad part-clock-report-bad function flow flow-checks early \
+ci: model-selftest check-scripts route-gate-bad part-clock-report-bad bench-units function flow flow-checks early \
     floorplan-check part-route part-route-gate part-clock-report logic-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the documents
+# ----------------------------------------------------------------------------
+# Reduced copies of the stage pictures, made with ImageMagick's convert
+.PHONY: pictures
+pictures: top-picture part-picture part-route-picture
+	@mkdir -p doc/images
+	convert $(TOP_BUILD)/placed.png -resize 640x -colors 64 doc/images/obmc_placed.png
+	convert $(PART_BUILD)/placed.png -resize 480x -colors 64 doc/images/obmc_part_placed.png
+	convert $(ROUTE_BUILD)/routed.png -resize 480x -colors 64 doc/images/obmc_part_routed.png

@@ -22,7 +22,14 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 04    obmc_part    placement              +0.365    0.000     -         -           -      2.522 mm2
 04    obmc         global route           -0.013    -0.013    -         0           -      13.411 mm2
 05    obmc_part    detailed route         +0.133    0.000     +0.092    44 edges    0      1,677,940 um2
+06    both         benches and mutants    -         -         -         -           -      -
+07    obmc_part    global route           -0.396    -17.168   +0.100    2 edges     -      2.575 mm2
+08    obmc_part    detailed route         -0.167    -2.233    +0.096    -           0      2.575 mm2
+08    obmc         global route           -0.489    -15.418   -         1 edge      -      13.593 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
-Run 05's overflow is the global route's, cleared by the detailed router.
-Its area counts cells and SRAMs.
+The overflow of runs 05, 07 and 08 is the global route's, which the detailed
+router cleared. Run 05's area counts cells and SRAMs, the others the die.
+Global-route slack is the estimate on global routes after their repair; run
+05 showed it 0.3 to 1.7 ns worse than the extracted slack of the same
+netlist.
