@@ -11,6 +11,7 @@ include model/murphi/murphi.mk
 include tb/bench.mk
 include flow/part.mk
 include flow/route.mk
+include flow/eco.mk
 include flow/top.mk
 include tools/checks.mk
 
@@ -26,7 +27,8 @@ help:
 	@echo "make flow       both levels from synthesis through placement"
 	@echo "make flow-checks  placed levels: constraints, macros, supplies, connections"
 	@echo "make early      sign-off early checks on each placed level"
-	@echo "make part-route partition clock tree and routing, with its gate and clock report"
+	@echo "make part-route partition clock tree and routing"
+	@echo "make part-eco   ECO round on the routed partition, with its gate and clock report"
 	@echo "make logic-checks  equivalence, reset X simulation and scan flush of both levels"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make cases      regenerate tests/cases from the reference model"
@@ -78,7 +80,7 @@ flow-checks: part-flow-checks top-flow-checks
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: model-selftest check-scripts route-gate-bad part-clock-report-bad bench-units function flow flow-checks early \
-    floorplan-check part-route part-route-gate part-clock-report logic-checks
+    floorplan-check part-eco part-eco-gate part-eco-clock-report logic-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci

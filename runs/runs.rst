@@ -26,6 +26,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 07    obmc_part    global route           -0.396    -17.168   +0.100    2 edges     -      2.575 mm2
 08    obmc_part    detailed route         -0.167    -2.233    +0.096    -           0      2.575 mm2
 08    obmc         global route           -0.489    -15.418   -         1 edge      -      13.593 mm2
+09    obmc_part    ECO on routed          +0.053    0.000     +0.096    -           0      2.575 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed

@@ -27,7 +27,7 @@ and 0.2 ns setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 6.45 ns, slack at least 0 | placed +0.262 ns; routed -0.167 ns, hold +0.096 ns (router extraction) | 08 |
+| Core clock, partition | 6.45 ns, slack at least 0 | placed +0.262 ns; routed and ECO +0.053 ns, hold +0.096 ns (router's extraction, not sign-off) | 08, 09 |
 | Core clock, top | 6.45 ns, slack at least 0 | placed -0.236 ns; global route -0.489 ns | 08 |
 | Block rate | at most 256 cycles a block | partition 237; top bench 314 (partition 3: 237) | 06 |
 | First-sample latency | at most 18 cycles | 18 | 06 |
@@ -60,8 +60,9 @@ Open items, each with its figure and cause, stand in
   partition 3 itself takes 237 cycles a block.
 - Mutants: 25 of 30 in the partition and 22 of 30 (12 of 20 control) at the
   top, against bars of 26 and 14.
-- The routed partition misses setup by 0.167 ns in its range unit and has
-  58 clock-layer pin jogs.
+- The routed partition meets setup after one ECO round by only 0.053 ns on
+  the router's own timing, which a session of our own did not reproduce
+  (run 09), and has 58 clock-layer pin jogs.
 - Latency is 18 cycles, exactly the limit, and holds from the vector only
   when window 4 lies inside a phase-1 window's tile area.
 
