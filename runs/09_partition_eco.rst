@@ -31,8 +31,13 @@ Stage run time              83 s (detail)        24 s
 
 A second run wrote the same DEF byte for byte, and a check-only route of
 the filled database found no violation. The margin is thin (+0.053 ns).
-Not checked: sign-off timing on the ECO database. An OpenROAD session of
-our own reading the DEF and SPEF with the project's constraints read
--1.22 ns on both databases alike; the difference from the router's own
-report was not followed up, so the routed slack rests on the router's
-extraction and timing setup until a sign-off slack run.
+The sign-off command's slack check then ran on the ECO database
+(``signoff run signoff/obmc_part.toml --only slack``, 194 s). It passed 38
+of its 39 items: hold in both modes at every corner (worst +0.051 ns) and
+setup in shift mode. Setup in func mode at the slow corner misses by
+0.114 ns at 36 of 27,844 endpoints (1.849 ns in all), from
+``u_sched.state`` to the range unit's ``luma_x``. The router's own timing
+read +0.053 ns on the same database, so the ECO round repaired against a
+milder timing than sign-off's. An OpenROAD session of our own read -1.22 ns
+on both databases; that setup was not reconciled either. The next round
+should repair against sign-off's parasitics, as the sign-off notes advise.

@@ -27,10 +27,12 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 08    obmc_part    detailed route         -0.167    -2.233    +0.096    -           0      2.575 mm2
 08    obmc         global route           -0.489    -15.418   -         1 edge      -      13.593 mm2
 09    obmc_part    ECO on routed          +0.053    0.000     +0.096    -           0      2.575 mm2
+09    obmc_part    sign-off slack check   -0.114    -1.849    +0.051    -           -      2.575 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
 router cleared. Run 05's area counts cells and SRAMs, the others the die.
 Global-route slack is the estimate on global routes after their repair; run
 05 showed it 0.3 to 1.7 ns worse than the extracted slack of the same
-netlist.
+netlist. Run 09's first row is the router's own timing, its second the
+sign-off command's slack check on the same database.

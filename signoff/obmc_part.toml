@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/obmc_part/synth.v"
-def   = "build/obmc_part/final.def"
+def   = "build/obmc_part_route/10_eco.def"
 gds   = "build/obmc_part/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ and 0.2 ns setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 6.45 ns, slack at least 0 | placed +0.262 ns; routed and ECO +0.053 ns, hold +0.096 ns (router's extraction, not sign-off) | 08, 09 |
+| Core clock, partition | 6.45 ns, slack at least 0 | placed +0.262 ns; after routing and ECO, sign-off slack -0.114 ns setup (36 endpoints), +0.051 ns hold | 08, 09 |
 | Core clock, top | 6.45 ns, slack at least 0 | placed -0.236 ns; global route -0.489 ns | 08 |
 | Block rate | at most 256 cycles a block | partition 237; top bench 314 (partition 3: 237) | 06 |
 | First-sample latency | at most 18 cycles | 18 | 06 |
@@ -40,13 +40,13 @@ and 0.2 ns setup uncertainty.
 | Manufacturability rules | 0 exceptions | partition routed 0 / 0 / 58; top placed 0 / 0 / (trunk unrouted) | 08 |
 | Router DRC | 0 | partition 0; top not routed | 08 |
 | Static IR drop | 1.5% a level | not measured | - |
-| Hold at the fast corner | slack at least 0 | not measured | - |
+| Hold at every corner | slack at least 0 | partition +0.051 ns (sign-off slack check); top not measured | 09 |
 | Benches | every run passes | partition 12 of 12, top 12 of 12 | 06 |
 | Coverage | 90% of lines and branches | partition 99.80% / 99.43%, top 99.67% / 99.38% | 06 |
 | Mutants | 26 of 30, 14 of 20 control | partition 25 / 18, top 22 / 12 | 06 |
 | Equivalence | proved | synthesized and placed netlists of both levels | 08 |
 | Scan | every flop on a chain | 2 chains a partition, 10 at the top, all flushed | 08 |
-| Sign-off | SIGNOFF PASS | not run; early checks PARTIAL with nothing failing | 08 |
+| Sign-off | SIGNOFF PASS | not run whole; early checks PARTIAL with nothing failing at both levels; partition slack check 38 of 39 items | 08, 09 |
 
 Open items, each with its figure and cause, stand in
 [signoff/pending](signoff/pending). The main ones are:
@@ -60,9 +60,9 @@ Open items, each with its figure and cause, stand in
   partition 3 itself takes 237 cycles a block.
 - Mutants: 25 of 30 in the partition and 22 of 30 (12 of 20 control) at the
   top, against bars of 26 and 14.
-- The routed partition meets setup after one ECO round by only 0.053 ns on
-  the router's own timing, which a session of our own did not reproduce
-  (run 09), and has 58 clock-layer pin jogs.
+- The routed partition misses setup by 0.114 ns at 36 endpoints in the
+  sign-off command's slack check after one ECO round (the router's own
+  timing read +0.053 ns), and has 58 clock-layer pin jogs.
 - Latency is 18 cycles, exactly the limit, and holds from the vector only
   when window 4 lies inside a phase-1 window's tile area.
 
