@@ -506,24 +506,24 @@ placement, which are then opened for repeaters.
 
 The outline is derived from the synthesized area, with each flop counted as
 its scan version and padded cells with their padding (design review R12).
-The first synthesis of both levels gives the figures in the following table
-(runs 01 and 02 of the run table).
+The current RTL gives the figures in the following table (run 08 of the run
+table).
 
 =========================  ===================  ===================  =================
 Figure                     Partition            Top                  Plan
 =========================  ===================  ===================  =================
-Synthesized cells          48,235               74,193 own logic     27,500 and 20,000
-Registers                  13,324               22,222               about a quarter
-Die                        1,766.40 x 1,270.08  4,972.80 x 2,600.64  3,330 x 2,080
-Area                       2.243 mm2            12.93 mm2            6.9 mm2
+Synthesized cells          46,533               57,402 own logic     27,500 and 20,000
+Registers                  13,704               17,790               about a quarter
+Die                        1,737.60 x 1,481.76  4,495.20 x 3,024.00  3,330 x 2,080
+Area                       2.575 mm2            13.593 mm2           6.9 mm2
 =========================  ===================  ===================  =================
 
-The outline misses the 7 mm2 limit by a factor of 1.85. The registers are
-the cause: the eight tile tables hold 9,152 bits of key, valid bit and use
-count at the top, and each partition holds the block accumulator (2,944
-bits), the token slot lists of two requests (1,536 bits), the horizontal
-filter rows (1,792 bits) and the output buffer (1,280 bits). The plan's cell
-estimate left these stores out. The item is open (section 7).
+The outline misses the 7 mm2 limit by a factor of 1.94. The registers are
+the cause: the eight tile tables hold 8,736 bits of key, valid bit and
+holder bits at the top, and each partition holds the block accumulator
+(2,944 bits), the token slot lists of two block contexts, the horizontal
+filter rows (1,792 bits) and the output buffer (1,280 bits). The plan's
+cell estimate left these stores out. The item is open (plan review A1).
 
 6 Power and manufacturability rules
 ===================================
