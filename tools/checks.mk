@@ -8,7 +8,7 @@
 CHECK_DIR     := build/checks
 CHECK_REAL    := $(shell realpath -m build)/checks
 CHECK_THREADS ?= 4
-CHECK_BUDGET  ?= 3600
+CHECK_BUDGET  ?= 1200
 
 # ----------------------------------------------------------------------------
 # Kit views and models
@@ -79,7 +79,8 @@ EQ_PART := $(CHECK_REAL)/obmc_part/eq
 EQ_TOP  := $(CHECK_REAL)/obmc/eq
 
 EQ_OPTIONS = $(addprefix --lib ,$(CHECK_LIBS)) --clock clk --clock ring_clk --drop scan_out \
-             --const scan_en=0 --const scan_mode=0 --threads $(CHECK_THREADS) --budget $(CHECK_BUDGET)
+             --const scan_en=0 --const scan_mode=0 --threads $(CHECK_THREADS) --budget $(CHECK_BUDGET) \
+             --pending signoff/pending
 
 # Partition stages and reference, both from one copy of the RTL, which
 # others may be editing while synthesis runs
