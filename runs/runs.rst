@@ -28,6 +28,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 08    obmc         global route           -0.489    -15.418   -         1 edge      -      13.593 mm2
 09    obmc_part    ECO on routed          +0.053    0.000     +0.096    -           0      2.575 mm2
 09    obmc_part    sign-off slack check   -0.114    -1.849    +0.051    -           -      2.575 mm2
+10    both         equivalence            -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed

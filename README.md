@@ -44,7 +44,7 @@ and 0.2 ns setup uncertainty.
 | Benches | every run passes | partition 12 of 12, top 12 of 12 | 06 |
 | Coverage | 90% of lines and branches | partition 99.80% / 99.43%, top 99.67% / 99.38% | 06 |
 | Mutants | 26 of 30, 14 of 20 control | partition 25 / 18, top 22 / 12 | 06 |
-| Equivalence | proved | synthesized and placed netlists of both levels | 08 |
+| Equivalence | proved | top placed and synthesized, partition synthesized; partition placed undecided after 2,500 s | 10 |
 | Scan | every flop on a chain | 2 chains a partition, 10 at the top, all flushed | 08 |
 | Sign-off | SIGNOFF PASS | not run whole; early checks PARTIAL with nothing failing at both levels; partition slack check 38 of 39 items | 08, 09 |
 
