@@ -58,7 +58,10 @@ a register rewritten before use). At the top several survivors are
 equivalent in the way the top uses the partitions (vector pass logic of
 partitions 2 and 3 whose outputs are unused, state set again at frame
 start), and two fetch-table holder bits need a case that wraps a table.
-These stand as open items.
+These stand as open items. A later run of the top on the final RTL (the
+merger's own settings, 997 s) caught 21 of 30 over all modules and 14 of 20
+in control, which meets the control bar; the partition's run with the
+taller edge case caught 25 of 30 and 18 of 20.
 
 Coverage: partition 99.80% of lines and 99.43% of branches, top 99.67% and
 99.38%. Not reached: position saturation above 2047, the intake's default

@@ -43,7 +43,7 @@ and 0.2 ns setup uncertainty.
 | Hold at every corner | slack at least 0 | partition +0.051 ns (sign-off slack check); top not measured | 09 |
 | Benches | every run passes | partition 12 of 12, top 12 of 12 | 06 |
 | Coverage | 90% of lines and branches | partition 99.80% / 99.43%, top 99.67% / 99.38% | 06 |
-| Mutants | 26 of 30, 14 of 20 control | partition 25 / 18, top 22 / 12 | 06 |
+| Mutants | 26 of 30, 14 of 20 control | partition 25 / 18, top 21 / 14 | 06 |
 | Equivalence | proved | top placed and synthesized, partition synthesized; partition placed undecided after 2,500 s | 10 |
 | Scan | every flop on a chain | 2 chains a partition, 10 at the top, all flushed | 08 |
 | Sign-off | SIGNOFF PASS | not run whole; early checks PARTIAL with nothing failing at both levels; partition slack check 38 of 39 items | 08, 09 |
@@ -58,8 +58,8 @@ Open items, each with its figure and cause, stand in
 - The top's block rate in the bench's 16-block-wide frame (314 cycles),
   set by partition 3's extra block a row through the merger's order;
   partition 3 itself takes 237 cycles a block.
-- Mutants: 25 of 30 in the partition and 22 of 30 (12 of 20 control) at the
-  top, against bars of 26 and 14.
+- Mutants: 25 of 30 in the partition and 21 of 30 at the top, against a bar
+  of 26 (both control bars pass).
 - The routed partition misses setup by 0.114 ns at 36 endpoints in the
   sign-off command's slack check after one ECO round (the router's own
   timing read +0.053 ns), and has 58 clock-layer pin jogs.
