@@ -21,8 +21,8 @@ signed off**. The top's clock tree and routing, GDS, the hand-off views and
 the full sign-off run have not been done, and the outline misses its limit.
 
 The targets and the measured results are listed in the following table.
-The figures come from commit 6626c66 and the runs of
-[runs/runs.rst](runs/runs.rst). Timing is at the slow corner with 5% OCV
+The figures come from the RTL and flow of commit 6626c66, with the ECO
+stage of commit 43f84f6, and the runs of [runs/runs.rst](runs/runs.rst). Timing is at the slow corner with 5% OCV
 and 0.2 ns setup uncertainty.
 
 | Target | Specification | Measured | Run |
@@ -63,6 +63,8 @@ Open items, each with its figure and cause, stand in
 - The routed partition misses setup by 0.114 ns at 36 endpoints in the
   sign-off command's slack check after one ECO round (the router's own
   timing read +0.053 ns), and has 58 clock-layer pin jogs.
+- The placed partition's equivalence with its RTL is undecided (its
+  synthesized netlist proves equal).
 - Latency is 18 cycles, exactly the limit, and holds from the vector only
   when window 4 lies inside a phase-1 window's tile area.
 
