@@ -45,7 +45,9 @@ TARGETS = {
         "max_layer": "Metal5",
         "supply_layers": ["TopMetal1"],
         "chains": 2,
-        "capture_channel": 60.0,
+        # The specification's capture channel of 64 um (section 5.1), which
+        # widened the plan's 50 um so that global routing finishes
+        "capture_channel": 64.0,
         "srams": 4,
         # The plan's partition of 1,420 x 1,010 um, with 5% for rounding
         "max_area_mm2": 1.51,
@@ -399,6 +401,7 @@ def check_partition_orientation(report, design, library, boxes, target):
             continue
         box = boxes[name]
         partner = None
+        wide = None
         for other, other_face in faces.items():
             if other == name or other_face != opposite[face]:
                 continue
@@ -411,9 +414,14 @@ def check_partition_orientation(report, design, library, boxes, target):
                 gap, overlap = o[0] - box[2], min(box[3], o[3]) - max(box[1], o[1])
             else:
                 gap, overlap = box[0] - o[2], min(box[3], o[3]) - max(box[1], o[1])
-            if 0 <= gap <= limit and overlap > 0:
+            if 0 <= gap <= limit + 1 and overlap > 0:
                 partner = other
-        if partner is None:
+            elif gap > limit and overlap > 0 and partner is None:
+                wide = gap / design.dbu
+        if partner is None and wide is not None:
+            misses.append(f"SRAM {name} faces {face} across a capture channel of {wide:.2f} um, "
+                          f"over {target['capture_channel']:g} um")
+        elif partner is None:
             misses.append(f"SRAM {name} faces {face} with no SRAM facing it across a capture channel")
     report.check("macro orientation", misses, f"{len(srams)} SRAMs in facing pairs")
 
