@@ -35,14 +35,14 @@ CHECK_TOP_LEFS  := $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_SRAM_LEF) $(TOP_PART_LEF)
 # ----------------------------------------------------------------------------
 # Inputs of each level
 # ----------------------------------------------------------------------------
-CHECK_PART_DEF    := $(PART_BUILD)/6_place.def
+CHECK_PART_DEF    := $(ROUTE_BUILD)/10_eco.def
 CHECK_PART_SYNTH  := build/synth/obmc_part/obmc_part.v
-CHECK_PART_PLACED := $(CHECK_DIR)/obmc_part/placed.v
+CHECK_PART_LAYOUT := $(CHECK_DIR)/obmc_part/routed.v
 CHECK_PART_RTL    := $(PART_RTL)
 
-CHECK_TOP_DEF     := $(TOP_BUILD)/3_place.def
+CHECK_TOP_DEF     := $(TOP_BUILD)/final.def
 CHECK_TOP_SYNTH   := build/synth/obmc/obmc.v
-CHECK_TOP_PLACED  := $(CHECK_DIR)/obmc/placed.v
+CHECK_TOP_LAYOUT  := $(CHECK_DIR)/obmc/routed.v
 CHECK_TOP_RTL     := $(filter-out rtl/obmc_part_%.v,$(sort $(wildcard rtl/*.v)))
 CHECK_TOP_PART_LIB := $(PART_BUILD)/obmc_part_slow.lib
 
@@ -53,8 +53,8 @@ define check_inputs
 	done
 endef
 
-# $(call placed_netlist,DEF,LEFS,NETLIST): netlist written from a layout
-define placed_netlist
+# $(call layout_netlist,DEF,LEFS,NETLIST): netlist written from a layout
+define layout_netlist
 	@mkdir -p $(dir $(3))
 	LEF_FILES='$(2)' DEF_FILE=$(1) NETLIST=$(3) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/def_netlist.tcl > $(3).log 2>&1 \
@@ -101,9 +101,9 @@ equivalence-obmc_part: $(EQ_PART)/in/inputs.done
 	$(call check_inputs,$(CHECK_PART_DEF) $(CHECK_PART_SYNTH))
 	@cmp -s $(EQ_PART)/synth/obmc_part.v $(CHECK_PART_SYNTH) \
 	    || echo "note: the stages come from other RTL than the flow's netlist, so they guide the proof less"
-	$(call placed_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_PLACED))
+	$(call layout_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_LAYOUT))
 	@failed=0; \
-	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name placed --candidate $(CHECK_PART_PLACED) \
+	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name routed --candidate $(CHECK_PART_LAYOUT) \
 	    $(EQ_OPTIONS) || failed=1; \
 	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name synthesized --candidate $(CHECK_PART_SYNTH) \
 	    $(EQ_OPTIONS) || failed=1; \
@@ -128,9 +128,9 @@ equivalence-obmc: $(EQ_TOP)/in/inputs.done
 	$(call check_inputs,$(CHECK_TOP_DEF) $(CHECK_TOP_SYNTH) $(TOP_PART_LEF))
 	@cmp -s $(EQ_TOP)/synth/obmc.v $(CHECK_TOP_SYNTH) \
 	    || echo "note: the stages come from other RTL or another partition view than the flow's netlist, so they guide the proof less"
-	$(call placed_netlist,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_PLACED))
+	$(call layout_netlist,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_LAYOUT))
 	@failed=0; \
-	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name placed --candidate $(CHECK_TOP_PLACED) \
+	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name routed --candidate $(CHECK_TOP_LAYOUT) \
 	    $(EQ_OPTIONS) || failed=1; \
 	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name synthesized --candidate $(CHECK_TOP_SYNTH) \
 	    $(EQ_OPTIONS) || failed=1; \
@@ -160,7 +160,7 @@ SCAN_PART_CHAINS := --chain 0=clk --chain 1=ring_clk
 SCAN_TOP_CHAINS  := $(SCAN_PART_CHAINS) \
                     $(foreach p,0 1 2 3,--chain $(shell echo $$((2 + 2 * $(p))))=u_part$(p):0 \
                                         --chain $(shell echo $$((3 + 2 * $(p))))=u_part$(p):1) \
-                    --block obmc_part=$(CHECK_PART_PLACED) \
+                    --block obmc_part=$(CHECK_PART_LAYOUT) \
                     --block-chain obmc_part:0=clk --block-chain obmc_part:1=ring_clk
 
 # $(call scan_flush,WORK,NETLIST,TOP,CHAINS,OTHER NETLISTS): trace, then
@@ -174,14 +174,14 @@ scan_flush = mkdir -p $(1) && { failed=0; \
 
 scan-flush-obmc_part:
 	$(call check_inputs,$(CHECK_PART_DEF))
-	$(call placed_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_PLACED))
-	@$(call scan_flush,$(CHECK_DIR)/obmc_part/scan,$(CHECK_PART_PLACED),obmc_part,$(SCAN_PART_CHAINS))
+	$(call layout_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_LAYOUT))
+	@$(call scan_flush,$(CHECK_DIR)/obmc_part/scan,$(CHECK_PART_LAYOUT),obmc_part,$(SCAN_PART_CHAINS))
 
 scan-flush-obmc:
 	$(call check_inputs,$(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(TOP_PART_LEF))
-	$(call placed_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_PLACED))
-	$(call placed_netlist,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_PLACED))
-	@$(call scan_flush,$(CHECK_DIR)/obmc/scan,$(CHECK_TOP_PLACED),obmc,$(SCAN_TOP_CHAINS),$(CHECK_PART_PLACED))
+	$(call layout_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_LAYOUT))
+	$(call layout_netlist,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_LAYOUT))
+	@$(call scan_flush,$(CHECK_DIR)/obmc/scan,$(CHECK_TOP_LAYOUT),obmc,$(SCAN_TOP_CHAINS),$(CHECK_PART_LAYOUT))
 
 # ============================================================================
 # Each check on a deliberately bad input
@@ -196,7 +196,7 @@ EQ_FRESH   := $(EQ_PART)/synth/obmc_part.v
 
 check-own-failures: $(EQ_PART)/in/inputs.done
 	$(call check_inputs,$(CHECK_PART_DEF) $(CHECK_PART_SYNTH) $(EQ_FRESH))
-	$(call placed_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_PLACED))
+	$(call layout_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_LAYOUT))
 	@mkdir -p $(FAULT_DIR)
 	@unexpected=0; \
 	echo "== equivalence: one inverted gate"; \
@@ -218,7 +218,7 @@ check-own-failures: $(EQ_PART)/in/inputs.done
 	    echo "reset X check failed as expected"; \
 	else echo "UNEXPECTED: reset X check exit $$status, expected 1 with pix_out_valid unknown"; unexpected=1; fi; \
 	echo "== scan flush: chain 1 tied low halfway"; \
-	python3 scripts/netlist_fault.py $(CHECK_PART_PLACED) $(FAULT_DIR)/broken.v --top obmc_part \
+	python3 scripts/netlist_fault.py $(CHECK_PART_LAYOUT) $(FAULT_DIR)/broken.v --top obmc_part \
 	    --break-chain 1 $(CHECK_CELLS) || exit 1; \
 	$(call scan_flush,$(FAULT_DIR)/scan,$(FAULT_DIR)/broken.v,obmc_part,$(SCAN_PART_CHAINS)); status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^chain 1: FAIL chain 1 is broken" $(FAULT_DIR)/scan/chains.txt \

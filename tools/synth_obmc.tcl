@@ -47,6 +47,10 @@ set_design_rules -same_polarity -keep_macros
 # RTL and constraints
 # ----------------------------------------------------------------------------
 read_rtl -top obmc -blackbox obmc_part {*}$rtl_files
+
+# The merger stays a module of its own, so that the layout can hold all of
+# its cells, and not only its registers, to the east strip
+set_keep_hierarchy obmc_merge
 link_design obmc
 
 read_sdc -read_dir /opt/signoff constraints/obmc.sdc
