@@ -17,10 +17,25 @@ part-eco: $(ROUTE_BUILD)/10_eco.odb
 # ----------------------------------------------------------------------------
 # Repair, placement of new cells and incremental route
 # ----------------------------------------------------------------------------
-$(ROUTE_BUILD)/10_eco.sha: $(ROUTE_BUILD)/9_route.odb FORCE
-	$(call content_sum,$@,$(ROUTE_BUILD)/9_route.odb $(ROUTE_BUILD)/9_route.spef $(PART_SDC) flow/common.tcl flow/rules.tcl flow/eco.tcl $(ROUTE_HOOKS) $(ECO_HOOKS),$(ECO_SETTINGS))
+# Sign-off's extraction of the routed stage, each corner's SPEF
+ECO_EXTRACTION := $(ROUTE_BUILD)/signoff_9_route
+ECO_SPEF       := ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+                  ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+
+# The command empties its output folder, so the stamp lies beside it
+$(ROUTE_BUILD)/extraction.sha: $(ROUTE_BUILD)/9_route.odb FORCE
+	$(call content_sum,$@,$(ROUTE_BUILD)/9_route.def signoff/$(PART).toml)
+$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(ROUTE_BUILD)/extraction.sha
+	$(SIGNOFF) run signoff/$(PART).toml --only parasitics -D stage=9_route -j $(THREADS) \
+	    --out $(ECO_EXTRACTION) > $(ROUTE_BUILD)/extraction.log 2>&1 \
+	    || { tail -20 $(ROUTE_BUILD)/extraction.log; exit 1; }
+
+$(ROUTE_BUILD)/10_eco.sha: $(ROUTE_BUILD)/9_route.odb $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef FORCE
+	$(call content_sum,$@,$(ROUTE_BUILD)/9_route.odb $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+	    $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(PART_SDC) flow/common.tcl flow/rules.tcl flow/eco.tcl \
+	    $(ROUTE_HOOKS) $(ECO_HOOKS),$(ECO_SETTINGS))
 $(ROUTE_BUILD)/10_eco.odb: $(ROUTE_BUILD)/10_eco.sha
-	$(call route_run,10_eco,flow/eco.tcl,ECO_HOOKS=$(ECO_HOOKS) $(ECO_SETTINGS))
+	$(call route_run,10_eco,flow/eco.tcl,ECO_HOOKS=$(ECO_HOOKS) $(ECO_SETTINGS) $(ECO_SPEF))
 
 # ----------------------------------------------------------------------------
 # Rule report and clock report
@@ -43,3 +58,22 @@ part-eco-clock-report: $(ROUTE_BUILD)/10_eco.odb
 part-eco-gate: $(ROUTE_BUILD)/10_eco.odb
 	$(PYTHON) scripts/route_gate.py --level partition --drc $(ROUTE_BUILD)/10_eco.drc.rpt \
 	    --timing $(ROUTE_BUILD)/10_eco.timing.txt --pending signoff/pending
+
+# ----------------------------------------------------------------------------
+# Views for the top level
+# ----------------------------------------------------------------------------
+# The abstract and timing views come from the ECO database with its
+# extracted wires. Each corner's timing view is written in a session of its
+# own, since a session with several corners loaded gives every view the slow
+# clock-to-output, and from the constraints without driving cells.
+PART_CORNERS := slow typ fast
+PART_VIEWS   := $(PART_BUILD)/$(PART).lef $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/$(PART)_$(corner).lib)
+
+.PHONY: part-views
+part-views: $(PART_VIEWS)
+
+$(PART_BUILD)/views.sha: $(ROUTE_BUILD)/10_eco.odb FORCE
+	$(call content_sum,$@,$(ROUTE_BUILD)/10_eco.odb $(ROUTE_BUILD)/10_eco.spef $(PART_SDC) flow/common.tcl flow/part_views.tcl)
+$(PART_BUILD)/$(PART)_%.lib: $(PART_BUILD)/views.sha
+	$(call route_run,views_$*,flow/part_views.tcl,VIEW_CORNER=$* VIEW_DIR=$(PART_BUILD) PORT_DRIVERS=0)
+$(PART_BUILD)/$(PART).lef: $(PART_BUILD)/$(PART)_slow.lib

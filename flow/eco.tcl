@@ -26,9 +26,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Routed parasitics
 # ----------------------------------------------------------------------------
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/9_route.spef
-}
+# The repair reads sign-off's own extraction of the routed stage, one file a
+# corner. Against the router's extraction it repaired to +0.053 ns, where
+# sign-off then read -0.114 ns.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

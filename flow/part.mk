@@ -45,7 +45,7 @@ endef
 .PHONY: part part-synth part-floorplan part-pdn part-rules part-scan part-place part-views part-picture FORCE
 FORCE:
 
-part: part-place part-views part-picture
+part: part-place part-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -97,22 +97,6 @@ $(PART_BUILD)/6_place.sha: $(PART_BUILD)/4_scan.odb FORCE
 	$(call content_sum,$@,$(PART_BUILD)/4_scan.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/scan.tcl flow/place.tcl)
 $(PART_BUILD)/6_place.odb: $(PART_BUILD)/6_place.sha
 	$(call stage_run,6_place,flow/place.tcl)
-
-# ----------------------------------------------------------------------------
-# Views for the top level
-# ----------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own, from the
-# constraints without driving cells.
-PART_CORNERS := slow typ fast
-PART_VIEWS   := $(PART_BUILD)/$(PART).lef $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/$(PART)_$(corner).lib)
-
-part-views: $(PART_VIEWS)
-
-$(PART_BUILD)/views.sha: $(PART_BUILD)/6_place.odb FORCE
-	$(call content_sum,$@,$(PART_BUILD)/6_place.odb $(PART_SDC) flow/common.tcl flow/part_views.tcl)
-$(PART_BUILD)/$(PART)_%.lib: $(PART_BUILD)/views.sha
-	$(call stage_run,views_$*,flow/part_views.tcl,VIEW_CORNER=$* PORT_DRIVERS=0)
-$(PART_BUILD)/$(PART).lef: $(PART_BUILD)/$(PART)_slow.lib
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -8,23 +8,18 @@
 source flow/common.tcl
 
 set corner $::env(VIEW_CORNER)
-load_stage 6_place [list $corner]
+load_stage 10_eco [list $corner]
+set_propagated_clock [all_clocks]
+read_spef $build/10_eco.spef
 
 # Each level bounds its own side of the raw resets and scan_mode with a
 # set_max_delay, so the view carries no clocked arc on these pins.
 set_false_path -from [get_ports {rst_n ring_rst_n scan_mode}]
 
-# The placed partition has no clock tree yet. A tree is built in this
-# session only, so that the views carry a clock pin load and an insertion
-# delay close to those of the finished partition; nothing is saved.
-clock_tree_synthesis
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+write_timing_model -corner $corner -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 
-write_timing_model -corner $corner -library_name ${design}_$corner $build/${design}_$corner.lib
-
-# The abstract blocks every layer that the partition uses over its whole
-# outline, since signal routing is not done yet.
+# The partition routes Metal1 to Metal5, so the abstract blocks each layer
+# that it uses over its whole outline.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }

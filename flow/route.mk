@@ -2,9 +2,8 @@
 # route.mk : partition clock tree, global and detailed routing
 # ============================================================================
 # Include from the repository root after tools/tools.mk and flow/part.mk.
-# The placed partition is taken as it stands: these stages read its database
-# by content and never rebuild it, so a rerun follows only a changed
-# placement, constraint or script.
+# The stages read the placed partition by content, so a rerun follows only a
+# changed placement, constraint or script.
 
 ROUTE_BUILD   ?= build/$(PART)_route
 ROUTE_PLACED  ?= $(PART_BUILD)/6_place.odb
@@ -38,7 +37,7 @@ part-route:  $(ROUTE_BUILD)/9_route.odb
 # ----------------------------------------------------------------------------
 # The placed database is copied first, so that a placement written meanwhile
 # cannot change under the session.
-$(ROUTE_BUILD)/7_cts.sha: FORCE
+$(ROUTE_BUILD)/7_cts.sha: $(ROUTE_PLACED) FORCE
 	$(call content_sum,$@,$(ROUTE_PLACED) $(PART_SDC) flow/common.tcl flow/rules.tcl flow/cts.tcl)
 $(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/7_cts.sha
 	cp $(ROUTE_PLACED) $(ROUTE_BUILD)/6_place.odb
@@ -48,7 +47,7 @@ $(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/7_cts.sha
 # Global route and antenna repair
 # ----------------------------------------------------------------------------
 $(ROUTE_BUILD)/8_groute.sha: $(ROUTE_BUILD)/7_cts.odb FORCE
-	$(call content_sum,$@,$(ROUTE_BUILD)/7_cts.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_GLOBAL_SETTINGS))
+	$(call content_sum,$@,$(ROUTE_BUILD)/7_cts.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_GLOBAL_SETTINGS))
 $(ROUTE_BUILD)/8_groute.odb: $(ROUTE_BUILD)/8_groute.sha
 	$(call route_run,8_groute,flow/route.tcl,ROUTE_STAGE=global $(ROUTE_GLOBAL_SETTINGS))
 
@@ -56,7 +55,7 @@ $(ROUTE_BUILD)/8_groute.odb: $(ROUTE_BUILD)/8_groute.sha
 # Fill and detailed route
 # ----------------------------------------------------------------------------
 $(ROUTE_BUILD)/9_route.sha: $(ROUTE_BUILD)/8_groute.odb FORCE
-	$(call content_sum,$@,$(ROUTE_BUILD)/8_groute.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_DETAIL_SETTINGS))
+	$(call content_sum,$@,$(ROUTE_BUILD)/8_groute.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_DETAIL_SETTINGS))
 $(ROUTE_BUILD)/9_route.odb: $(ROUTE_BUILD)/9_route.sha
 	$(call route_run,9_route,flow/route.tcl,ROUTE_STAGE=detail $(ROUTE_DETAIL_SETTINGS))
 

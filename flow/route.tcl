@@ -34,44 +34,7 @@ set_dont_use {
 # gate to Metal4 and Metal5. set_routing_layers -clock covers only nets that
 # reach no register clock pin, which leaves out nets into clock gates and
 # short nets inside one gcell, so each trunk net is held by name.
-proc clock_trunk_nets {} {
-    set block [ord::get_db_block]
-    set registers {}
-    foreach cell [all_registers -edge_triggered -cells] {
-        dict set registers [get_property $cell ref_name] 1
-    }
-    set pending {}
-    foreach port {clk ring_clk} {
-        lappend pending [[$block findBTerm $port] getNet]
-    }
-    set seen {}
-    set trunk {}
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set is_trunk 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [dict exists $registers [$master getName]]} continue
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                set next [$output getNet]
-                if {[llength [$next getITerms]] < 2} continue
-                set is_trunk 1
-                if {![dict exists $seen [$next getName]]} {
-                    dict set seen [$next getName] 1
-                    lappend pending $next
-                }
-            }
-        }
-        if {$is_trunk} {
-            lappend trunk [$net getName]
-        }
-    }
-    return $trunk
-}
+source flow/clock_nets.tcl
 
 set trunk_nets [clock_trunk_nets]
 puts "Clock trunk nets held to Metal4-Metal5: [llength $trunk_nets]"

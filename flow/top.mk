@@ -1,5 +1,5 @@
 # =============================================================================
-# top.mk : obmc top level from floorplan to placement
+# top.mk : obmc top level from synthesis to detailed route
 # =============================================================================
 
 # Include after tools/tools.mk, which gives ROUTER_RUN. Top stages run on
@@ -22,10 +22,13 @@ TOP_SRAM      ?= RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_SRAM_LEF  ?= $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef
 TOP_PART_LEF  ?= $(PART_BUILD)/obmc_part.lef
 TOP_PART_LIB  ?= $(PART_BUILD)/obmc_part_slow.lib
-TOP_PART_DEF  ?= $(PART_BUILD)/6_place.def
+TOP_PART_DEF  ?= $(ROUTE_BUILD)/10_eco.def
 TOP_LIBS      ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(PLATFORM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
                  $(TOP_PART_LIB)
+TOP_FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(PLATFORM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib \
+                 $(PART_BUILD)/obmc_part_fast.lib
 TOP_TYP_LIB   ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TOP_SYNTH     ?= build/synth/obmc
 TOP_RTL       ?= $(filter-out rtl/obmc_part_%.v,$(sort $(wildcard rtl/*.v)))
@@ -48,6 +51,7 @@ TOP_FLOORPLAN_SETTINGS = \
   CORE_UTILIZATION=$(TOP_UTILIZATION) \
   CHANNEL_WIDTH=$(TOP_CHANNEL) \
   EAST_STRIP_WIDTH=60 \
+  MERGER_SPAN=1200 \
   EDGE_MARGIN=15 \
   MACRO_HALO=$(TOP_MACRO_HALO) \
   SRAM_PIN_CHANNEL=20 \
@@ -64,17 +68,33 @@ TOP_PLACE_SETTINGS = \
   MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
   CLOCK_LAYERS=Metal4-TopMetal1
 
+# The tree's skew bound leaves the rest of the core domain's 0.7 ns to the
+# partitions' own trees.
+TOP_CTS_SETTINGS = \
+  CTS_MAX_SKEW=0.2
+
+# Global-route capacity cuts by layer, and the detailed router's last pass
+TOP_ROUTE_SETTINGS = \
+  LAYER_CUTS='Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15' \
+  ROUTE_END_ITER=64 \
+  ROUTE_CALLS=3
+
 TOP_ENV = \
   RULES_TCL='$(TOP_RULES_TCL)' SCAN_TCL='$(TOP_SCAN_TCL)' \
   TECH_LEF='$(TOP_TECH_LEF)' SC_LEF='$(TOP_SC_LEF)' \
   MACRO_LEFS='$(TOP_SRAM_LEF) $(TOP_PART_LEF)' LIB_FILES='$(strip $(TOP_LIBS))' \
+  FAST_LIB_FILES='$(strip $(TOP_FAST_LIBS))' ROUTE_HOOKS=$(ROUTE_HOOKS) \
   NETLIST='$(TOP_NETLIST)' SDC_FILE='$(TOP_SDC)' PLATFORM_DIR='$(PLATFORM_DIR)' \
   RESULTS='$(TOP_BUILD)' \
-  $(TOP_FLOORPLAN_SETTINGS) $(TOP_GRID_SETTINGS) $(TOP_PLACE_SETTINGS)
+  $(TOP_FLOORPLAN_SETTINGS) $(TOP_GRID_SETTINGS) $(TOP_PLACE_SETTINGS) \
+  $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
 
 TOP_RUN = $(TOP_ENV) $(ROUTER_RUN)
 
-$(addprefix $(TOP_BUILD)/,1_floorplan.odb 2_grid.odb 3_place.odb 4_groute.odb): THREADS = $(TOP_THREADS)
+$(addprefix $(TOP_BUILD)/,1_floorplan.odb 2_grid.odb 3_place.odb 4_cts.odb 5_groute.odb): THREADS = $(TOP_THREADS)
+# The detailed router takes the threads of both levels' runs
+TOP_ROUTE_THREADS ?= 8
+$(TOP_BUILD)/6_route.odb: THREADS = $(TOP_ROUTE_THREADS)
 
 # Content hashes
 # --------------
@@ -104,9 +124,17 @@ $(TOP_BUILD)/place.sha: $(TOP_BUILD)/2_grid.odb FORCE
 	$(call content_hash,flow/top_place.tcl $(TOP_RULES_TCL) $(TOP_SCAN_TCL) $(TOP_BUILD)/2_grid.def $(TOP_SDC) $(TOP_LIBS), \
 	  $(TOP_PLACE_SETTINGS))
 
-$(TOP_BUILD)/groute.sha: $(TOP_BUILD)/3_place.odb FORCE
-	$(call content_hash,flow/top_groute.tcl $(TOP_RULES_TCL) $(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_LIBS), \
-	  $(TOP_PLACE_SETTINGS))
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_FAST_LIBS) FORCE
+	$(call content_hash,flow/top_cts.tcl $(TOP_RULES_TCL) $(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS), \
+	  $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
+
+$(TOP_BUILD)/groute.sha: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call content_hash,flow/top_route.tcl flow/clock_nets.tcl $(ROUTE_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/4_cts.def \
+	  $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS))
+
+$(TOP_BUILD)/route.sha: $(TOP_BUILD)/5_groute.odb FORCE
+	$(call content_hash,flow/top_route.tcl flow/clock_nets.tcl $(ROUTE_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/5_groute.def \
+	  $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS))
 
 # Synthesis
 # ---------
@@ -124,12 +152,14 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
 # Stages
 # ------
 
-.PHONY: top-floorplan top-grid top-place top-groute top-picture top-checks top-clean
+.PHONY: top-floorplan top-grid top-place top-cts top-groute top-route top-picture top-checks top-clean
 
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-grid:      $(TOP_BUILD)/2_grid.odb
 top-place:     $(TOP_BUILD)/3_place.odb
-top-groute:    $(TOP_BUILD)/4_groute.odb
+top-cts:       $(TOP_BUILD)/4_cts.odb
+top-groute:    $(TOP_BUILD)/5_groute.odb
+top-route:     $(TOP_BUILD)/final.def
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set: include tools/tools.mk"; exit 1; }
@@ -144,10 +174,22 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.sha
 	$(TOP_RUN) flow/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/3_place.log; exit 1; }
 
-$(TOP_BUILD)/4_groute.odb: $(TOP_BUILD)/groute.sha
-	rm -f $(TOP_BUILD)/4_groute.congestion.rpt
-	$(TOP_RUN) flow/top_groute.tcl > $(TOP_BUILD)/4_groute.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/4_groute.log; exit 1; }
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.sha
+	$(TOP_RUN) flow/top_cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/4_cts.log; exit 1; }
+
+$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/groute.sha
+	rm -f $(TOP_BUILD)/5_groute.congestion.rpt
+	ROUTE_STAGE=global $(TOP_RUN) flow/top_route.tcl > $(TOP_BUILD)/5_groute.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/5_groute.log; exit 1; }
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/route.sha
+	ROUTE_STAGE=detail $(TOP_RUN) flow/top_route.tcl > $(TOP_BUILD)/6_route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/6_route.log; exit 1; }
+
+# The routed top is the layout that sign-off reads
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/6_route.odb
+	cp $(TOP_BUILD)/6_route.def $@
 
 # Pictures and checks
 # -------------------
@@ -196,6 +238,28 @@ top-flow-checks: $(TOP_BUILD)/3_place.odb
 	done; \
 	exit $$failed
 
+# Rule report of the routed top
+# -----------------------------
+
+# The partitions' own routed layout is read through their DEF, in both
+# orientations, for the reserved tracks across the whole outline.
+.PHONY: top-route-rules
+top-route-rules: $(TOP_BUILD)/final.def $(TOP_PART_DEF)
+	$(PYTHON) scripts/rule_report.py $(addprefix --lef ,$(TOP_LEFS)) --liberty $(TOP_TYP_LIB) \
+	  --def $(TOP_BUILD)/final.def --child obmc_part=$(TOP_PART_DEF) --clock-layers Metal4,Metal5,TopMetal1 \
+	  > $(TOP_BUILD)/final.rule_report.rpt || { cat $(TOP_BUILD)/final.rule_report.rpt; exit 1; }
+	cat $(TOP_BUILD)/final.rule_report.rpt
+
+# Routed top gate
+# ---------------
+
+# Router DRC markers and negative slack fail unless signoff/pending lists
+# them under route_top_*.
+.PHONY: top-route-gate
+top-route-gate: $(TOP_BUILD)/final.def
+	$(PYTHON) scripts/route_gate.py --level top --drc $(TOP_BUILD)/6_route.drc.rpt \
+	  --timing $(TOP_BUILD)/6_route.timing.txt --pending signoff/pending
+
 # Script checks
 # -------------
 
@@ -223,4 +287,4 @@ check-scripts:
 	@echo "check-scripts: every script failed on its bad input as expected"
 
 top-clean:
-	rm -f $(TOP_BUILD)/*.sha $(TOP_BUILD)/[1-4]_*.odb $(TOP_BUILD)/[1-4]_*.def
+	rm -f $(TOP_BUILD)/*.sha $(TOP_BUILD)/[1-6]_*.odb $(TOP_BUILD)/[1-6]_*.def $(TOP_BUILD)/final.def

@@ -53,6 +53,7 @@ set partitions {}
 set row_buffers {}
 set cell_area 0.0
 set padded_area 0.0
+set merger_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq $::env(PARTITION_MASTER)} {
@@ -70,6 +71,9 @@ foreach inst [$block getInsts] {
       set width [expr {$width + 2 * $site_width}]
     }
     set padded_area [expr {$padded_area + $width * $height}]
+    if {[regexp {^u_merge[./]} [$inst getName]]} {
+      set merger_area [expr {$merger_area + $width * $height}]
+    }
   }
 }
 set partitions  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
@@ -104,12 +108,13 @@ set core_x [expr {10 * $site_width}]
 set core_y [expr {9 * $period}]
 
 # Both strips hold the top's cells at the target utilization, beside the
-# row buffers with their keep-outs. The east strip has a fixed width.
+# row buffers with their keep-outs. The east strip has a fixed width and
+# holds the merger alone, so only the merger's share of it counts.
 set die_height [snap [expr {2 * $edge + 2 * $part_height + $channel}] $period]
 set row_height [expr {$die_height - 2 * $core_y}]
 set sram_area  [expr {2 * ($sram_short + 2 * $halo + $pin_channel) * ($sram_long + 2 * $halo)}]
 set strip_area [expr {$padded_area / $utilization + $sram_area}]
-set east_area  [expr {($east_width - $core_x - $halo) * $row_height}]
+set east_area  [expr {min(($east_width - $core_x - $halo) * $row_height, $merger_area / $utilization)}]
 set west_width [snap [expr {($strip_area - $east_area) / $row_height + $core_x + $halo}] 10.0]
 set west_width [expr {max($west_width, $sram_short + 2 * $halo + $pin_channel + 60.0)}]
 set die_width  [snap [expr {$west_width + 2 * $part_width + $channel + $east_width}] $site_width]
@@ -212,6 +217,11 @@ create_blockage -region [list $west_x [expr {$south_y + $part_height}] \
   [expr {$east_x + $part_width}] $north_y]
 create_blockage -region [list [expr {$west_x + $part_width}] $south_y $east_x $part_top]
 
+# The merger and the pixel port hold MERGER_SPAN of the east strip about the
+# row channel, where both pixel chains arrive
+set merger_low  [expr {$north_y - $channel / 2 - $::env(MERGER_SPAN) / 2}]
+set merger_high [expr {$north_y - $channel / 2 + $::env(MERGER_SPAN) / 2}]
+
 # Utilization of the rows left to the top's cells
 set free_area 0.0
 foreach row [$block getRows] {
@@ -261,7 +271,7 @@ set sram_high    [expr {$sram_south + 2 * $sram_long + $sram_gap + $halo}]
 
 set_io_pin_constraint -pin_names $north_ports -region left:[format %.2f $sram_high]-[format %.2f $die_height]
 set_io_pin_constraint -pin_names $south_ports -region left:0-[format %.2f $sram_low]
-set_io_pin_constraint -pin_names [ports pix_*] -region right:*
+set_io_pin_constraint -pin_names [ports pix_*] -region right:[format %.2f $merger_low]-[format %.2f $merger_high]
 set_io_pin_constraint -pin_names $corner_ports -region bottom:0-150
 set_io_pin_constraint -pin_names $scan_ports -region bottom:150-[format %.2f $west_x]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 0.96 -corner_avoidance 10

@@ -46,7 +46,9 @@ TARGETS = {
         "supply_layers": ["TopMetal1"],
         "chains": 2,
         # The specification's capture channel of 64 um (section 5.1), which
-        # widened the plan's 50 um so that global routing finishes
+        # widened the plan's 50 um so that global routing finishes. The upper
+        # SRAM of a pair lies on the 1.68 um reserved-track period, so the
+        # channel may be up to one period wider.
         "capture_channel": 64.0,
         "srams": 4,
         # The plan's partition of 1,420 x 1,010 um, with 5% for rounding
@@ -389,7 +391,7 @@ def check_top_orientation(report, design, library, boxes, target):
 
 def check_partition_orientation(report, design, library, boxes, target):
     misses = []
-    limit = target["capture_channel"] * design.dbu
+    limit = (target["capture_channel"] + RESERVED_PERIOD) * design.dbu
     srams = {n: c for n, c in design.components.items() if fnmatch.fnmatchcase(c.master, SRAM_PATTERN)}
     if len(srams) != target["srams"]:
         misses.append(f"{len(srams)} SRAMs, {target['srams']} planned")
@@ -420,7 +422,7 @@ def check_partition_orientation(report, design, library, boxes, target):
                 wide = gap / design.dbu
         if partner is None and wide is not None:
             misses.append(f"SRAM {name} faces {face} across a capture channel of {wide:.2f} um, "
-                          f"over {target['capture_channel']:g} um")
+                          f"over {target['capture_channel'] + RESERVED_PERIOD:g} um")
         elif partner is None:
             misses.append(f"SRAM {name} faces {face} with no SRAM facing it across a capture channel")
     report.check("macro orientation", misses, f"{len(srams)} SRAMs in facing pairs")

@@ -6,9 +6,14 @@ include = "signoff/obmc_part.limits.toml"
 design  = "designs/obmc_part.json"
 patience = 3
 
+# The ECO round reads the sign-off extraction of the routed stage
+# (-D stage=9_route) before it repairs
+[vars]
+stage = "10_eco"
+
 [files]
 synth = "build/obmc_part/synth.v"
-def   = "build/obmc_part_route/10_eco.def"
+def   = "build/obmc_part_route/$stage.def"
 gds   = "build/obmc_part/final.gds"
 
 # ----------------------------------------------------------------------------
