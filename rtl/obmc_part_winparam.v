@@ -68,6 +68,11 @@ module obmc_part_winparam (
     wire signed [17:0] chroma_start = column_base - 18'sd6 + chroma_shift;
     wire signed [17:0] row_start    = row_base - 18'sd5 + row_shift;
 
+    // Chroma positions are even, since Cb and Cr alternate. The upper bound
+    // of 2047 would make a far position odd and swap the two, so it is taken
+    // down to 2046.
+    wire signed [11:0] chroma_bound = saturate(chroma_start);
+
     wire start_clk;
 
     obmc_clock_gate u_gate_start (
@@ -79,7 +84,7 @@ module obmc_part_winparam (
 
     always @(posedge start_clk) begin
         luma_x       <= saturate(luma_start);
-        chroma_x     <= saturate(chroma_start);
+        chroma_x     <= {chroma_bound[11:1], 1'b0};
         first_row    <= saturate(row_start);
         luma_phase   <= vector_x[1:0];
         chroma_phase <= vector_x[2:1];
@@ -93,13 +98,27 @@ module obmc_part_winparam (
     // Six-sample word of the first sample, floor((x + 66) / 6) - 11, as one
     // sum: with h = floor(x / 2) it is floor((683 h + 11) / 2048), exact over
     // the saturated range, and the remainder needs only two bits
-    wire signed [11:0] start_x    = plane ? chroma_x : luma_x;
-    wire signed [10:0] half_x     = start_x[11:1];
-    wire signed [22:0] half_wide  = {{12{half_x[10]}}, half_x};
-    wire signed [22:0] scaled     = (half_wide <<< 9) + (half_wide <<< 7) + (half_wide <<< 5) +
-                                    (half_wide <<< 3) + (half_wide <<< 1) + half_wide + 23'sd11;
-    wire signed [11:0] word_first = scaled[22:11];
-    wire [1:0]         remainder  = half_x[1:0] + word_first[1:0];
+    function signed [11:0] first_word;
+        input signed [11:0] position;
+        reg signed [22:0] half_wide;
+        reg signed [22:0] scaled;
+        begin
+            half_wide  = {{12{position[11]}}, position[11:1]};
+            scaled     = (half_wide <<< 9) + (half_wide <<< 7) + (half_wide <<< 5) +
+                         (half_wide <<< 3) + (half_wide <<< 1) + half_wide + 23'sd11;
+            first_word = scaled[22:11];
+        end
+    endfunction
+
+    // Both planes are scaled side by side and chosen afterwards, since the
+    // plane select comes late from the scheduler's state and the sum took
+    // the whole cycle behind it
+    wire signed [11:0] luma_word   = first_word(luma_x);
+    wire signed [11:0] chroma_word = first_word(chroma_x);
+    wire signed [11:0] start_x     = plane ? chroma_x : luma_x;
+    wire signed [10:0] half_x      = start_x[11:1];
+    wire signed [11:0] word_first  = plane ? chroma_word : luma_word;
+    wire [1:0]         remainder   = half_x[1:0] + word_first[1:0];
     wire [2:0]         offset     = {remainder, start_x[0]};
 
     // Luma needs 11 samples, chroma 14 interleaved samples; both ends of
