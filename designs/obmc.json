@@ -71,16 +71,16 @@
     "plusargs": [
       "+case=pan +test=workload",
       "+case=still +test=frames",
-      "+case=random +test=frames",
+      "+case=crowd +test=frames",
       "+case=edges +test=frames",
       "+case=twoframes +test=frames",
       "+case=collide +test=frames +stall=2 +pause=1500",
       "+case=burst +test=frames",
       "+case=error +test=error",
-      "+case=random +test=frames +stall=2",
+      "+case=shear +test=frames +gap=200 +stall=2",
       "+case=still +test=registers",
       "+case=still +test=clk_reset",
-      "+case=still +test=ring_reset"
+      "+case=far +test=ring_reset"
     ]
   },
   "spec": "doc/plan.rst",

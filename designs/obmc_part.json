@@ -61,16 +61,16 @@
     "plusargs": [
       "+case=pan +test=workload +part=3 +stall=0 +latency=1",
       "+case=pan +test=latency +part=3 +stall=0",
-      "+case=random +test=latency +part=3 +stall=0",
       "+case=edges +test=latency +part=3 +stall=0",
       "+case=edges +test=latency +part=0 +stall=0",
       "+case=collide +test=frames +part=2 +full",
       "+case=collide +test=frames +part=0 +stress",
       "+case=twoframes +test=frames +part=3",
+      "+case=shear +test=frames +part=2 +pace=sweep",
       "+case=burst +test=frames +part=0 +stress",
       "+case=still +test=registers +part=3",
       "+case=still +test=clk_reset +part=1",
-      "+case=still +test=ring_reset +part=0"
+      "+case=far +test=ring_reset +part=0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -116,6 +116,29 @@ def quadrant_field(geometry, split_row, split_column):
     return pairs
 
 
+def row_shear_field(geometry, steps):
+    return [((5, -3), (steps[min(r, len(steps) - 1)], 2))
+            for r in range(geometry.vh) for c in range(geometry.vw)]
+
+
+def class_field(geometry, classes, period_r, period_c):
+    return [classes[(r % period_r) * period_c + (c % period_c)]
+            for r in range(geometry.vh) for c in range(geometry.vw)]
+
+
+def far_field(geometry):
+    """Horizontal components at both ends of the vector range.
+
+    Each value fills a row of four block columns, so the vector median keeps it.
+    """
+    groups = (
+        (((32767, 5), (-32768, -3)), ((-32768, -6), (8216, 2))),
+        (((8216, -1), (8192, 7)), ((16389, 3), (-32767, -4))),
+    )
+    return [groups[min(c // 4, len(groups) - 1)][r % 2]
+            for r in range(geometry.vh) for c in range(geometry.vw)]
+
+
 # ----------------------------------------------------------------------------
 # Case definitions
 # ----------------------------------------------------------------------------
@@ -168,7 +191,25 @@ def case_list():
     error.fields = [uniform_field(error.geometry, ((0, 0), (0, 0)))]
     error.error_tile = (error.bases()[0] + model.TILE_BYTES) // model.TILE_BYTES
 
-    return [still, pan, rand, edges, two, collide, burst, error]
+    shear = Case("shear", 8, 4, latency=16, seed=9)
+    shear.fields = [row_shear_field(shear.geometry, (-97, 2, 94, 400))]
+
+    crowd = Case("crowd", 8, 8, latency=16, seed=10)
+    crowd.fields = [
+        class_field(crowd.geometry, [((115, 29), (37, -19)), ((227, 61), (-24, 41)),
+                                     ((143, 69), (-72, -84)), ((83, -40), (194, 62))], 2, 2),
+        class_field(crowd.geometry, [((0, 0), (0, 0)), ((96, 64), (-96, -64)),
+                                     ((192, 0), (-192, 0)), ((288, 64), (-288, -64))], 2, 2),
+    ]
+
+    # A horizontal component of 8,192 quarter-pels takes the chroma start past
+    # 2047 from block column 1 on (8,216 at column 0), where it is saturated.
+    # Every partition sees such components in both references, and partition 0
+    # also sees the most negative one in both.
+    far = Case("far", 8, 2, latency=16, seed=11)
+    far.fields = [far_field(far.geometry)]
+
+    return [still, pan, rand, edges, two, collide, burst, error, shear, crowd, far]
 
 
 # ----------------------------------------------------------------------------

@@ -31,30 +31,30 @@ RUN_OPTIONS := +case_root=$(CASE_ROOT) +verilator+seed+1 +verilator+error+limit+
 TOP_RUNS := \
     "+case=pan +test=workload" \
     "+case=still +test=frames" \
-    "+case=random +test=frames" \
+    "+case=crowd +test=frames" \
     "+case=edges +test=frames" \
     "+case=twoframes +test=frames" \
     "+case=collide +test=frames +stall=2 +pause=1500" \
     "+case=burst +test=frames" \
     "+case=error +test=error" \
-    "+case=random +test=frames +stall=2" \
+    "+case=shear +test=frames +gap=200 +stall=2" \
     "+case=still +test=registers" \
     "+case=still +test=clk_reset" \
-    "+case=still +test=ring_reset"
+    "+case=far +test=ring_reset"
 
 PART_RUNS := \
     "+case=pan +test=workload +part=3 +stall=0 +latency=1" \
     "+case=pan +test=latency +part=3 +stall=0" \
-    "+case=random +test=latency +part=3 +stall=0" \
     "+case=edges +test=latency +part=3 +stall=0" \
     "+case=edges +test=latency +part=0 +stall=0" \
     "+case=collide +test=frames +part=2 +full" \
     "+case=collide +test=frames +part=0 +stress" \
     "+case=twoframes +test=frames +part=3" \
+    "+case=shear +test=frames +part=2 +pace=sweep" \
     "+case=burst +test=frames +part=0 +stress" \
     "+case=still +test=registers +part=3" \
     "+case=still +test=clk_reset +part=1" \
-    "+case=still +test=ring_reset +part=0"
+    "+case=far +test=ring_reset +part=0"
 
 # ============================================================================
 # Builds

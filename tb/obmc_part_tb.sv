@@ -17,6 +17,8 @@ module obmc_part_tb;
     localparam int  SLOTS          = 52;
     localparam int  IDLE_CYCLES    = 512;
     localparam int  LATENCY_LIMIT  = 18;
+    localparam int  SWEEP_FIRST    = 7;
+    localparam int  SWEEP_CYCLES   = 3;
 
     real  clk_period_ns = 6.45;
     logic clk           = 1'b0;
@@ -134,6 +136,7 @@ module obmc_part_tb;
     bit           stress;
     bit           table_full;
     bit           request_hold;
+    bit           east_idle;
     bit           last_of_chain;
     int           errors;
     int           checks;
@@ -169,6 +172,9 @@ module obmc_part_tb;
     longint      block_first_cycle [$];
     longint      block_previous_done [$];
     longint      block_done_cycle [$];
+    longint      block_phase1_beat [$];
+    int          block_sweep [$];
+    int          block_sweep_beat [$];
     bit          block_paced [$];
 
     // Vector stream with the block each beat triggers
@@ -265,6 +271,9 @@ module obmc_part_tb;
             block_first_cycle.push_back(-1);
             block_previous_done.push_back(-1);
             block_done_cycle.push_back(-1);
+            block_phase1_beat.push_back(-1);
+            block_sweep.push_back(0);
+            block_sweep_beat.push_back(0);
             block_paced.push_back(1'b0);
             block_start.push_back(0);
             if (info[k][3:1] > 1) begin
@@ -487,7 +496,13 @@ module obmc_part_tb;
         return (b < 0) ? 0 : block_start[b] + 32;
     endfunction
 
+    // With +pace=sweep the last vector of a block with two or three phase-1
+    // windows comes 7 to 9 cycles after the first or second beat of its phase-1
+    // request. The beats leave about nine cycles apart, so the vector arrives
+    // while the next phase-1 window is being worked.
     function automatic bit ready_for_trigger(input int b);
+        if (pace_mode == "sweep" && !block_paced[b] && block_window_count[b] > 2)
+            return block_phase1_beat[b] >= 0 && cycle >= block_phase1_beat[b] + block_sweep[b];
         if (!block_paced[b])
             return 1'b1;
         if (quiet_block >= 0 || merged_index < own_end(b - 1))
@@ -824,6 +839,7 @@ module obmc_part_tb;
         if (req_out_valid && req_out_ready) begin
             logic [87:0] beat;
             int          source;
+            int          b;
 
             beat   = req_out_data;
             source = int'(beat[81:80]);
@@ -840,6 +856,11 @@ module obmc_part_tb;
                                    beat_text(east_expected[east_seen]), beat_text(beat)));
                 east_seen++;
             end else begin
+                if (beat[83:82] == 2'd0) begin
+                    b = named_block(beat);
+                    if (b >= 0 && block_phase1_beat[b] < 0 && int'(message.size()) == block_sweep_beat[b])
+                        block_phase1_beat[b] = cycle;
+                end
                 message.push_back(beat);
                 if (beat[84]) begin
                     case (int'(message[0][83:82]))
@@ -865,6 +886,8 @@ module obmc_part_tb;
     initial begin
         req_in_valid = 1'b0;
         req_in_data  = '0;
+        request_hold = 1'b0;
+        east_idle    = 1'b0;
     end
 
     // Messages of a made-up east partition, passed on whole. Under stress they
@@ -896,10 +919,11 @@ module obmc_part_tb;
     always @(posedge clk) begin
         if (req_in_valid && req_in_ready)
             void'(east_pending.pop_front());
-        if (req_in_valid && !req_in_ready && vector_enable) begin
+        if (req_in_valid && !req_in_ready && (vector_enable || east_idle)) begin
             // Hold the offered beat
         end else if (east_pending.size() != 0 &&
-                     ((vector_enable && (request_hold || $urandom_range(0, stress ? 3 : 15) == 0)) ||
+                     (east_idle ||
+                      (vector_enable && (request_hold || $urandom_range(0, stress ? 3 : 15) == 0)) ||
                       release_edges == 1)) begin
             req_in_valid <= 1'b1;
             req_in_data  <= east_pending[0];
@@ -1251,6 +1275,7 @@ module obmc_part_tb;
             block_first_cycle[b]   = -1;
             block_previous_done[b] = -1;
             block_done_cycle[b]    = -1;
+            block_phase1_beat[b]   = -1;
         end
     endtask
 
@@ -1418,9 +1443,37 @@ module obmc_part_tb;
     // Tests
     // ========================================================================
 
+    // East messages cross a partition that has no frame. Its output register
+    // takes the first of them with req_out_ready low, because a valid never
+    // waits for its ready.
+    task automatic pass_east_idle();
+        int waited;
+
+        request_hold = 1'b1;
+        east_idle    = 1'b1;
+        make_east_messages(3);
+        repeat (40) @(posedge clk);
+        check(req_out_valid === 1'b1 && req_out_data === east_expected[east_seen],
+              "req_out shows no east beat while req_out_ready is low");
+
+        request_hold = 1'b0;
+        waited       = 0;
+        while (east_seen < east_expected.size() && waited < 200) begin
+            @(posedge clk);
+            waited++;
+        end
+        check(east_seen == east_expected.size(),
+              $sformatf("a partition with no frame passed %0d of %0d east beats", east_seen,
+                        east_expected.size()));
+        east_idle = 1'b0;
+        $display("check idle request chain: %0d east beats passed ahead of the frame", east_seen);
+    endtask
+
     task automatic test_frames();
-        if (!last_of_chain)
+        if (!last_of_chain) begin
+            pass_east_idle();
             make_east_messages(stress ? 120 : 30);
+        end
         run_stream();
         final_checks();
         expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), "BLOCKS after the case");
@@ -1510,8 +1563,44 @@ module obmc_part_tb;
         test_scan_mode_reset();
     endtask
 
+    // In scan mode a clk reset pulse between two clock edges must still empty
+    // the request chain's buffers
+    task automatic test_reset_pulse();
+        real width_ns;
+
+        request_hold  = 1'b1;
+        east_idle     = 1'b1;
+        vector_enable = 1'b0;
+        make_east_messages(3);
+        for (int k = 0; k < 200 && !(req_in_valid && !req_in_ready); k++)
+            @(posedge clk);
+        check(req_in_valid && !req_in_ready, "req_in_ready never fell with req_out held");
+
+        scan_mode = 1'b1;
+        width_ns  = clk_period_ns * 0.25;
+        @(posedge clk);
+        #(clk_period_ns * 0.1);
+        rst_n = 1'b0;
+        #(width_ns);
+        rst_n = 1'b1;
+        east_idle    = 1'b0;
+        request_hold = 1'b0;
+        east_pending.delete();
+        east_expected.delete();
+        east_seen    = 0;
+        message.delete();
+        message_open = 1'b0;
+
+        // Any beat now is reported by the request chain monitor
+        repeat (100) @(posedge clk);
+        check(east_seen == 0, "req_out passed a beat held from before the reset pulse");
+        $display("check reset pulse: request chain empty after a %0.2f ns pulse in scan mode", width_ns);
+    endtask
+
     // With scan_mode high both resets bypass their synchronizers
     task automatic test_scan_mode_reset();
+        if (!last_of_chain)
+            test_reset_pulse();
         scan_mode = 1'b1;
         vector_enable = 1'b0;
         @(posedge clk);
@@ -1586,6 +1675,7 @@ module obmc_part_tb;
     initial begin
         hex_word_t words [$];
         longint    addresses [$];
+        int        sweep_count;
 
         errors = 0;
         checks = 0;
@@ -1616,10 +1706,16 @@ module obmc_part_tb;
         void'($value$plusargs("latency=%d", fill_latency));
         if (!$value$plusargs("foreign=%d", foreign_rate))
             foreign_rate = 8;
+        sweep_count = 0;
         foreach (block_row[b]) begin
+            if (block_window_count[b] > 2) begin
+                block_sweep_beat[b] = (sweep_count / SWEEP_CYCLES) % (block_window_count[b] - 2);
+                block_sweep[b]      = SWEEP_FIRST + sweep_count % SWEEP_CYCLES;
+                sweep_count++;
+            end
             if (pace_mode == "all")
                 block_paced[b] = 1'b1;
-            else if (pace_mode == "first")
+            else if (pace_mode == "first" || pace_mode == "sweep")
                 block_paced[b] = (b % blocks_per_frame() == 0);
         end
         $display("run: case %s, test %s, partition %0d, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns, pacing %s",

@@ -795,13 +795,14 @@ module obmc_tb;
         frame_beats = (settings.vw + 1) * (settings.vh + 1) * 32;
         vector_gap  = settings.vector_gap;
         pixel_stall = settings.pixel_stall;
+        void'($value$plusargs("gap=%d", vector_gap));
         void'($value$plusargs("stall=%d", pixel_stall));
         void'($value$plusargs("pause=%d", vector_pause));
         check(vectors.size() == settings.vw * settings.vh * settings.frames, "vectors.hex length");
         check(expected.size() == frame_beats * settings.frames, "expected.hex length");
-        $display("run: case %s, test %s, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns, pixel stall %0d, vector pause %0d",
+        $display("run: case %s, test %s, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns, pixel stall %0d, vector gap %0d, vector pause %0d",
                  case_name, test_name, settings.vw, settings.vh, settings.frames, clk_period_ns,
-                 pixel_stall, vector_pause);
+                 pixel_stall, vector_gap, vector_pause);
 
         // Every ring node delays the stream by one ring cycle
         u_ring.expected_delay = 5;
