@@ -103,10 +103,10 @@ equivalence-obmc_part: $(EQ_PART)/in/inputs.done
 	    || echo "note: the stages come from other RTL than the flow's netlist, so they guide the proof less"
 	$(call layout_netlist,$(CHECK_PART_DEF),$(CHECK_PART_LEFS),$(CHECK_PART_LAYOUT))
 	@failed=0; \
-	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name routed --candidate $(CHECK_PART_LAYOUT) \
-	    $(EQ_OPTIONS) || failed=1; \
 	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name synthesized --candidate $(CHECK_PART_SYNTH) \
 	    $(EQ_OPTIONS) || failed=1; \
+	tools/equivalence.sh --work $(EQ_PART) --top obmc_part --name routed --candidate $(CHECK_PART_LAYOUT) \
+	    --golden $(EQ_PART)/in/synthesized.v $(EQ_OPTIONS) || failed=1; \
 	exit $$failed
 
 # Top stages and reference, with the partitions as black boxes
@@ -130,10 +130,10 @@ equivalence-obmc: $(EQ_TOP)/in/inputs.done
 	    || echo "note: the stages come from other RTL or another partition view than the flow's netlist, so they guide the proof less"
 	$(call layout_netlist,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_LAYOUT))
 	@failed=0; \
-	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name routed --candidate $(CHECK_TOP_LAYOUT) \
-	    $(EQ_OPTIONS) || failed=1; \
 	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name synthesized --candidate $(CHECK_TOP_SYNTH) \
 	    $(EQ_OPTIONS) || failed=1; \
+	tools/equivalence.sh --work $(EQ_TOP) --top obmc --name routed --candidate $(CHECK_TOP_LAYOUT) \
+	    --golden $(EQ_TOP)/in/synthesized.v $(EQ_OPTIONS) || failed=1; \
 	exit $$failed
 
 # ============================================================================

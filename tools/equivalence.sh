@@ -3,9 +3,14 @@
 # equivalence.sh : eqcheck job of one netlist against the reference
 # ============================================================================
 # Usage: tools/equivalence.sh --work DIR --top T --name N --candidate NETLIST
-#          [--lib FILE].. [--clock PORT].. [--drop PORT].. [--const PORT=V]..
-#          [--threads N] [--budget SECONDS] [--pending FILE]
+#          [--golden NETLIST] [--lib FILE].. [--clock PORT].. [--drop PORT]..
+#          [--const PORT=V].. [--threads N] [--budget SECONDS] [--pending FILE]
 # DIR holds in/ref.v, in/ref.v.boxes and in/stages from the reference step.
+# Without --golden the candidate is proved against the RTL's reference. With
+# --golden (a netlist already proved against it, with its ports dropped) the
+# candidate is proved against that netlist register by register, which
+# follows the layout's scan, tree and repair cells where a search from the
+# RTL found no pairing.
 # Exit status is that of eqcheck, so only 0 passes. A proof that fails or is
 # undecided while FILE lists equivalence_T_N as open is reported as open. A
 # listed proof that passes prints a note, since an undecided proof near its
@@ -13,7 +18,7 @@
 
 set -o pipefail
 
-work= top= name= candidate= threads=4 budget=3600 pending=
+work= top= name= candidate= golden= threads=4 budget=3600 pending=
 libs=() clocks=() drops=() consts=()
 while [ $# -gt 0 ]; do
     case $1 in
@@ -21,6 +26,7 @@ while [ $# -gt 0 ]; do
         --top)       top=$2 ;;
         --name)      name=$2 ;;
         --candidate) candidate=$2 ;;
+        --golden)    golden=$2 ;;
         --lib)       libs+=("$2") ;;
         --clock)     clocks+=("$2") ;;
         --drop)      drops+=("$2") ;;
@@ -39,7 +45,7 @@ if [ "$(realpath -m "$work")" != "$work" ]; then
     echo "equivalence.sh: $work is not a real path" >&2
     exit 5
 fi
-for file in "$candidate" "$work/in/ref.v" "$work/in/ref.v.boxes" "$work/in/stages/ladder.txt" "${libs[@]}"; do
+for file in "$candidate" ${golden:+"$golden"} "$work/in/ref.v" "$work/in/ref.v.boxes" "$work/in/stages/ladder.txt" "${libs[@]}"; do
     if [ ! -f "$file" ]; then
         echo "equivalence.sh: missing input $file" >&2
         exit 5
@@ -56,7 +62,28 @@ fi
 quoted() { local list=() item; for item in "$@"; do list+=("'$item'"); done; local IFS=,; echo "[${list[*]}]"; }
 constants=$(IFS=,; echo "{${consts[*]}}" | sed 's/=/: /g; s/,/, /g')
 
-cat > "$work/$name.yaml" <<JOB
+if [ -n "$golden" ]; then
+    cp "$golden" "$work/in/golden_$name.v" || exit 5
+    cat > "$work/$name.yaml" <<JOB
+input_paths:
+  - ['in/golden_$name.v', 'in/ref.v.boxes']
+  - ['in/$name.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: $(quoted "${libs[@]}")
+registers: paired
+cloned_gates: allow
+coarse_cells: true
+clock: $(quoted "${clocks[@]}")
+control_rule: off
+constants: $constants
+threads: $threads
+budget_wall_s: $budget
+report_json: '$name.json'
+log_file: '$name.log'
+JOB
+else
+    cat > "$work/$name.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/$name.v', 'in/ref.v.boxes']
@@ -77,6 +104,7 @@ budget_wall_s: $budget
 report_json: '$name.json'
 log_file: '$name.log'
 JOB
+fi
 
 # Proof
 start=$(date +%s)
