@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Nets from each clock port down to the last buffer level: every clock net
-# that drives a buffer, an inverter or a clock gate. Registers and blocks
-# end the walk.
+# that drives a buffer, an inverter, a clock gate or a partition's clock
+# pin. Registers and SRAMs end the walk.
 proc clock_trunk_nets {} {
     set block [ord::get_db_block]
     set registers {}
@@ -25,6 +25,13 @@ proc clock_trunk_nets {} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            # A hardened partition has its own tree below its clock pin, so
+            # a net into that pin lies above the last buffer level. An SRAM
+            # clock pin ends the tree like a register's.
+            if {[$master isBlock] && ![string match RM_* [$master getName]]} {
+                set is_trunk 1
+                continue
+            }
             if {[$master isBlock] || [dict exists $registers [$master getName]]} continue
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue

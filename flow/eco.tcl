@@ -73,6 +73,10 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.05}]
 
 global_route -start_incremental
+
+# Slew and load first: on the sign-off extraction one capture register drove
+# 307 fF into its long net, over the library's 300 fF (run 14)
+repair_design
 eco_repair_setup $setup_margin
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -135,7 +135,7 @@ if {$stage eq "global"} {
       -droute_end_iter $::env(ROUTE_END_ITER) -or_seed $call -output_drc $drc_report -verbose 1
     lassign [fault_nets $drc_report] faults nets
     puts "Detailed route call [expr {$call + 1}]: $faults violations"
-    if {$faults == 0} break
+    if {$faults == 0 || $call + 1 == $::env(ROUTE_CALLS)} break
     foreach name $nets {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -144,7 +144,17 @@ if {$stage eq "global"} {
     }
   }
 
-  # The router cures antenna faults once a call ends with no violation
+  # Antennas
+  # --------
+
+  # The router cures antenna faults only in a call that ends clean, so the
+  # long wires into the partitions and row buffers keep theirs. Metal
+  # jumpers cure them with no new cell, and one more call routes the
+  # jumpers (run 11: 304 nets to 7).
+  repair_antennas sg13g2_antennanp -jumper_only
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_END_ITER) -output_drc $drc_report -verbose 1
+  puts "Detailed route after the jumpers: [lindex [fault_nets $drc_report] 0] violations"
   check_antennas
 
   write_db  $::env(RESULTS)/6_route.odb
