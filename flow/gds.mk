@@ -1,0 +1,142 @@
+# ============================================================================
+# gds.mk : GDS of both levels with metal fill
+# ============================================================================
+# Include from the repository root after flow/part.mk, flow/route.mk,
+# flow/eco.mk and flow/top.mk, whose variables name each level's files.
+# A level's GDS is streamed again only when the content of its DEF, its
+# cell layouts, its LEF files or the scripts change.
+
+GDS_BUILD    ?= build/gds_work
+GDS_KIT      := $(PDK_ROOT)/ihp-sg13g2
+GDS_MAP      := $(PLATFORM_DIR)/sg13g2.map
+GDS_CELLS    := $(GDS_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+GDS_SRAM     := $(GDS_KIT)/libs.ref/sg13g2_sram/gds/$(TOP_SRAM).gds
+GDS_DRC      := $(GDS_KIT)/libs.tech/klayout/tech/drc/run_drc.py
+GDS_SCRIPTS  := scripts/stream_gds.py scripts/metal_fill.py
+
+PART_GDS     := $(PART_BUILD)/final.gds
+PART_GDS_DEF := $(ROUTE_BUILD)/10_eco.def
+TOP_GDS      := $(TOP_BUILD)/final.gds
+TOP_GDS_DEF  := $(TOP_BUILD)/final.def
+
+# Fill settings by level
+# ----------------------
+# The partition routes signals up to Metal5 and has its grid on Metal5 and
+# TopMetal1. TopMetal2 above it belongs to the top, whose power grid runs
+# there, so the partition leaves it empty. The top's cells and partitions
+# alone bring Activ barely over the kit's minimum, so the top fills Activ
+# too, outside every cell.
+GDS_PART_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+GDS_TOP_LAYERS  := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2,Activ
+
+# Every fourth Metal5 track (1.68 um from the die's lower edge) stays empty
+# for the chip's feedthroughs. Fill keeps 0.34 um from each track's centre:
+# half the 0.20 um wire and the 0.24 um that the technology LEF's spacing
+# table asks next to a 1 um bar, which leaves exactly 1 um bars between two
+# tracks.
+GDS_RESERVED := Metal5:1.68:0.34
+
+GDS_FILL_SETTINGS = --reserved $(GDS_RESERVED) --jobs $(THREADS)
+
+# $(call gds_stream,DEF,LEFS,CELL GDS FILES,OUT): merge a DEF with its cells
+define gds_stream
+	$(PYTHON) scripts/stream_gds.py --def $(1) --map $(GDS_MAP) $(addprefix --lef ,$(2)) \
+	    $(addprefix --gds ,$(3)) --out $(4)
+endef
+
+.PHONY: part-gds top-gds part-density top-density gds-scripts-bad
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+part-gds: $(PART_GDS)
+
+$(GDS_BUILD)/$(PART).sha: $(ROUTE_BUILD)/10_eco.odb FORCE
+	$(call content_sum,$@,$(PART_GDS_DEF) $(PART_LEFS) $(GDS_MAP) $(GDS_CELLS) $(GDS_SRAM) $(GDS_SCRIPTS),$(GDS_PART_LAYERS) $(GDS_RESERVED))
+
+$(PART_GDS): $(GDS_BUILD)/$(PART).sha
+	$(call gds_stream,$(PART_GDS_DEF),$(PART_LEFS),$(GDS_CELLS) $(GDS_SRAM),$(GDS_BUILD)/$(PART).streamed.gds) \
+	    > $(GDS_BUILD)/$(PART).stream.log 2>&1 || { tail -5 $(GDS_BUILD)/$(PART).stream.log; exit 1; }
+	$(PYTHON) scripts/metal_fill.py --gds $(GDS_BUILD)/$(PART).streamed.gds --out $@ \
+	    --layers $(GDS_PART_LAYERS) $(GDS_FILL_SETTINGS) --report $(GDS_BUILD)/$(PART).fill.rpt \
+	    > $(GDS_BUILD)/$(PART).fill.log 2>&1 || { tail -5 $(GDS_BUILD)/$(PART).fill.log; exit 1; }
+	@cat $(GDS_BUILD)/$(PART).fill.rpt
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The partition enters as its own filled GDS, the cells and SRAMs from the kit.
+top-gds: $(TOP_GDS)
+
+$(GDS_BUILD)/obmc.sha: $(TOP_GDS_DEF) $(PART_GDS) FORCE
+	$(call content_sum,$@,$(TOP_GDS_DEF) $(TOP_LEFS) $(GDS_MAP) $(GDS_CELLS) $(GDS_SRAM) $(PART_GDS) $(GDS_SCRIPTS),$(GDS_TOP_LAYERS) $(GDS_RESERVED))
+
+$(TOP_GDS): $(GDS_BUILD)/obmc.sha
+	$(call gds_stream,$(TOP_GDS_DEF),$(TOP_LEFS),$(GDS_CELLS) $(GDS_SRAM) $(PART_GDS),$(GDS_BUILD)/obmc.streamed.gds) \
+	    > $(GDS_BUILD)/obmc.stream.log 2>&1 || { tail -5 $(GDS_BUILD)/obmc.stream.log; exit 1; }
+	$(PYTHON) scripts/metal_fill.py --gds $(GDS_BUILD)/obmc.streamed.gds --out $@ \
+	    --layers $(GDS_TOP_LAYERS) $(GDS_FILL_SETTINGS) --report $(GDS_BUILD)/obmc.fill.rpt \
+	    > $(GDS_BUILD)/obmc.fill.log 2>&1 || { tail -5 $(GDS_BUILD)/obmc.fill.log; exit 1; }
+	@cat $(GDS_BUILD)/obmc.fill.rpt
+
+# ----------------------------------------------------------------------------
+# Density
+# ----------------------------------------------------------------------------
+# The kit's density rules alone, run from the kit. Rules listed as open are
+# reported and pass; any other broken rule, an open rule that no longer
+# breaks, or a run without its closing line fails.
+# The partition has no TopMetal2, whose density the top's grid and fill give.
+GDS_PART_DENSITY_OPEN := TM2.c
+GDS_TOP_DENSITY_OPEN  :=
+
+# $(call gds_density,GDS,TOP,FOLDER,OPEN RULES)
+define gds_density
+	@rm -rf $(3) && mkdir -p $(3)
+	@$(PYTHON) $(GDS_DRC) --path=$(abspath $(1)) --topcell=$(2) --run_dir=$(abspath $(3)) \
+	    --density_only --density_thr=$(THREADS) > $(3)/density.log 2>&1; status=$$?; \
+	grep -q "density table completed" $(3)/density.log \
+	    || { tail -5 $(3)/density.log; echo "density: the deck did not finish on $(1)"; exit 1; }; \
+	test $$status -eq 0 || grep -q "Violated rules are" $(3)/density.log \
+	    || { tail -5 $(3)/density.log; echo "density: the deck ended with status $$status and named no rule"; exit 1; }; \
+	grep -E "(Area|Density %) +=" $(3)/density.log | sed 's/.*: //'; \
+	broken=$$(sed -n "s/.*Violated rules are : {\(.*\)}.*/\1/p" $(3)/density.log | tr -d "' " | tr ',' '\n' | sort); \
+	open=$$(echo "$(4)" | tr ' ' '\n' | sed '/^$$/d' | sort); \
+	unexpected=$$(comm -23 <(echo "$$broken" | sed '/^$$/d') <(echo "$$open")); \
+	stale=$$(comm -13 <(echo "$$broken" | sed '/^$$/d') <(echo "$$open")); \
+	echo "density of $(2): broken $$(echo $$broken), open $(or $(4),none)"; \
+	test -z "$$unexpected" || { echo "FAIL  density rules broken: $$(echo $$unexpected)"; exit 1; }; \
+	test -z "$$stale" || { echo "FAIL  open density rules that no longer break: $$(echo $$stale)"; exit 1; }; \
+	echo "PASS  density of $(2)"
+endef
+
+part-density: $(PART_GDS)
+	$(call gds_density,$(PART_GDS),$(PART),$(GDS_BUILD)/$(PART).density,$(GDS_PART_DENSITY_OPEN))
+
+top-density: $(TOP_GDS)
+	$(call gds_density,$(TOP_GDS),obmc,$(GDS_BUILD)/obmc.density,$(GDS_TOP_DENSITY_OPEN))
+
+# ----------------------------------------------------------------------------
+# Script checks
+# ----------------------------------------------------------------------------
+# A layout whose cells lack their GDS or whose layer the map leaves out must
+# not stream, and a GDS that holds fill already must not be filled again.
+GDS_BAD := $(GDS_BUILD)/bad
+
+gds-scripts-bad:
+	@mkdir -p $(GDS_BAD)
+	@$(call gds_stream,tests/cases/clock_report_bad.def,$(PART_LEFS),$(GDS_SRAM),$(GDS_BAD)/no_cells.gds) \
+	    > $(GDS_BAD)/no_cells.log 2>&1; status=$$?; tail -1 $(GDS_BAD)/no_cells.log; \
+	test $$status -eq 1 || { echo "stream_gds.py: exit $$status without the cells' GDS, expected 1"; exit 1; }
+	@grep -v -e "^Metal2 " -e "Metal2/PIN" $(GDS_MAP) > $(GDS_BAD)/no_metal2.map
+	@$(PYTHON) scripts/stream_gds.py --def tests/cases/clock_report_bad.def --map $(GDS_BAD)/no_metal2.map \
+	    $(addprefix --lef ,$(PART_LEFS)) --gds $(GDS_CELLS) --out $(GDS_BAD)/no_metal2.gds \
+	    > $(GDS_BAD)/no_metal2.log 2>&1; status=$$?; tail -1 $(GDS_BAD)/no_metal2.log; \
+	test $$status -eq 1 || { echo "stream_gds.py: exit $$status with Metal2 unmapped, expected 1"; exit 1; }
+	@$(call gds_stream,tests/cases/clock_report_bad.def,$(PART_LEFS),$(GDS_CELLS),$(GDS_BAD)/small.gds) \
+	    > $(GDS_BAD)/small.log 2>&1 || { cat $(GDS_BAD)/small.log; exit 1; }
+	@$(PYTHON) scripts/metal_fill.py --gds $(GDS_BAD)/small.gds --out $(GDS_BAD)/small_fill.gds \
+	    --layers Metal2 --jobs 1 > $(GDS_BAD)/small_fill.log 2>&1 || { cat $(GDS_BAD)/small_fill.log; exit 1; }
+	@$(PYTHON) scripts/metal_fill.py --gds $(GDS_BAD)/small_fill.gds --out $(GDS_BAD)/twice.gds \
+	    --layers Metal2 --jobs 1 > $(GDS_BAD)/twice.log 2>&1; status=$$?; tail -1 $(GDS_BAD)/twice.log; \
+	test $$status -eq 1 || { echo "metal_fill.py: exit $$status on filled input, expected 1"; exit 1; }
+	@echo "gds-scripts-bad: both scripts failed on their bad inputs as expected"
