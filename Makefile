@@ -13,22 +13,30 @@ include flow/part.mk
 include flow/route.mk
 include flow/eco.mk
 include flow/top.mk
+include flow/flat.mk
+include flow/gds.mk
 include tools/checks.mk
 
 SIGNOFF     ?= signoff
 SIGNOFF_OUT ?= build/signoff
 LEVELS      := obmc_part obmc
 
-.PHONY: help ci test function flow early floorplan-check signoff-function signoff clean-signoff
+.PHONY: help ci test function flow early floorplan-check signoff
 
 help:
 	@echo "make ci         checks of every landing (the README's test command)"
-	@echo "make function   sign-off function checks of both levels (lock, design, bench)"
-	@echo "make flow       both levels from synthesis through placement"
+	@echo "make function   sign-off function checks of both levels (lock, design, bench, mutants, coverage)"
+	@echo "make flow       both levels from synthesis through detailed routing"
 	@echo "make flow-checks  placed levels: constraints, macros, supplies, connections"
 	@echo "make early      sign-off early checks on each placed level"
 	@echo "make part-route partition clock tree and routing"
 	@echo "make part-eco   ECO round on the routed partition, with its gate and clock report"
+	@echo "make top-route  top clock tree, global and detailed routing on the partition views"
+	@echo "make signoff    both levels to GDS, the sign-off command at each level, and the own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
+	@echo "make part-gds   partition GDS from the ECO layout, with metal fill (top-gds: the top's)"
+	@echo "make part-density  the kit's density rules on the partition GDS (top-density: the top's)"
+	@echo "make flat-timing  flat setup, hold and clk tree of the top with its partitions"
 	@echo "make logic-checks  equivalence, reset X simulation and scan flush of both levels"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make cases      regenerate tests/cases from the reference model"
@@ -38,8 +46,8 @@ help:
 # Sign-off function checks
 # ----------------------------------------------------------------------------
 # Each level runs in its own output folder, since a run empties its folder.
-# Mutants run since both benches pass; coverage joins at RTL freeze.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants run since both benches pass, and coverage since RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function: $(addprefix function-,$(LEVELS))
 
@@ -47,9 +55,11 @@ function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*.function
 
 # ----------------------------------------------------------------------------
-# Flow through placement
+# Flow through detailed routing
 # ----------------------------------------------------------------------------
-flow: part top-place top-picture
+# The partition is routed and repaired first, and the top is built on the
+# views of that database.
+flow: part part-eco part-views top-route top-picture
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed levels
@@ -79,11 +89,56 @@ flow-checks: part-flow-checks top-flow-checks
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-selftest check-scripts route-gate-bad part-clock-report-bad bench-units function flow flow-checks early \
-    floorplan-check part-eco part-eco-gate part-eco-clock-report logic-checks
+ci: model-selftest check-scripts route-gate-bad part-clock-report-bad flat-timing-bad gds-scripts-bad bench-units \
+    function flow flow-checks early floorplan-check part-eco-gate part-eco-clock-report top-route-gate logic-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS where their inputs changed, the command runs
+# on the partition and then on the top, whose levels check reads the
+# partition's run, and the project's own checks follow. Every step runs, and
+# the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory part-gds top-gds || failed=1; \
+	$(SIGNOFF) run signoff/obmc_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/obmc_part || failed=1; \
+	$(SIGNOFF) run signoff/obmc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/obmc || failed=1; \
+	$(MAKE) --no-print-directory -k own-checks || failed=1; \
+	exit $$failed
+
+# Hand-off views: both GDS files, the partition's abstract and timing views,
+# the constraints, and each level's netlist and parasitics as the sign-off
+# run extracted them
+HANDOFF ?= build/handoff
+
+.PHONY: handoff
+handoff: part-gds top-gds part-views
+	@for level in $(LEVELS); do \
+	    test -f $(SIGNOFF_OUT)/$$level/layout/final.v \
+	        || { echo "handoff: no sign-off layout of $$level; run make signoff first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(PART_GDS) $(TOP_GDS) $(PART_VIEWS) constraints/*.sdc $(HANDOFF)/
+	@for level in $(LEVELS); do \
+	    cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level.v; \
+	    for spef in $(SIGNOFF_OUT)/$$level/parasitics/*.spef; do \
+	        cp $$spef $(HANDOFF)/$$level.$$(basename $$spef); \
+	    done; \
+	done
+	@ls $(HANDOFF)
+
+# The project's own checks of what the command leaves out, on the routed
+# levels and their sign-off outputs, and each script on its bad input
+.PHONY: own-checks
+own-checks: floorplan-check part-eco-rules top-route-rules part-eco-clock-report flat-timing \
+    part-density top-density logic-checks check-scripts route-gate-bad part-clock-report-bad \
+    flat-timing-bad gds-scripts-bad
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents

@@ -70,6 +70,27 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge_toggle", "u_ring.request_toggle"]
+reason = "the status handshake's request and acknowledge toggles each pass through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.clk_alive"]
+reason = "the clk domain's alive flag rises in the first cycle after the clk reset ends and is read through a two-flop synchronizer, so a clk reset alone restarts the status handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot"]
+to = ["u_ring.status_held"]
+reason = "the snapshot is loaded with the request toggle and held until the acknowledge returns, and the ring side takes it only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "part_id is tied at the top and never switches while either clock runs"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
