@@ -124,7 +124,8 @@ make_tracks TopMetal2
 # ----------------------------------------------------------------------------
 # Two facing pairs are stacked against the south edge, reference 0 on the
 # edge. The lower SRAM of a pair is mirrored so that its pins face up into a
-# capture channel of about 50 um, which the upper SRAM faces with its pins down.
+# capture channel of PART_CHANNEL, which the upper SRAM faces with its pins
+# down.
 proc on_period {value period} {
     expr {$period * ceil($value / $period - 1e-9)}
 }
@@ -145,13 +146,17 @@ if {[llength $macros] != 4} {
 set sram_x [expr {$site_width * round(($die_width - $sram_width) / 2 / $site_width)}]
 set sram_y [on_period [expr {$margin_y + 2.0}] $reserved_pitch]
 set channels {}
+set pair_gap 4.0
 foreach {lower upper} $macros {
     place_macro -macro_name $lower -location [list $sram_x $sram_y] -orientation MX -exact
     set channel_low [expr {$sram_y + $sram_height}]
     set sram_y [on_period [expr {$channel_low + $channel}] $reserved_pitch]
     lappend channels [list $channel_low $sram_y]
     place_macro -macro_name $upper -location [list $sram_x $sram_y] -orientation R0 -exact
-    set sram_y [on_period [expr {$sram_y + $sram_height}] $reserved_pitch]
+    # The pairs stand apart by the kit's 3.2 um between buried n-layers of
+    # different nets, and some: abutted on the reserved period, the two
+    # SRAMs' wells came 0.5 um apart (run 14)
+    set sram_y [on_period [expr {$sram_y + $sram_height + $pair_gap}] $reserved_pitch]
 }
 foreach name $macros {
     [$block findInst $name] setPlacementStatus FIRM
