@@ -124,7 +124,9 @@ handoff: part-gds top-gds part-views
 	        || { echo "handoff: no sign-off layout of $$level; run make signoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(PART_GDS) $(TOP_GDS) $(PART_VIEWS) constraints/*.sdc $(HANDOFF)/
+	cp $(PART_GDS) $(HANDOFF)/$(PART).gds
+	cp $(TOP_GDS) $(HANDOFF)/obmc.gds
+	cp $(PART_VIEWS) constraints/*.sdc $(HANDOFF)/
 	@for level in $(LEVELS); do \
 	    cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level.v; \
 	    for spef in $(SIGNOFF_OUT)/$$level/parasitics/*.spef; do \
@@ -145,8 +147,7 @@ own-checks: floorplan-check part-eco-rules top-route-rules part-eco-clock-report
 # ----------------------------------------------------------------------------
 # Reduced copies of the stage pictures, made with ImageMagick's convert
 .PHONY: pictures
-pictures: top-picture part-picture part-route-picture
+pictures: top-route-picture part-route-picture
 	@mkdir -p doc/images
-	convert $(TOP_BUILD)/placed.png -resize 640x -colors 64 doc/images/obmc_placed.png
-	convert $(PART_BUILD)/placed.png -resize 480x -colors 64 doc/images/obmc_part_placed.png
+	convert $(TOP_BUILD)/routed.png -resize 640x -colors 64 doc/images/obmc_routed.png
 	convert $(ROUTE_BUILD)/routed.png -resize 480x -colors 64 doc/images/obmc_part_routed.png

@@ -21,6 +21,11 @@ chip's video feedthroughs. The reserved tracks lie at a period of 1.68 um
 from the macro's origin, so the macro must be placed with its origin on that
 period of the chip's own track grid.
 
+The Metal5 fill bars between the reserved tracks keep 0.34 um from each
+track's centre, which is 0.24 um from a 0.20 um feedthrough wire on that
+track. The kit's fill rule wants 0.42 um from fill to metal, so the chip
+must thin or remove the fill bars beside each track that it uses.
+
 2 Clocks and resets
 ===================
 
@@ -64,3 +69,26 @@ Ten chains are provided, as listed in the interface document. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns or slower.
 ``scan_mode`` also bypasses the reset synchronizers, so the resets act
 directly.
+
+6 Hand-off views
+================
+
+``make handoff`` collects the views of both levels in ``build/handoff``
+after a sign-off run, as listed in the following table.
+
+=============================  ================================================
+File                           Contents
+=============================  ================================================
+``obmc.gds``                    the unit, with the partitions' layouts and fill
+``obmc_part.gds``               the partition, with its fill
+``obmc_part.lef``              the partition's abstract, Metal1 to Metal5 blocked
+``obmc_part_<corner>.lib``     the partition's timing at slow, typical and fast
+``<level>.v``                  each level's routed netlist
+``<level>.<corner>.spef``      each level's parasitics as sign-off extracted them
+``*.sdc``                      the constraints of both levels, by mode
+=============================  ================================================
+
+The timing views are written one corner a session, from constraints
+without driving cells, and carry the partition's clock insertion delay, so
+a tree that balances to them reaches the partitions' registers with the
+top's own.

@@ -64,8 +64,8 @@ $(ROUTE_BUILD)/9_route.odb: $(ROUTE_BUILD)/9_route.sha
 # ----------------------------------------------------------------------------
 part-route-picture: $(ROUTE_BUILD)/routed.png
 
-$(ROUTE_BUILD)/routed.png: $(ROUTE_BUILD)/9_route.odb flow/route_picture.tcl
-	PICTURE_DEF=$(ROUTE_BUILD)/9_route.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+$(ROUTE_BUILD)/routed.png: $(ROUTE_BUILD)/10_eco.odb flow/route_picture.tcl
+	PICTURE_DEF=$(ROUTE_BUILD)/10_eco.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_splash -exit flow/route_picture.tcl > $(ROUTE_BUILD)/picture.log 2>&1
 
 part-route-rules: $(ROUTE_BUILD)/9_route.odb

@@ -200,6 +200,14 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/3_place.odb flow/top_picture.tcl
 
 top-picture: $(TOP_BUILD)/placed.png
 
+# The routed top, drawn by the same script
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_FILE=$(TOP_BUILD)/final.def IMAGE=$@ \
+	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top_picture.tcl
+
+.PHONY: top-route-picture
+top-route-picture: $(TOP_BUILD)/routed.png
+
 TOP_LEFS = $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_SRAM_LEF) $(TOP_PART_LEF)
 
 # Each report is written whole before the next check runs; the target fails

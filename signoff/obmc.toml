@@ -34,6 +34,32 @@ input_ns = [0.0, 2.58]
 output_ns = [0.0, 2.58]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen"]
+reason = "every read is one 4-beat INCR burst of a 64-byte tile, so ARLEN is always 3"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[120]", "axi_rdata[121]", "axi_rdata[122]", "axi_rdata[123]", "axi_rdata[124]", "axi_rdata[125]", "axi_rdata[126]", "axi_rdata[127]"]
+reason = "a beat carries twelve 10-bit samples in bits 0 to 119 of the tiled layout, and bits 120 to 127 hold no sample"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every burst has exactly four beats, and the distributor counts the beats of each ID to find the last, so RLAST carries nothing new"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core for over an hour on a die this size;
+# they are left out, as the release bar leaves them out over 10,000 cells
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -54,6 +80,28 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.axi_error", "u_ring.error_clear_toggle", "u_ring.frame_active", "u_ring.frames_ack", "u_ring.frames_request", "u_ring.start_ack", "u_ring.start_pending"]
+reason = "the ring node's request, acknowledge and status flags each pass through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.alive"]
+reason = "the clk domain's alive flag rises in the first cycle after the clk reset ends and is read through a two-flop synchronizer, so a clk reset alone restarts the ring's copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.geometry", "u_ring.ref0_luma", "u_ring.ref0_chroma", "u_ring.ref1_luma", "u_ring.ref1_chroma"]
+to = ["u_ring.frame_width", "u_ring.frame_height", "u_ring.frame_stride", "u_ring.ref0_luma_base", "u_ring.ref0_chroma_base", "u_ring.ref1_luma_base", "u_ring.ref1_chroma_base"]
+reason = "the frame settings are written in the ring domain while no frame start is pending, and the clk side copies them only on the synchronized start request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frames_hold"]
+to = ["u_ring.frames_ring"]
+reason = "the frame count is held from the request toggle until the acknowledge returns, and the ring side copies it only on the synchronized request"
 
 [[crossing]]
 scheme = "other"

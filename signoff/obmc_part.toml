@@ -55,6 +55,14 @@ driver = "sg13g2_buf_2"
 load_ff = 10.0
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core for over an hour on a die this size;
+# they are left out, as the release bar leaves them out over 10,000 cells
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
