@@ -22,9 +22,11 @@ ECO_EXTRACTION := $(ROUTE_BUILD)/signoff_9_route
 ECO_SPEF       := ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
                   ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 
-# The command empties its output folder, so the stamp lies beside it
+# The command empties its output folder, so the stamp lies beside it. The
+# extraction follows the layout and the locked corners, not the rest of the
+# configuration.
 $(ROUTE_BUILD)/extraction.sha: $(ROUTE_BUILD)/9_route.odb FORCE
-	$(call content_sum,$@,$(ROUTE_BUILD)/9_route.def signoff/$(PART).toml)
+	$(call content_sum,$@,$(ROUTE_BUILD)/9_route.def signoff/$(PART).limits.toml)
 $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(ROUTE_BUILD)/extraction.sha
 	$(SIGNOFF) run signoff/$(PART).toml --only parasitics -D stage=9_route -j $(THREADS) \
 	    --out $(ECO_EXTRACTION) > $(ROUTE_BUILD)/extraction.log 2>&1 \
