@@ -497,28 +497,70 @@ columns. P0 (south west) and P2 (south east) are placed R0, P1 (north west)
 and P3 (north east) MX, so that every partition's north pins face the row
 channel. The west strip holds the intake with its two row buffers (rotated,
 pins facing east), the fetch scheduler, the distributor and the ring node,
-and the clock root at the southwest corner. The east strip holds the merger
-and the pixel port buffers. Logic is kept out of the channels during global
-placement, which are then opened for repeaters.
+and the clock root at the southwest corner. The east strip, 60 um wide,
+holds the merger and the pixel port, whose pins lie in the 1,200 um of the
+east edge about the row channel, where both pixel chains arrive. The west
+strip is sized for the top's cells at 62% utilization, less the merger's
+share, which the east strip takes. Counted over every row of the top,
+including the east strip's empty ones, utilization at placement is 59%.
+When the west strip was sized as if the east strip's rows served all of
+the top's cells, the placer spread the fetch scheduler into the east strip
+and split the merger across the die (run 11). Logic is kept out of the
+channels during global placement, which are then opened for repeaters.
+
+Synthesis keeps the merger as a module of its own. A placement region that
+held the merger to the east strip was tried and dropped, since global
+routing then ran out of tracks along the narrow strip (run 11).
+
+5.4 Clock trees
+---------------
+
+The partition's tree is built from its ``clk`` pin with leaf clusters of
+eight sinks at most, the kit's fanout limit. The SRAM clock pins are taken
+off the tree and fed afterwards by a buffer of their own from a tree net
+that arrives 0.05 to 0.25 ns before the mean register arrival (design
+review R10).
+
+The top's tree is built from the ``clk`` port at the southwest corner. The
+partitions' clock pins are sinks that carry the insertion delay of the
+partition's timing view (about 2 ns at the slow corner), so the tree
+reaches them that much earlier than the top's own registers, and the
+registers of every level are clocked at about the same time. The tree's own
+skew is bounded at 0.2 ns, which leaves the rest of the 0.7 ns skew limit to
+the partitions. Clock nets above the last buffer level are held to Metal4,
+Metal5 and TopMetal1 by name before routing.
+
+5.5 Routing and views
+---------------------
+
+The partition routes Metal1 to Metal5 and the top Metal1 to TopMetal1, with
+global-route capacity cut to 35% on Metal2, 50% on Metal3 and 85% above.
+After detailed routing the partition takes one ECO round that repairs setup
+and hold against the sign-off extraction of the routed layout, with only
+new and resized cells placed and only their nets routed again. The
+partition's abstract and its slow, typical and fast timing views are
+written from that database, one corner a session, and the top is built on
+them. The top's detailed route is called up to three times, each later call
+routing the nets of the remaining faults again.
 
 5.3 Outline
 -----------
 
 The outline is derived from the synthesized area, with each flop counted as
 its scan version and padded cells with their padding (design review R12).
-The current RTL gives the figures in the following table (run 08 of the run
-table).
+The RTL at freeze gives the figures in the following table (runs 11 and 12
+of the run table).
 
 =========================  ===================  ===================  =================
 Figure                     Partition            Top                  Plan
 =========================  ===================  ===================  =================
-Synthesized cells          46,533               57,402 own logic     27,500 and 20,000
-Registers                  13,704               17,790               about a quarter
-Die                        1,737.60 x 1,481.76  4,495.20 x 3,024.00  3,330 x 2,080
-Area                       2.575 mm2            13.593 mm2           6.9 mm2
+Synthesized cells          47,719               57,338 own logic     27,500 and 20,000
+Registers                  13,753               17,790               about a quarter
+Die                        1,756.80 x 1,481.76  4,573.92 x 3,024.00  3,330 x 2,080
+Area                       2.603 mm2            13.832 mm2           6.9 mm2
 =========================  ===================  ===================  =================
 
-The outline misses the 7 mm2 limit by a factor of 1.94. The registers are
+The outline misses the 7 mm2 limit by a factor of 1.98. The registers are
 the cause: the eight tile tables hold 8,736 bits of key, valid bit and
 holder bits at the top, and each partition holds the block accumulator
 (2,944 bits), the token slot lists of two block contexts, the horizontal
@@ -545,6 +587,17 @@ the die origin) is blocked across the whole outline, and clock nets above the
 last buffer level are held to Metal4 and Metal5 (TopMetal1 at the top). The
 rule report measures all three on each level and lists every exception.
 
+Each level's GDS is merged from its routed DEF with the kit's cell and SRAM
+layouts, and the partition enters the top as its own filled GDS. Ports are
+drawn on the pin datatype with their names as text, where the extractor
+finds them. Fill is drawn in each level's top cell in tiles of 48 um: the
+free area of a tile, 0.42 um from every shape on the layer (3.0 um on the
+top metals), is cut into pieces of 1 to 5 um (5 to 10 um on the top metals)
+until the layer's target density is met. Metal5 fill lies only in the 1 um
+between the keep-outs of two reserved tracks, 0.34 um from each track's
+centre. The partition leaves TopMetal2 to the top, which also fills Activ
+outside its cells.
+
 7 Verification
 ==============
 
@@ -561,5 +614,12 @@ programmable down to 8 x 2 blocks, so that bench runs stay short.
 
 The project's own scripts cover what the sign-off command leaves out: the
 rule report, the floorplan and scan target check, utilization, a scan shift
-simulation through every chain, a four-state simulation of the reset, and
-the equivalence of the last netlist with the RTL.
+simulation through every chain, a four-state simulation of the reset, the
+equivalence of the last netlist of each level with the RTL, and flat
+timing. The equivalence is proved in two steps: the synthesized netlist
+against the RTL, then the routed netlist against the synthesized one
+register by register. Flat timing reads the top and its four partitions
+with each level's sign-off netlist and parasitics, times setup at the slow
+corner and hold at the fast one in both modes, and measures the clock
+insertion delay and skew to every flop and SRAM clock pin of the core
+domain across the hierarchy.
