@@ -29,6 +29,13 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 09    obmc_part    ECO on routed          +0.053    0.000     +0.096    -           0      2.575 mm2
 09    obmc_part    sign-off slack check   -0.114    -1.849    +0.051    -           -      2.575 mm2
 10    both         equivalence            -         -         -         -           -      -
+11    obmc         detailed route         +0.253    0.000     +0.059    0           7      13.832 mm2
+12    obmc_part    ECO on routed          +0.149    0.000     +0.097    -           0      2.603 mm2
+13    both         benches and mutants    -         -         -         -           -      -
+14    obmc_part    sign-off (whole)       +0.040    0.000     +0.095    -           -      2.603 mm2
+15    obmc         sign-off, stopped      +0.106    0.000     +0.025    -           7      13.832 mm2
+16    both         flat timing            +0.041    0.000     -0.004    -           -      -
+17    obmc_part    DRC after SRAM gap     +0.168    0.000     +0.107    -           0      2.603 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -36,4 +43,8 @@ router cleared. Run 05's area counts cells and SRAMs, the others the die.
 Global-route slack is the estimate on global routes after their repair; run
 05 showed it 0.3 to 1.7 ns worse than the extracted slack of the same
 netlist. Run 09's first row is the router's own timing, its second the
-sign-off command's slack check on the same database.
+sign-off command's slack check on the same database. Runs 11 and 12 give the
+router's timing on its own extraction, runs 14 and 15 the sign-off
+command's on its extraction, and run 16 the flat timing of the top with its
+four partitions. Run 11's overflow is that of the global route after its
+repair.

@@ -9,83 +9,107 @@ their column stripes with separable 4-tap filters and blend four overlapping
 SG13G2 at 155 MHz as a top level, `obmc`, and four instances of the
 partition `obmc_part`, with 18 SRAM macros of 256 x 64.
 
-![Top level after placement](doc/images/obmc_placed.png)
+![Top level after detailed routing](doc/images/obmc_routed.png)
 
 ## Status
 
-This is the trial netlist with a first routed partition: specification,
-reference model, protocol models, full RTL of both levels, both testbenches,
-constraints, the flow of both levels at full size through placement, and
-the partition through clock tree and detailed routing. The design is **not
-signed off**. The top's clock tree and routing, GDS, the hand-off views and
-the full sign-off run have not been done, and the outline misses its limit.
+Both levels are routed, repaired and streamed to GDS with metal fill, and
+the sign-off command has run whole on each level. The design is **not
+signed off**: the outline misses its limit by a factor of two, and the
+items below stay open.
+
+**RTL freeze.** The RTL is frozen at commit a20c831. Later RTL changes need
+a reason from a report, a review or a failing test. The outline that 62%
+starting utilization gives is stated in the following table.
+
+| Level | Die (width x height) | Area | Aspect |
+|---|---|---|---|
+| Top, `obmc` | 4,573.92 x 3,024.00 um | 13,831,540 um2 (13.832 mm2) | 1.51 : 1 |
+| Partition, `obmc_part` | 1,756.80 x 1,481.76 um | 2,603,157 um2 (2.603 mm2) | 1.19 : 1 |
+
+The specification's limit is 7 mm2 at about 1.6 : 1. The registers that the
+plan's estimate left out (tile tables, block accumulator, slot lists, filter
+rows, output buffer) need the larger outline; closing the gap needs an
+architecture change (plan review item A1).
 
 The targets and the measured results are listed in the following table.
-The figures come from the RTL and flow of commit 6626c66, with the ECO
-stage of commit 43f84f6, and the runs of [runs/runs.rst](runs/runs.rst). Timing is at the slow corner with 5% OCV
+The figures come from the flow of commit 2855f56 with the RTL of commit
+a20c831 (runs 11 to 16 of [runs/runs.rst](runs/runs.rst)). Commit b3158f8
+then moved the partition's SRAM pairs 4 um apart; run 17 gives the
+partition's DRC, timing and the top's route on that layout, which the
+current flow builds, and the whole sign-off runs were not repeated on it.
+Timing is at the slow corner (setup) and fast corner (hold), with 5% OCV
 and 0.2 ns setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 6.45 ns, slack at least 0 | placed +0.262 ns; after routing and ECO, sign-off slack -0.114 ns setup (36 endpoints), +0.051 ns hold | 08, 09 |
-| Core clock, top | 6.45 ns, slack at least 0 | placed -0.236 ns; global route -0.489 ns | 08 |
-| Block rate | at most 256 cycles a block | partition 237; top bench 314 (partition 3: 237) | 06 |
-| First-sample latency | at most 18 cycles | 18 | 06 |
-| Cells, partition | 27,500 planned, at most 82,500 | 46,533 (13,704 registers) | 08 |
-| Cells, top own logic | 20,000 planned, at most 60,000 | 57,402 (17,790 registers) | 08 |
-| Outline | at most 7 mm2, about 1.6:1 | 13.593 mm2, 1.49:1 (partition 2.575 mm2) | 08 |
-| Clock insertion delay | at most 5.1 ns | partition 2.072 ns; top not built | 08 |
-| Clock skew | at most 0.7 ns | partition 0.669 ns; top not built | 08 |
-| SRAM clock ahead of mean | at most 0.3 ns | 0.08 to 0.20 ns | 08 |
-| Manufacturability rules | 0 exceptions | partition routed 0 / 0 / 58; top placed 0 / 0 / (trunk unrouted) | 08 |
-| Router DRC | 0 | partition 0; top not routed | 08 |
-| Static IR drop | 1.5% a level | not measured | - |
-| Hold at every corner | slack at least 0 | partition +0.051 ns (sign-off slack check); top not measured | 09 |
-| Benches | every run passes | partition 12 of 12, top 12 of 12 | 06 |
-| Coverage | 90% of lines and branches | partition 99.80% / 99.43%, top 99.67% / 99.38% | 06 |
-| Mutants | 26 of 30, 14 of 20 control | partition 25 / 18, top 21 / 14 | 06 |
-| Equivalence | proved | top placed and synthesized, partition synthesized; partition placed undecided after 2,500 s | 10 |
-| Scan | every flop on a chain | 2 chains a partition, 10 at the top, all flushed | 08 |
-| Sign-off | SIGNOFF PASS | not run whole; early checks PARTIAL with nothing failing at both levels; partition slack check 38 of 39 items | 08, 09 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; drc (well spacing between the SRAM pairs, since moved apart, and the partition's own TopMetal2 density) and record fail | 14 |
+| Sign-off, top | SIGNOFF PASS | no verdict: stopped in its DRC after 4,600 s; 22 checks pass, structure (since listed), antenna (4 nets), routing (7 markers) and LVS of the partition inside fail, mutants open | 15 |
+| Setup and hold, partition | slack at least 0 | sign-off: all 39 items met (setup +0.040 ns, hold +0.095 ns) | 14 |
+| Setup and hold, top | slack at least 0 | sign-off, through the partition's views: setup +0.106 ns, hold +0.025 ns, all 45 items met | 15 |
+| Flat timing across the levels | slack at least 0 | setup +0.041 ns (func), +0.903 ns (shift); hold -0.004 ns at one input port | 16 |
+| Block rate | at most 256 cycles a block | partition 237; top bench 314 (partition 3: 237) | 13 |
+| First-sample latency | at most 18 cycles | 18 | 13 |
+| Cells, partition | 27,500 planned, at most 82,500 | 47,719 (13,753 registers) | 12 |
+| Cells, top own logic | 20,000 planned, at most 60,000 | 57,338 (17,790 registers) | 11 |
+| Outline | at most 7 mm2, about 1.6:1 | 13.832 mm2, 1.51:1 | 11 |
+| Clock insertion delay | at most 5.1 ns | 3.523 ns, flat to every flop and SRAM | 16 |
+| Clock skew | at most 0.7 ns | 0.674 ns, flat to every flop and SRAM | 16 |
+| Manufacturability rules | 0 exceptions | padding 0, reserved tracks 0, clock layers 55 (partition) and 448 (top) pin-access jogs of 2.4 um at most | 11, 12 |
+| Router DRC | 0 | partition 0; top 7 (6 on the layout of run 17) | 11, 12, 17 |
+| Static IR drop | 1.5% a level | partition 0.087%, top 0.08% (each with ideal supplies at its pins) | 14, 15 |
+| Benches | every run passes | partition 12 of 12, top 12 of 12 | 13 |
+| Coverage | 90% of lines and branches | partition 100.0% / 99.62%, top 99.77% / 99.49% | 13 |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 / 18, top 24 / 15 | 13 |
+| Equivalence | proved | both levels: synthesized against RTL, routed against synthesized | 14 |
+| Scan | every flop on a chain, flushed | 2 chains a partition, 10 at the top, all flushed | 14 |
 
 Open items, each with its figure and cause, stand in
 [signoff/pending](signoff/pending). The main ones are:
 
-- The outline: 13.6 mm2 against 7 mm2. The registers that the plan's cell
-  estimate left out (tile tables, block accumulator, slot lists, filter
-  rows, output buffer) need it at 62% utilization. This needs an
-  architecture change (plan review item A1).
-- The top's block rate in the bench's 16-block-wide frame (314 cycles),
-  set by partition 3's extra block a row through the merger's order;
-  partition 3 itself takes 237 cycles a block.
-- Mutants: 25 of 30 in the partition and 21 of 30 at the top, against a bar
-  of 26 (both control bars pass).
-- The routed partition misses setup by 0.114 ns at 36 endpoints in the
-  sign-off command's slack check after one ECO round (the router's own
-  timing read +0.053 ns), and has 58 clock-layer pin jogs.
-- The placed partition's equivalence with its RTL is undecided (its
-  synthesized netlist proves equal).
+- The outline: 13.8 mm2 against 7 mm2 (plan review item A1).
+- The top's block rate in the bench's 16-block-wide frame (314 cycles), set
+  by partition 3's extra block a row through the merger's order.
+- Top mutants: 24 of 30 against a bar of 26. Five survivors change nothing
+  at the top's ports.
+- Partition DRC: the SRAMs' wells. With the SRAM pairs 4 um apart, 132
+  NW.b1, 132 NBL.d and 37 NBL.c markers remain along the SRAMs' sides,
+  where standard cells stand 0.96 um off; the side keep-out must grow to
+  about 3.2 um. The partition's own GDS also misses the global TopMetal2
+  density, which the top's grid and fill meet.
+- Top: seven router DRC markers at the turned row buffers' pins, four nets
+  over the antenna ratio, and the partition's LVS inside the top, which
+  waits for the partition's clean DRC.
+- Flat timing: hold misses by 0.004 ns at one input port (`axi_rdata[0]`),
+  where the top's own sign-off reads +0.025 ns; the skew across the core
+  domain is 0.674 ns, 26 ps inside its limit.
+- The top's whole sign-off run was stopped in its DRC, so the top has no
+  verdict and no DRC figure yet; `make signoff` as one command has not been
+  run end to end.
+- The sign-off record rows (`runs/signoff.csv`) have not been written.
 - Latency is 18 cycles, exactly the limit, and holds from the vector only
   when window 4 lies inside a phase-1 window's tile area.
 
 ## Use
 
 The following tools are required: the `signoff` command (the project's
-sign-off), Verilator, Python 3, OpenROAD, and the installed synthesis,
-layout, simulation and equivalence tools that [tools/](tools/README.rst)
-names with their versions. `rumur` is needed for `make model` only.
+sign-off), Verilator, Python 3 with the `klayout` module, KLayout, OpenROAD
+and OpenSTA, and the installed synthesis, layout, simulation and
+equivalence tools that [tools/](tools/README.rst) names with their versions.
+`rumur` is needed for `make model` only.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command, run by `.ci/run`) |
-| `make function` | sign-off lock, design, bench and mutants of both levels |
-| `make flow` | both levels from synthesis through placement, with pictures |
-| `make part-route` | partition clock tree, global and detailed routing |
+| `make function` | sign-off lock, design, bench, mutants and coverage of both levels |
+| `make flow` | both levels from synthesis through detailed routing, partition ECO included |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make own-checks` | floorplan and rule reports, clock report, flat timing, density, equivalence, reset and scan simulations |
 | `make early` | sign-off early checks on both placed levels |
-| `make floorplan-check` | floorplan, scan and rule targets on both placed levels |
-| `make logic-checks` | equivalence, four-state reset and scan flush of both levels |
 | `make model` | Murphi models of the residency protocol and lookup pipeline |
 | `make cases` | regenerate `tests/cases` from the reference model |
+| `make pictures` | the layout pictures of `doc/images` |
 
 Build results go to `build/`, which is made on first use.
 
@@ -99,13 +123,12 @@ Build results go to `build/`, which is made on first use.
 | `model/` | bit-exact reference model, counts, case generator, Murphi models |
 | `tests/cases/` | generated bench cases and bad inputs for the own scripts |
 | `constraints/` | SDC of both levels by mode |
-| `flow/` | floorplan, grid, rules, scan, placement, clock tree, routing and view stages |
-| `scripts/` | rule report, floorplan check, utilization, route gate, scan flush |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions |
+| `flow/` | floorplan, grid, rules, scan, placement, clock tree, routing, ECO, view and GDS stages |
+| `scripts/` | rule report, floorplan check, utilization, route gate, scan flush, flat timing, GDS stream and fill |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions, open items |
 | `tools/` | commands and settings of the installed tools |
 | `runs/` | run table and run records |
 
-The layout pictures in `doc/images/` are reduced copies of the stage
-pictures, made by `make pictures`. The routed partition:
+The routed partition:
 
 ![Partition after detailed routing](doc/images/obmc_part_routed.png)
