@@ -20,11 +20,13 @@ items below stay open.
 
 **RTL freeze.** The RTL is frozen at commit a20c831. Later RTL changes need
 a reason from a report, a review or a failing test. The outline that 62%
-starting utilization gives is stated in the following table.
+starting utilization gives with the current flow (run 17) is stated in the
+following table. The runs before the SRAM gap had a top of 4,573.92 x
+3,024.00 um.
 
 | Level | Die (width x height) | Area | Aspect |
 |---|---|---|---|
-| Top, `obmc` | 4,573.92 x 3,024.00 um | 13,831,540 um2 (13.832 mm2) | 1.51 : 1 |
+| Top, `obmc` | 4,584.00 x 3,024.00 um | 13,862,016 um2 (13.862 mm2) | 1.52 : 1 |
 | Partition, `obmc_part` | 1,756.80 x 1,481.76 um | 2,603,157 um2 (2.603 mm2) | 1.19 : 1 |
 
 The specification's limit is 7 mm2 at about 1.6 : 1. The registers that the
@@ -51,8 +53,8 @@ and 0.2 ns setup uncertainty.
 | Block rate | at most 256 cycles a block | partition 237; top bench 314 (partition 3: 237) | 13 |
 | First-sample latency | at most 18 cycles | 18 | 13 |
 | Cells, partition | 27,500 planned, at most 82,500 | 47,719 (13,753 registers) | 12 |
-| Cells, top own logic | 20,000 planned, at most 60,000 | 57,338 (17,790 registers) | 11 |
-| Outline | at most 7 mm2, about 1.6:1 | 13.832 mm2, 1.51:1 | 11 |
+| Cells, top own logic | 20,000 planned, at most 60,000 | 58,640 (17,790 registers); 57,338 before the SRAM gap | 11, 17 |
+| Outline | at most 7 mm2, about 1.6:1 | 13.862 mm2, 1.52:1 (13.832 mm2 before the SRAM gap) | 11, 17 |
 | Clock insertion delay | at most 5.1 ns | 3.523 ns, flat to every flop and SRAM | 16 |
 | Clock skew | at most 0.7 ns | 0.674 ns, flat to every flop and SRAM | 16 |
 | Manufacturability rules | 0 exceptions | padding 0, reserved tracks 0, clock layers 55 (partition) and 448 (top) pin-access jogs of 2.4 um at most | 11, 12 |
@@ -67,7 +69,7 @@ and 0.2 ns setup uncertainty.
 Open items, each with its figure and cause, stand in
 [signoff/pending](signoff/pending). The main ones are:
 
-- The outline: 13.8 mm2 against 7 mm2 (plan review item A1).
+- The outline: 13.9 mm2 against 7 mm2 (plan review item A1).
 - The top's block rate in the bench's 16-block-wide frame (314 cycles), set
   by partition 3's extra block a row through the merger's order.
 - Top mutants: 24 of 30 against a bar of 26. Five survivors change nothing
