@@ -102,13 +102,15 @@ test: ci
 # on the partition and then on the top, whose levels check reads the
 # partition's run, and the project's own checks follow. Every step runs, and
 # the target fails at the end if any of them failed.
-SIGNOFF_JOBS ?= 8
+# Each whole run adds its row to runs/signoff.csv.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_RECORD ?= --record
 
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory part-gds top-gds || failed=1; \
-	$(SIGNOFF) run signoff/obmc_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/obmc_part || failed=1; \
-	$(SIGNOFF) run signoff/obmc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/obmc || failed=1; \
+	$(SIGNOFF) run signoff/obmc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc_part || failed=1; \
+	$(SIGNOFF) run signoff/obmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc || failed=1; \
 	$(MAKE) --no-print-directory -k own-checks || failed=1; \
 	exit $$failed
 

@@ -22,11 +22,11 @@ TOP_GDS_DEF  := $(TOP_BUILD)/final.def
 # Fill settings by level
 # ----------------------
 # The partition routes signals up to Metal5 and has its grid on Metal5 and
-# TopMetal1. TopMetal2 above it belongs to the top, whose power grid runs
-# there, so the partition leaves it empty. The top's cells and partitions
-# alone bring Activ barely over the kit's minimum, so the top fills Activ
-# too, outside every cell.
-GDS_PART_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+# TopMetal1. TopMetal2 above it carries the top's power grid, so the
+# partition fills TopMetal2 only between the top's straps. The top's cells
+# and partitions alone bring Activ barely over the kit's minimum, so the top
+# fills Activ too, outside every cell.
+GDS_PART_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 GDS_TOP_LAYERS  := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2,Activ
 
 # Every fourth Metal5 track (1.68 um from the die's lower edge) stays empty
@@ -36,7 +36,13 @@ GDS_TOP_LAYERS  := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2,Activ
 # tracks.
 GDS_RESERVED := Metal5:1.68:0.34
 
-GDS_FILL_SETTINGS = --reserved $(GDS_RESERVED) --jobs $(THREADS)
+# The top's TopMetal2 straps (2.2 um, 37.8 um apart) cross a partition at
+# 13.60 um (mod 37.8) from its lower edge in R0 and at 30.08 um in MX.
+# Partition fill keeps 4.2 um from both centres: half the strap, the kit's
+# 3 um fill space and 0.1 um to spare.
+GDS_PART_RESERVED := $(GDS_RESERVED) TopMetal2:37.8:4.2:13.60,30.08
+
+GDS_FILL_SETTINGS = --jobs $(THREADS)
 
 # $(call gds_stream,DEF,LEFS,CELL GDS FILES,OUT): merge a DEF with its cells
 define gds_stream
@@ -52,13 +58,13 @@ endef
 part-gds: $(PART_GDS)
 
 $(GDS_BUILD)/$(PART).sha: $(ROUTE_BUILD)/10_eco.odb FORCE
-	$(call content_sum,$@,$(PART_GDS_DEF) $(PART_LEFS) $(GDS_MAP) $(GDS_CELLS) $(GDS_SRAM) $(GDS_SCRIPTS),$(GDS_PART_LAYERS) $(GDS_RESERVED))
+	$(call content_sum,$@,$(PART_GDS_DEF) $(PART_LEFS) $(GDS_MAP) $(GDS_CELLS) $(GDS_SRAM) $(GDS_SCRIPTS),$(GDS_PART_LAYERS) $(GDS_PART_RESERVED))
 
 $(PART_GDS): $(GDS_BUILD)/$(PART).sha
 	$(call gds_stream,$(PART_GDS_DEF),$(PART_LEFS),$(GDS_CELLS) $(GDS_SRAM),$(GDS_BUILD)/$(PART).streamed.gds) \
 	    > $(GDS_BUILD)/$(PART).stream.log 2>&1 || { tail -5 $(GDS_BUILD)/$(PART).stream.log; exit 1; }
 	$(PYTHON) scripts/metal_fill.py --gds $(GDS_BUILD)/$(PART).streamed.gds --out $@ \
-	    --layers $(GDS_PART_LAYERS) $(GDS_FILL_SETTINGS) --report $(GDS_BUILD)/$(PART).fill.rpt \
+	    --layers $(GDS_PART_LAYERS) $(addprefix --reserved ,$(GDS_PART_RESERVED)) $(GDS_FILL_SETTINGS) --report $(GDS_BUILD)/$(PART).fill.rpt \
 	    > $(GDS_BUILD)/$(PART).fill.log 2>&1 || { tail -5 $(GDS_BUILD)/$(PART).fill.log; exit 1; }
 	@cat $(GDS_BUILD)/$(PART).fill.rpt
 
@@ -75,7 +81,7 @@ $(TOP_GDS): $(GDS_BUILD)/obmc.sha
 	$(call gds_stream,$(TOP_GDS_DEF),$(TOP_LEFS),$(GDS_CELLS) $(GDS_SRAM) $(PART_GDS),$(GDS_BUILD)/obmc.streamed.gds) \
 	    > $(GDS_BUILD)/obmc.stream.log 2>&1 || { tail -5 $(GDS_BUILD)/obmc.stream.log; exit 1; }
 	$(PYTHON) scripts/metal_fill.py --gds $(GDS_BUILD)/obmc.streamed.gds --out $@ \
-	    --layers $(GDS_TOP_LAYERS) $(GDS_FILL_SETTINGS) --report $(GDS_BUILD)/obmc.fill.rpt \
+	    --layers $(GDS_TOP_LAYERS) $(addprefix --reserved ,$(GDS_RESERVED)) $(GDS_FILL_SETTINGS) --report $(GDS_BUILD)/obmc.fill.rpt \
 	    > $(GDS_BUILD)/obmc.fill.log 2>&1 || { tail -5 $(GDS_BUILD)/obmc.fill.log; exit 1; }
 	@cat $(GDS_BUILD)/obmc.fill.rpt
 

@@ -126,7 +126,7 @@ part-checks: $(PART_BUILD)/6_place.odb
 	    --def start=$(PART_BUILD)/4_scan.def --def placed=$(PART_BUILD)/6_place.def \
 	    > $(PART_BUILD)/utilization.rpt || failed=1; \
 	$(PYTHON) scripts/floorplan_check.py --level partition $(addprefix --lef ,$(PART_LEFS)) \
-	    --def $(PART_BUILD)/6_place.def --start-def $(PART_BUILD)/4_scan.def --halo 0.96,0.5 --pending signoff/pending \
+	    --def $(PART_BUILD)/6_place.def --start-def $(PART_BUILD)/4_scan.def --halo 3.36,0.5 --pending signoff/pending \
 	    --setting CORE_UTILIZATION=0.62 --setting MAX_AREA_MM2=$(PART_PLAN_MM2) \
 	    --setting MIN_ROUTING_LAYER=Metal2 --setting MAX_ROUTING_LAYER=Metal5 \
 	    > $(PART_BUILD)/floorplan_check.rpt || failed=1; \

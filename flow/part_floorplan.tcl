@@ -71,10 +71,17 @@ foreach inst [$block getInsts] {
 }
 
 # The SRAM block, with its two capture channels and the rows cut around it,
-# is no placement area.
+# is no placement area. The SRAMs' wells and buried n-layer reach their
+# outline, so standard-cell wells keep the kit's 3.2 um between buried
+# n-layers from their sides (run 17: 0.96 um left NW.b1, NBL.d and NBL.c
+# markers there), rounded up to whole sites. The ends that face the capture
+# channels hold only the pins' wiring, and the ends that face the rest of
+# the core keep the same 3.2 um.
+set side_keep_out 3.36
+set end_keep_out  3.2
 set sram_width  [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set block_area  [expr {($sram_width + 2 * 0.96) * (4 * $sram_height + 2 * $channel + 4 * $reserved_pitch + 2 * $row_height)}]
+set block_area  [expr {($sram_width + 2 * $side_keep_out) * (4 * $sram_height + 2 * $channel + 4 * $reserved_pitch + 2 * $row_height)}]
 set core_area   [expr {$padded_area / $utilization + $block_area}]
 
 # The height is a multiple of both the row and the reserved-track period
@@ -165,7 +172,45 @@ set sram_top [expr {$sram_y}]
 puts [format "SRAM block: x %.2f to %.2f, y to %.2f; channels %s" \
     $sram_x [expr {$sram_x + $sram_width}] $sram_top $channels]
 
-cut_rows -halo_width_x 0.96 -halo_width_y 0.5
+cut_rows -halo_width_x $side_keep_out -halo_width_y 0.5
+
+# The outer ends: the lower SRAM of a pair faces down, the upper one up.
+# Rows within end_keep_out of such an end are split around the SRAM and its
+# side keep-out.
+proc split_rows {block box} {
+    lassign $box x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set rb [$row getBBox]
+        if {[$rb yMax] <= $y0 || [$rb yMin] >= $y1 || [$rb xMax] <= $x0 || [$rb xMin] >= $x1} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        lassign [$row getOrigin] ox oy
+        set orient [$row getOrient]
+        set name [$row getName]
+        set row_left [$rb xMin]
+        set row_right [$rb xMax]
+        odb::dbRow_destroy $row
+        set left_sites [expr {($x0 - $row_left) / $step}]
+        if {$left_sites >= 4} {
+            odb::dbRow_create $block ${name}_w $site $row_left $oy $orient HORIZONTAL $left_sites $step
+        }
+        set right_start [expr {$row_left + $step * int(ceil(($x1 - $row_left) / double($step)))}]
+        set right_sites [expr {($row_right - $right_start) / $step}]
+        if {$right_sites >= 4} {
+            odb::dbRow_create $block ${name}_e $site $right_start $oy $orient HORIZONTAL $right_sites $step
+        }
+    }
+}
+set side_dbu [expr {round($side_keep_out * $dbu)}]
+set end_dbu  [expr {round($end_keep_out * $dbu)}]
+foreach {lower upper} $macros {
+    set low_box [[$block findInst $lower] getBBox]
+    set up_box  [[$block findInst $upper] getBBox]
+    split_rows $block [list [expr {[$low_box xMin] - $side_dbu}] [expr {[$low_box yMin] - $end_dbu}] \
+        [expr {[$low_box xMax] + $side_dbu}] [$low_box yMin]]
+    split_rows $block [list [expr {[$up_box xMin] - $side_dbu}] [$up_box yMax] \
+        [expr {[$up_box xMax] + $side_dbu}] [expr {[$up_box yMax] + $end_dbu}]]
+}
 
 # The capture channels hold the capture registers, which are placed by hand,
 # and the wires that leave through their ends. A soft blockage keeps the

@@ -47,7 +47,7 @@ $(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/7_cts.sha
 # Global route and antenna repair
 # ----------------------------------------------------------------------------
 $(ROUTE_BUILD)/8_groute.sha: $(ROUTE_BUILD)/7_cts.odb FORCE
-	$(call content_sum,$@,$(ROUTE_BUILD)/7_cts.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_GLOBAL_SETTINGS))
+	$(call content_sum,$@,$(ROUTE_BUILD)/7_cts.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/edge_diodes.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_GLOBAL_SETTINGS))
 $(ROUTE_BUILD)/8_groute.odb: $(ROUTE_BUILD)/8_groute.sha
 	$(call route_run,8_groute,flow/route.tcl,ROUTE_STAGE=global $(ROUTE_GLOBAL_SETTINGS))
 

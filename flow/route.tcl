@@ -42,6 +42,16 @@ hold_net_layers $trunk_nets Metal4-Metal5
 
 if {$stage eq "global"} {
     # ------------------------------------------------------------------------
+    # Edge diodes
+    # ------------------------------------------------------------------------
+    # A diode beside each input port, since the top's router sees no gate
+    # behind it (top run 15: 493 against 200 on a ring input).
+    source flow/edge_diodes.tcl
+    partition_input_diodes {clk ring_clk}
+    detailed_placement
+    global_connect
+
+    # ------------------------------------------------------------------------
     # Global route
     # ------------------------------------------------------------------------
     # Metal2 is kept light because crowding it slows detailed routing most.

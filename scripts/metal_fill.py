@@ -6,7 +6,8 @@
 
     python3 scripts/metal_fill.py --gds IN.gds --out OUT.gds \\
         --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 \\
-        [--reserved Metal5:1.68:0.34] [--tile 48] [--jobs 4] [--report FILE]
+        [--reserved Metal5:1.68:0.34] [--reserved TopMetal2:37.8:4.5:13.6,30.08] \
+        [--tile 48] [--jobs 4] [--report FILE]
 
 Fill goes on the kit's filler datatype (22) of each layer, in the top cell.
 Each tile's free area is cut into pieces; the tile takes the sparsest cut
@@ -84,7 +85,7 @@ def arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", help="top cell (default: the only one)")
     parser.add_argument("--layers", required=True, help="comma list of " + ", ".join(LAYERS))
-    parser.add_argument("--reserved", action="append", default=[], metavar="LAYER:PERIOD:HALF",
+    parser.add_argument("--reserved", action="append", default=[], metavar="LAYER:PERIOD:HALF[:CENTRES]",
                         help="horizontal tracks every PERIOD um from the die's lower edge, kept free HALF um each side")
     parser.add_argument("--tile", type=float, default=48.0, help="tile edge in um")
     parser.add_argument("--jobs", type=int, default=1)
@@ -99,10 +100,13 @@ def arguments():
     reserved = {}
     for entry in args.reserved:
         try:
-            name, period, half = entry.split(":")
-            reserved[name] = (float(period), float(half))
-        except ValueError:
-            parser.error(f"--reserved {entry}: expected LAYER:PERIOD:HALF")
+            name, period, half, *centres = entry.split(":")
+            centres = [float(value) for value in centres[0].split(",")] if centres else [0.0]
+            if len(centres) < 1 or float(period) <= 0 or float(half) <= 0:
+                raise ValueError
+            reserved[name] = (float(period), float(half), centres)
+        except (ValueError, IndexError):
+            parser.error(f"--reserved {entry}: expected LAYER:PERIOD:HALF or LAYER:PERIOD:HALF:CENTRE,...")
         if name not in LAYERS:
             parser.error(f"--reserved {entry}: unknown layer {name}")
     args.reserved = reserved
@@ -295,13 +299,14 @@ def bucket_boxes(design, job, boxes, reach):
 def reserved_bands(design, rule, reserved):
     if rule.name not in reserved:
         return db.Region()
-    period, half = reserved[rule.name]
+    period, half, centres = reserved[rule.name]
     bands = db.Region()
     step, half = design.units(period), design.units(half)
-    y = design.die.bottom
-    while y - half <= design.die.top:
-        bands.insert(db.Box(design.die.left, y - half, design.die.right, y + half))
-        y += step
+    for centre in centres:
+        y = design.die.bottom + design.units(centre)
+        while y - half <= design.die.top:
+            bands.insert(db.Box(design.die.left, y - half, design.die.right, y + half))
+            y += step
     return bands
 
 
