@@ -1,0 +1,16 @@
+name,figure,value
+obmc_part,bench_block_cycles,237
+obmc_part,bench_block_latency,18
+obmc_part,cell_area_um2,1.33713e+06
+obmc_part,core_area_um2,2.56251e+06
+obmc_part,die_area_um2,2.60316e+06
+obmc_part,excepted_endpoints,3058
+obmc_part,exceptions,12
+obmc_part,hold_slack_ns,0.099572
+obmc_part,max_delays_ns,9.65
+obmc_part,period_ns,6.45
+obmc_part,power_mw,81.6788
+obmc_part,setup_slack_ns,0.156724
+obmc_part,synth_cells,47715
+obmc_part,timed_endpoints,59424
+obmc_part,wire_length_um,5.01839e+06
