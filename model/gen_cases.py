@@ -208,8 +208,10 @@ def case_list():
     # also sees the most negative one in both.
     far = Case("far", 8, 2, latency=16, seed=11)
     far.fields = [far_field(far.geometry)]
+    right = Case("right", 8, 2, latency=16, seed=13)
+    right.fields = [uniform_field(right.geometry, ((-5, 3), (32767, 6)))]
 
-    return [still, pan, rand, edges, two, collide, burst, error, shear, crowd, far]
+    return [still, pan, rand, edges, two, collide, burst, error, shear, crowd, far, right]
 
 
 # ----------------------------------------------------------------------------

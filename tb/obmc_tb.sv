@@ -128,6 +128,7 @@ module obmc_tb;
     hex_word_t    vectors [$];
     hex_word_t    expected [$];
     int           frame_beats;
+    real          watchdog_extra_us = 0.0;
     int           errors;
     int           checks;
 
@@ -428,14 +429,15 @@ module obmc_tb;
         end
     endtask
 
-    task automatic finish_frames(input int frames, input logic [31:0] error_bit);
+    task automatic finish_frames(input int frames, input logic [31:0] error_bit,
+                                 input int frames_before = 0);
         int first_row;
 
         wait_pixels(frames * frame_beats, 200.0);
         wait_status(32'h5, 32'h0, 50.0, "unit idle after the last frame");
         expect_register(0, TOP_STATUS, error_bit, "STATUS after the frames");
         expect_register(0, TOP_CONTROL, 32'd0, "CONTROL after the frames");
-        expect_register(0, TOP_FRAMES, 32'(frames), "FRAMES");
+        expect_register(0, TOP_FRAMES, 32'(frames_before + frames), "FRAMES");
         check(u_memory.bursts.size() == 0,
               $sformatf("%0d AXI bursts still outstanding with the unit idle", u_memory.bursts.size()));
         for (int p = 0; p < 4; p++) begin
@@ -445,7 +447,8 @@ module obmc_tb;
         end
     endtask
 
-    task automatic run_frames(input int frames, input logic [31:0] error_bit);
+    task automatic run_frames(input int frames, input logic [31:0] error_bit,
+                              input int frames_before = 0);
         int errors_before;
 
         program_unit();
@@ -456,7 +459,7 @@ module obmc_tb;
         wait_pixels((settings.vw + 1) * 32, 200.0);
         $display("check first block row: %0d beats, %0d mismatches",
                  (settings.vw + 1) * 32, pixel_errors - errors_before);
-        finish_frames(frames, error_bit);
+        finish_frames(frames, error_bit, frames_before);
         $display("check whole output: %0d frames, %0d beats, %0d mismatches",
                  frames, pixel_index, pixel_errors);
     endtask
@@ -767,6 +770,10 @@ module obmc_tb;
         // The frame runs on with the configuration it copied
         finish_frames(1, 32'd0);
         $display("check frame across ring reset: %0d beats, %0d mismatches", pixel_index, pixel_errors);
+
+        // Reference 1 at the far right end of the vector range, programmed
+        // after the ring reset
+        run_next_case("right", 1);
     endtask
 
     // ========================================================================
@@ -774,8 +781,6 @@ module obmc_tb;
     // ========================================================================
 
     initial begin
-        real watchdog_us;
-
         errors = 0;
         checks = 0;
         if (!$value$plusargs("case=%s", case_name))
@@ -784,25 +789,7 @@ module obmc_tb;
             test_name = "frames";
         if (!$value$plusargs("case_root=%s", case_root))
             case_root = "tests/cases";
-        case_dir = {case_root, "/", case_name};
-
-        settings = read_config({case_dir, "/config.hex"});
-        void'(read_words({case_dir, "/vectors.hex"}, vectors));
-        void'(read_words({case_dir, "/expected.hex"}, expected));
-        u_memory.load({case_dir, "/memory.hex"}, settings.max_latency, settings.reorder != 0,
-                      settings.error_tile);
-        u_memory.describe_planes(settings.base, settings.stride);
-        frame_beats = (settings.vw + 1) * (settings.vh + 1) * 32;
-        vector_gap  = settings.vector_gap;
-        pixel_stall = settings.pixel_stall;
-        void'($value$plusargs("gap=%d", vector_gap));
-        void'($value$plusargs("stall=%d", pixel_stall));
-        void'($value$plusargs("pause=%d", vector_pause));
-        check(vectors.size() == settings.vw * settings.vh * settings.frames, "vectors.hex length");
-        check(expected.size() == frame_beats * settings.frames, "expected.hex length");
-        $display("run: case %s, test %s, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns, pixel stall %0d, vector gap %0d, vector pause %0d",
-                 case_name, test_name, settings.vw, settings.vh, settings.frames, clk_period_ns,
-                 pixel_stall, vector_gap, vector_pause);
+        load_case(case_name);
 
         // Every ring node delays the stream by one ring cycle
         u_ring.expected_delay = 5;
@@ -824,6 +811,40 @@ module obmc_tb;
         finish_run();
     end
 
+    task automatic load_case(input string name);
+        case_dir = {case_root, "/", name};
+        vectors.delete();
+        expected.delete();
+        settings = read_config({case_dir, "/config.hex"});
+        void'(read_words({case_dir, "/vectors.hex"}, vectors));
+        void'(read_words({case_dir, "/expected.hex"}, expected));
+        u_memory.load({case_dir, "/memory.hex"}, settings.max_latency, settings.reorder != 0,
+                      settings.error_tile);
+        u_memory.describe_planes(settings.base, settings.stride);
+        frame_beats = (settings.vw + 1) * (settings.vh + 1) * 32;
+        vector_gap  = settings.vector_gap;
+        pixel_stall = settings.pixel_stall;
+        void'($value$plusargs("gap=%d", vector_gap));
+        void'($value$plusargs("stall=%d", pixel_stall));
+        void'($value$plusargs("pause=%d", vector_pause));
+        check(vectors.size() == settings.vw * settings.vh * settings.frames, "vectors.hex length");
+        check(expected.size() == frame_beats * settings.frames, "expected.hex length");
+        $display("run: case %s, test %s, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns, pixel stall %0d, vector gap %0d, vector pause %0d",
+                 name, test_name, settings.vw, settings.vh, settings.frames, clk_period_ns,
+                 pixel_stall, vector_gap, vector_pause);
+    endtask
+
+    // Runs the frames of a second case after the test, on the unit as the test left it
+    task automatic run_next_case(input string name, input int frames_before);
+        wait_status(32'h5, 32'h0, 50.0, {"unit idle ahead of case ", name});
+        restart_vectors(0);
+        load_case(name);
+        watchdog_extra_us += 200.0 * settings.frames;
+        pixel_index = 0;
+        block_start.delete();
+        run_frames(settings.frames, 32'd0, frames_before);
+    endtask
+
     task automatic finish_run();
         int total;
 
@@ -837,14 +858,15 @@ module obmc_tb;
         $finish;
     endtask
 
-    // Watchdog
+    // Watchdog, extended by every case after the first
     initial begin
         real limit_us;
 
         if (!$value$plusargs("watchdog_us=%f", limit_us))
             limit_us = 250.0;
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: no verdict after %0.0f us", limit_us));
+        while ($realtime < (limit_us + watchdog_extra_us) * 1000.0)
+            #(1000.0);
+        fail($sformatf("watchdog: no verdict after %0.0f us", limit_us + watchdog_extra_us));
         finish_run();
     end
 

@@ -105,6 +105,8 @@ module obmc_tb_axi_memory
         hex_word_t words[$];
         longint    addresses[$];
 
+        // A later case replaces the whole image
+        memory.delete();
         void'(read_hex(path, words, addresses));
         foreach (words[k])
             memory[addresses[k]] = words[k];
