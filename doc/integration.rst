@@ -14,7 +14,7 @@ inside it. Vectors and AXI enter on the west edge, pixels leave on the east
 edge, and the ring, clocks and resets enter at the southwest corner, beside
 the chip's clock generator. Scan ports lie on the south edge, west half.
 The macro routes signals up to TopMetal1. TopMetal2 carries its power
-straps only, and the chip joins them from above.
+straps and fill only, and the chip joins the straps from above.
 
 One Metal5 track in four is left empty across the whole outline for the
 chip's video feedthroughs. The reserved tracks lie at a period of 1.68 um

@@ -478,9 +478,13 @@ Metal5 tracks meet the top's in both R0 and MX when the partition's origin
 lies on the top's 1.68 um period. The width steps by 9.60 um, so that small
 netlist changes leave the outline as it is.
 
-The SRAM pairs are stacked against the south edge, reference 0 on the edge.
-The lower SRAM of each pair is mirrored, so that both face a capture channel
-of 64 um whose wires leave through its two ends on Metal3 and Metal5. The
+The SRAM pairs are stacked against the south edge, reference 0 on the edge,
+4 um apart. The lower SRAM of each pair is mirrored, so that both face a
+capture channel of 64 um whose wires leave through its two ends on Metal3
+and Metal5. The SRAMs' wells and buried n-layer reach their outline, so
+standard cells keep 3.36 um from their sides and 3.2 um from their outer
+ends, the kit's spacing between buried n-layer regions. With 0.96 um, the
+kit's well rules failed along every side (run 17). The
 plan's 50 um channel left too few tracks at the channel ends once Metal1 to
 Metal4 are blocked over the macros and a quarter of Metal5 is reserved, and
 global routing could not finish (run 06). The
@@ -510,7 +514,13 @@ channels during global placement, which are then opened for repeaters.
 
 Synthesis keeps the merger as a module of its own. A placement region that
 held the merger to the east strip was tried and dropped, since global
-routing then ran out of tracks along the narrow strip (run 11).
+routing then ran out of tracks along the narrow strip (run 11). Without it,
+global placement pulled part of the merger west towards the intake and the
+distributor, and a few of the fetch scheduler's chain-end registers east,
+and the slack at global route fell to -4.8 ns (run 18). After global
+placement, every cell therefore goes back to its own strip at its own
+height, in the order that global placement gave it, before the scan chains
+are stitched and the cells legalized.
 
 5.4 Clock trees
 ---------------
@@ -595,8 +605,18 @@ free area of a tile, 0.42 um from every shape on the layer (3.0 um on the
 top metals), is cut into pieces of 1 to 5 um (5 to 10 um on the top metals)
 until the layer's target density is met. Metal5 fill lies only in the 1 um
 between the keep-outs of two reserved tracks, 0.34 um from each track's
-centre. The partition leaves TopMetal2 to the top, which also fills Activ
-outside its cells.
+centre. The top's TopMetal2 straps cross each partition every 37.8 um, at
+13.60 um from its lower edge in R0 and at 30.08 um in MX, so the partition
+fills TopMetal2 only 4.2 um or more from both (26.6% against the kit's 25%
+minimum), and the top fills the rest of its TopMetal2 and Activ outside its
+cells.
+
+Antenna diodes stand at the partition's edge, since its abstract shows the
+top's router neither the gates behind an input pin nor the driver behind an
+output pin. The partition places a diode beside each input port, and the
+top places one beside each of its gates that a partition output drives.
+Nets that the top's router leaves over the ratio after its metal jumpers
+get diodes beside their gates and one more detailed route.
 
 7 Verification
 ==============

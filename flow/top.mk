@@ -94,7 +94,7 @@ TOP_RUN = $(TOP_ENV) $(ROUTER_RUN)
 $(addprefix $(TOP_BUILD)/,1_floorplan.odb 2_grid.odb 3_place.odb 4_cts.odb 5_groute.odb): THREADS = $(TOP_THREADS)
 # The detailed router takes the threads of both levels' runs
 TOP_ROUTE_THREADS ?= 8
-$(TOP_BUILD)/6_route.odb: THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/7_eco.odb: THREADS = $(TOP_ROUTE_THREADS)
 
 # Content hashes
 # --------------
@@ -129,7 +129,7 @@ $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_FAST_LIBS) FORCE
 	  $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/groute.sha: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call content_hash,flow/top_route.tcl flow/clock_nets.tcl $(ROUTE_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/4_cts.def \
+	$(call content_hash,flow/top_route.tcl flow/clock_nets.tcl flow/edge_diodes.tcl $(ROUTE_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/4_cts.def \
 	  $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS))
 
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/5_groute.odb FORCE
@@ -187,9 +187,22 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/route.sha
 	ROUTE_STAGE=detail $(TOP_RUN) flow/top_route.tcl > $(TOP_BUILD)/6_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/6_route.log; exit 1; }
 
-# The routed top is the layout that sign-off reads
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/6_route.odb
-	cp $(TOP_BUILD)/6_route.def $@
+# Timing repair round on the routed top, read on the router's extraction
+TOP_ECO_SETTINGS = \
+  ECO_SETUP_MARGIN=0.10 \
+  ECO_HOLD_MARGIN=0.05
+
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/6_route.odb FORCE
+	$(call content_hash,flow/top_eco.tcl flow/clock_nets.tcl $(ROUTE_HOOKS) $(ECO_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/6_route.def \
+	  $(TOP_BUILD)/6_route.spef $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.sha
+	ECO_HOOKS=$(ECO_HOOKS) $(TOP_ECO_SETTINGS) $(TOP_RUN) flow/top_eco.tcl > $(TOP_BUILD)/7_eco.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/7_eco.log; exit 1; }
+
+# The repaired top is the layout that sign-off reads
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/7_eco.odb
+	cp $(TOP_BUILD)/7_eco.def $@
 
 # Pictures and checks
 # -------------------
@@ -265,8 +278,8 @@ top-route-rules: $(TOP_BUILD)/final.def $(TOP_PART_DEF)
 # them under route_top_*.
 .PHONY: top-route-gate
 top-route-gate: $(TOP_BUILD)/final.def
-	$(PYTHON) scripts/route_gate.py --level top --drc $(TOP_BUILD)/6_route.drc.rpt \
-	  --timing $(TOP_BUILD)/6_route.timing.txt --pending signoff/pending
+	$(PYTHON) scripts/route_gate.py --level top --drc $(TOP_BUILD)/7_eco.drc.rpt \
+	  --timing $(TOP_BUILD)/7_eco.timing.txt --pending signoff/pending
 
 # Script checks
 # -------------
@@ -295,4 +308,4 @@ check-scripts:
 	@echo "check-scripts: every script failed on its bad input as expected"
 
 top-clean:
-	rm -f $(TOP_BUILD)/*.sha $(TOP_BUILD)/[1-6]_*.odb $(TOP_BUILD)/[1-6]_*.def $(TOP_BUILD)/final.def
+	rm -f $(TOP_BUILD)/*.sha $(TOP_BUILD)/[1-7]_*.odb $(TOP_BUILD)/[1-7]_*.def $(TOP_BUILD)/final.def

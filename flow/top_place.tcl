@@ -86,6 +86,37 @@ puts "Capture registers placed at the row buffer pins: [llength $captures]"
 # ---------------------------
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The east strip belongs to the merger and the west strip to the rest.
+# Global placement pulls part of the merger west towards the intake and
+# the distributor, and a few of the fetch scheduler's chain-end registers
+# east, so that their paths cross the die several times (run 18: -4.8 ns
+# at global route). Each cell goes back to its own strip at its own height,
+# in the order that global placement gave it.
+set east_edge [expr {[[$block getDieArea] xMax] - round($::env(EAST_STRIP_WIDTH) * $dbu)}]
+set east_right [expr {[[$block getCoreArea] xMax] - round(10.0 * $dbu)}]
+set east_left [expr {$east_edge + round($::env(MACRO_HALO) * $dbu)}]
+set west_edge [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER) ? [[$inst getBBox] xMin] : [continue]}
+}]]
+set moved_east 0
+set moved_west 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  if {[string match u_merge* [$inst getName]]} {
+    if {$x >= $east_edge} continue
+    set x [expr {$east_left + round(double($x) / $east_edge * ($east_right - $east_left - [$master getWidth]))}]
+    $inst setLocation $x $y
+    incr moved_east
+  } elseif {$x >= $east_edge} {
+    $inst setLocation [expr {$west_edge - $site * 2 - [$master getWidth]}] $y
+    incr moved_west
+  }
+}
+puts "Merger cells moved to the east strip: $moved_east, other cells moved west: $moved_west"
+
 foreach register $captures {
   $register setPlacementStatus PLACED
 }

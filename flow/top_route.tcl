@@ -65,6 +65,16 @@ proc write_reports {name} {
 }
 
 if {$stage eq "global"} {
+  # Edge diodes
+  # -----------
+
+  # A diode beside each top gate that a partition output drives, since the
+  # partition's abstract shows the router no driver behind the pin.
+  source flow/edge_diodes.tcl
+  partition_output_diodes $::env(PARTITION_MASTER)
+  detailed_placement
+  global_connect
+
   # Global route
   # ------------
 
@@ -155,7 +165,25 @@ if {$stage eq "global"} {
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_END_ITER) -output_drc $drc_report -verbose 1
   puts "Detailed route after the jumpers: [lindex [fault_nets $drc_report] 0] violations"
-  check_antennas
+
+  # Nets that jumpers leave over the ratio get diodes beside their gates.
+  # The fill is taken out for them and put back, and one more call routes
+  # them (a trial on run 17's routed top: 4 nets to none).
+  set antenna_nets [check_antennas]
+  puts "Antenna violations after the jumpers: $antenna_nets"
+  if {$antenna_nets > 0} {
+    remove_fillers
+    set diodes [repair_antennas sg13g2_antennanp -diode_only]
+    puts "Antenna diodes added: [llength $diodes]"
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(ROUTE_END_ITER) -output_drc $drc_report -verbose 1
+    puts "Detailed route after the diodes: [lindex [fault_nets $drc_report] 0] violations"
+  }
+  puts "Antenna violations left: [check_antennas]"
 
   write_db  $::env(RESULTS)/6_route.odb
   write_def $::env(RESULTS)/6_route.def
