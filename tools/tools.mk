@@ -21,5 +21,8 @@ EQUIVALENCE := eqcheck
 SYNTH_PART  = $(SYNTH) tools/synth_obmc_part.tcl
 SYNTH_TOP   = $(SYNTH) tools/synth_obmc.tcl
 
-# A layout stage script runs in one session with a pinned thread count.
-ROUTER_RUN  = $(ROUTER) -threads $(THREADS) -no_splash -exit
+# A layout stage script runs in one session on a pinned thread count, since
+# laypnr repeats its results exactly only at a fixed count. Every layout
+# stage of both levels runs on eight threads, whatever THREADS says.
+LAYOUT_THREADS := 8
+ROUTER_RUN  = $(ROUTER) -threads $(LAYOUT_THREADS) -no_splash -exit
