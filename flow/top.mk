@@ -2,8 +2,8 @@
 # top.mk : obmc top level from synthesis to detailed route
 # =============================================================================
 
-# Include after tools/tools.mk, which gives ROUTER_RUN. Top stages run on
-# TOP_THREADS threads.
+# Include after tools/tools.mk, which gives ROUTER_RUN and its pinned thread
+# count. Synthesis, pictures and checks run on TOP_THREADS threads.
 PYTHON        ?= python3
 TOP_THREADS   ?= 4
 
@@ -91,10 +91,6 @@ TOP_ENV = \
 
 TOP_RUN = $(TOP_ENV) $(ROUTER_RUN)
 
-$(addprefix $(TOP_BUILD)/,1_floorplan.odb 2_grid.odb 3_place.odb 4_cts.odb 5_groute.odb): THREADS = $(TOP_THREADS)
-# The detailed router takes the threads of both levels' runs
-TOP_ROUTE_THREADS ?= 8
-$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/7_eco.odb: THREADS = $(TOP_ROUTE_THREADS)
 
 # Content hashes
 # --------------
