@@ -98,17 +98,18 @@ test: ci
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels are built to GDS where their inputs changed, the command runs
-# on the partition and then on the top, whose levels check reads the
+# Both levels are built to GDS where their inputs changed, with the
+# partition's three timing views, which the top's run reads. The command
+# runs on the partition and then on the top, whose levels check reads the
 # partition's run, and the project's own checks follow. Every step runs, and
-# the target fails at the end if any of them failed.
-# Each whole run adds its row to runs/signoff.csv.
+# the target fails at the end if any of them failed. Each whole run adds its
+# row to runs/signoff.csv.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_RECORD ?= --record
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory part-gds top-gds || failed=1; \
+	$(MAKE) --no-print-directory part-gds part-views top-gds || failed=1; \
 	$(SIGNOFF) run signoff/obmc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc_part || failed=1; \
 	$(SIGNOFF) run signoff/obmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc || failed=1; \
 	$(MAKE) --no-print-directory -k own-checks || failed=1; \
