@@ -551,7 +551,11 @@ new and resized cells placed and only their nets routed again. The
 partition's abstract and its slow, typical and fast timing views are
 written from that database, one corner a session, and the top is built on
 them. The top's detailed route is called up to three times, each later call
-routing the nets of the remaining faults again.
+routing the nets of the remaining faults again. The top then takes one ECO
+round against the sign-off extraction of its routed layout, as the
+partition does, and repairs the antennas that its new wires bring. On the
+router's own extraction the round reached +0.110 ns, where the sign-off
+command then read -0.068 ns (run 19).
 
 5.3 Outline
 -----------

@@ -183,17 +183,32 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/route.sha
 	ROUTE_STAGE=detail $(TOP_RUN) flow/top_route.tcl > $(TOP_BUILD)/6_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/6_route.log; exit 1; }
 
-# Timing repair round on the routed top, read on the router's extraction
+# Timing repair round on the routed top, read on sign-off's extraction of
+# the routed stage. On the router's own extraction the round reached
+# +0.110 ns, where sign-off then read -0.068 ns (run 19).
 TOP_ECO_SETTINGS = \
-  ECO_SETUP_MARGIN=0.10 \
+  ECO_SETUP_MARGIN=0.05 \
   ECO_HOLD_MARGIN=0.05
 
-$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/6_route.odb FORCE
+TOP_ECO_EXTRACTION := $(TOP_BUILD)/signoff_6_route
+TOP_ECO_SPEF       := ECO_SPEF_SLOW=$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+                      ECO_SPEF_FAST=$(TOP_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+
+# The command empties its output folder, so the stamp lies beside it
+$(TOP_BUILD)/extraction.sha: $(TOP_BUILD)/6_route.odb FORCE
+	$(call content_hash,$(TOP_BUILD)/6_route.def signoff/obmc.limits.toml)
+$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/extraction.sha
+	$(SIGNOFF) run signoff/obmc.toml --only parasitics -D stage=6_route -j $(THREADS) \
+	  --out $(TOP_ECO_EXTRACTION) > $(TOP_BUILD)/extraction.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/extraction.log; exit 1; }
+
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/6_route.odb $(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef FORCE
 	$(call content_hash,flow/top_eco.tcl flow/clock_nets.tcl $(ROUTE_HOOKS) $(ECO_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/6_route.def \
-	  $(TOP_BUILD)/6_route.spef $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
+	  $(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
+	  $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.sha
-	ECO_HOOKS=$(ECO_HOOKS) $(TOP_ECO_SETTINGS) $(TOP_RUN) flow/top_eco.tcl > $(TOP_BUILD)/7_eco.log 2>&1 \
+	ECO_HOOKS=$(ECO_HOOKS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF) $(TOP_RUN) flow/top_eco.tcl > $(TOP_BUILD)/7_eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/7_eco.log; exit 1; }
 
 # The repaired top is the layout that sign-off reads

@@ -53,9 +53,9 @@ proc write_reports {name} {
 # Routed parasitics
 # -----------------
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/6_route.spef
-}
+# Sign-off's own extraction, one file a corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -89,9 +89,9 @@ set pins_before  [net_pins]
 # Repair
 # ------
 
-# The router's extraction reads a little better than sign-off's, so the
-# setup target keeps ECO_SETUP_MARGIN in hand. Hold is repaired only where
-# the setup repair took it below its margin.
+# The setup target keeps ECO_SETUP_MARGIN in hand for the new wires, which
+# the repair sees only as estimates. Hold is repaired only where the setup
+# repair took it below its margin.
 global_route -start_incremental
 repair_design
 eco_repair_setup $::env(ECO_SETUP_MARGIN)

@@ -6,9 +6,14 @@ include = "signoff/obmc.limits.toml"
 design  = "designs/obmc.json"
 patience = 4
 
+# The ECO round reads the sign-off extraction of the routed stage
+# (-D stage=6_route) before it repairs
+[vars]
+stage = "final"
+
 [files]
 synth = "build/obmc/synth.v"
-def   = "build/obmc/final.def"
+def   = "build/obmc/$stage.def"
 gds   = "build/obmc/final.gds"
 
 # ----------------------------------------------------------------------------
