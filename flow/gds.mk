@@ -91,8 +91,7 @@ $(TOP_GDS): $(GDS_BUILD)/obmc.sha
 # The kit's density rules alone, run from the kit. Rules listed as open are
 # reported and pass; any other broken rule, an open rule that no longer
 # breaks, or a run without its closing line fails.
-# The partition has no TopMetal2, whose density the top's grid and fill give.
-GDS_PART_DENSITY_OPEN := TM2.c
+GDS_PART_DENSITY_OPEN :=
 GDS_TOP_DENSITY_OPEN  :=
 
 # $(call gds_density,GDS,TOP,FOLDER,OPEN RULES)
