@@ -36,6 +36,11 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 15    obmc         sign-off, stopped      +0.106    0.000     +0.025    -           7      13.832 mm2
 16    both         flat timing            +0.041    0.000     -0.004    -           -      -
 17    obmc_part    DRC after SRAM gap     +0.168    0.000     +0.107    -           0      2.603 mm2
+18    obmc_part    sign-off (whole)       +0.157    0.000     +0.100    -           0      2.603 mm2
+18    obmc         ECO on routed          +0.110    0.000     +0.103    0           6      13.832 mm2
+19    both         make signoff, stopped  -0.068    -0.110    +0.071    -           6      13.832 mm2
+20    obmc         sign-off (whole)       +0.055    0.000     +0.104    -           6      13.832 mm2
+20    both         flat timing            +0.055    0.000     +0.100    -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -47,4 +52,8 @@ sign-off command's slack check on the same database. Runs 11 and 12 give the
 router's timing on its own extraction, runs 14 and 15 the sign-off
 command's on its extraction, and run 16 the flat timing of the top with its
 four partitions. Run 11's overflow is that of the global route after its
-repair.
+repair. Run 18's partition row is the sign-off command's slack check, its
+top row the router's timing on its own extraction after the ECO round. Run
+19's row is the top's sign-off slack on that ECO round (the partition
+passed in the same run), run 20's the top's after the round against the
+sign-off extraction.
