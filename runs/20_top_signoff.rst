@@ -67,5 +67,7 @@ exceptions (59 in the partition, 356 in the top, pin-access jogs of at most
 because TopMetal2 was still listed as open there and passed after the row
 was taken out. Equivalence (synthesized against RTL, routed against
 synthesized), the four-state reset simulations and the scan flush through
-all 12 chains passed at both levels, and every check script failed on its
-bad input.
+every chain (the partition's 2, the top's 10) passed at both levels, and
+every check script failed on its bad input. Flat timing's script failed on
+its own rows: the two hold rows were met and had to go, and the skew is
+listed now.
