@@ -562,16 +562,16 @@ command then read -0.068 ns (run 19).
 
 The outline is derived from the synthesized area, with each flop counted as
 its scan version and padded cells with their padding (design review R12).
-The RTL at freeze gives the figures in the following table (runs 12 and 17
-of the run table).
+The RTL at freeze gives the figures in the following table (runs 12, 17
+and 20 of the run table).
 
 =========================  ===================  ===================  =================
 Figure                     Partition            Top                  Plan
 =========================  ===================  ===================  =================
 Synthesized cells          47,719               58,640 own logic     27,500 and 20,000
 Registers                  13,753               17,790               about a quarter
-Die                        1,756.80 x 1,481.76  4,584.00 x 3,024.00  3,330 x 2,080
-Area                       2.603 mm2            13.862 mm2           6.9 mm2
+Die                        1,756.80 x 1,481.76  4,573.92 x 3,024.00  3,330 x 2,080
+Area                       2.603 mm2            13.832 mm2           6.9 mm2
 =========================  ===================  ===================  =================
 
 The outline misses the 7 mm2 limit by a factor of 1.98. The registers are
