@@ -71,3 +71,9 @@ every chain (the partition's 2, the top's 10) passed at both levels, and
 every check script failed on its bad input. Flat timing's script failed on
 its own rows: the two hold rows were met and had to go, and the skew is
 listed now.
+
+``make ci`` then ran in a clean checkout of commit b11b1e7 with an empty
+build folder and passed all 16 of its targets in 3,368 s, with the
+partition's and the top's layouts built again on the pinned thread count
+(route gates: partition +0.302 / +0.104 ns and no marker, top +0.071 /
++0.102 ns with the six listed markers).
