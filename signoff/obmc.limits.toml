@@ -77,3 +77,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 256
+
+# Outline: the whole top, partitions and SRAMs included, within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
