@@ -51,6 +51,13 @@ read_rtl -top obmc -blackbox obmc_part {*}$rtl_files
 # The merger stays a module of its own, so that the layout can hold all of
 # its cells, and not only its registers, to the east strip
 set_keep_hierarchy obmc_merge
+
+# Unit boundaries stay for the area breakdown (KEEP_HIERARCHY=1). Logic is
+# still optimized across them and then sorted back into its unit.
+if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY)} {
+    set_keep_hierarchy -all -across
+}
+
 link_design obmc
 
 read_sdc -read_dir /opt/signoff constraints/obmc.sdc

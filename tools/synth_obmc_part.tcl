@@ -49,6 +49,13 @@ set_design_rules -same_polarity -keep_macros
 # RTL and constraints
 # ----------------------------------------------------------------------------
 read_rtl -top obmc_part -parameter LANES=$lanes {*}$rtl_files
+
+# Unit boundaries stay for the area breakdown (KEEP_HIERARCHY=1). Logic is
+# still optimized across them and then sorted back into its unit.
+if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY)} {
+    set_keep_hierarchy -all -across
+}
+
 link_design obmc_part
 
 read_sdc -read_dir /opt/signoff constraints/obmc_part.sdc
