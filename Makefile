@@ -15,6 +15,7 @@ include flow/eco.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/gds.mk
+include flow/area.mk
 include tools/checks.mk
 
 SIGNOFF     ?= signoff
@@ -41,6 +42,7 @@ help:
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make pictures   reduced layout pictures for doc/images"
+	@echo "make area-breakdown  placed area by unit of both levels, with unit boundaries kept"
 
 # ----------------------------------------------------------------------------
 # Sign-off function checks

@@ -522,6 +522,212 @@ placement, every cell therefore goes back to its own strip at its own
 height, in the order that global placement gave it, before the scan chains
 are stitched and the cells legalized.
 
+5.3 Outline
+-----------
+
+The outline is derived from the synthesized area, with each flop counted as
+its scan version and padded cells with their padding (design review R12).
+The RTL at freeze gives the figures in the following table (runs 12, 17
+and 20 of the run table).
+
+=========================  ===================  ===================  =================
+Figure                     Partition            Top                  Plan
+=========================  ===================  ===================  =================
+Synthesized cells          47,719               58,640 own logic     27,500 and 20,000
+Registers                  13,753               17,790               about a quarter
+Die                        1,756.80 x 1,481.76  4,573.92 x 3,024.00  3,330 x 2,080
+Area                       2.603 mm2            13.832 mm2           6.9 mm2
+=========================  ===================  ===================  =================
+
+The outline misses the specification's 7 mm2 by a factor of 1.98 (plan
+review A1). The following sections break the area down by unit, derive
+each level's budget from 7 mm2, and give the revision that is weighed
+against it.
+
+5.3.1 Area by unit
+~~~~~~~~~~~~~~~~~~
+
+Each level was synthesized again with its module boundaries kept
+(``make area-breakdown``, run 21), and every cell was counted in its unit.
+Placed area counts each flop as the scan flop (63.50 um2) and every cell
+with five or more signal pins with one site of padding on each side (3.63
+um2), so a register takes 67.13 um2 as placed. The sums lie within 1% of
+the flat netlists. The partition's units are listed in the following table.
+
+=====================  ======  ======  ===========  ===========  ===========
+Unit                   Flops   Cells   Logic        Registers    Placed
+                                       um2          um2          um2
+=====================  ======  ======  ===========  ===========  ===========
+``vecin``              314     748     4,364        15,401       25,574
+``sched``              2,714   8,344   54,374       133,006      240,931
+``reqchain``           183     513     3,313        8,965        15,598
+``readpath``           1,747   12,138  96,307       85,600       225,002
+``hstore``             3,139   5,331   21,887       153,783      235,433
+``hlane``, eight       240     2,936   27,414       11,757       45,659
+``lanes``              3,335   10,897  73,427       163,394      304,857
+``outbuf``             1,474   3,288   18,815       72,209       121,235
+``fill``, ``ring``     292     464     1,707        14,304       21,455
+Bank ports             0       571     4,930        0            5,137
+Capture, glue          266     1,994   14,281       13,033       32,623
+Total                  13,704  47,224  320,819      671,453      1,273,504
+=====================  ======  ======  ===========  ===========  ===========
+
+The top's own units are listed in the following table. ``obmc_fetch``,
+with the eight tile tables, their lookup pipelines and the request queues,
+takes 81% of the top's placed area.
+
+=====================  ======  ======  ===========  ===========  ===========
+Unit                   Flops   Cells   Logic        Registers    Placed
+                                       um2          um2          um2
+=====================  ======  ======  ===========  ===========  ===========
+``obmc_intake``        1,580   7,983   62,259       77,404       172,925
+``obmc_fetch``         14,769  45,851  339,191      724,927      1,355,057
+``obmc_distrib``       880     3,184   20,592       43,112       83,517
+``obmc_merge``         146     592     4,091        7,152        14,267
+``obmc_ring``, glue    415     1,420   9,007        20,330       37,563
+Total                  17,790  59,030  435,140      872,926      1,663,329
+=====================  ======  ======  ===========  ===========  ===========
+
+Stores of more than 500 bits are listed in the following table with their
+ports. Together they take 49% of the partition's placed area and 43% of
+the top's.
+
+=============================  =====  ======  ==================  ===============================  ========
+Store                          Level  Bits    Words x width       Ports                            Placed
+                                                                                                   um2
+=============================  =====  ======  ==================  ===============================  ========
+Block accumulator rings        part   2,898   4 x 31 x 23 + 46    shift register, one read         194,551
+Filter row groups              part   1,792   16 x 112            one write, all read              120,302
+Token slot lists               part   1,536   16 x 96             one write, one pair read         103,116
+Half-row queue                 part   1,290   10 x 129            one write, one read              86,601
+Output buffer                  part   1,280   32 x 40             one write, one read              85,930
+Window vectors                 part   512     8 x 64              one write, two reads             34,372
+Tile keys                      top    7,488   416 x 18            one write a table, all compared  502,690
+Request queues                 top    1,512   24 x 63             one write, three reads           101,505
+Burst records                  top    832     32 x 26             one write, one read              55,854
+Holder bits                    top    832     416 x 2             set by slot, cleared by mask     55,854
+=============================  =====  ======  ==================  ===============================  ========
+
+5.3.2 Budget
+~~~~~~~~~~~~
+
+The budget inverts the floorplan's own rules (sections 5.1 and 5.2) for a
+die of 7 mm2 at about 1.6:1. Every partition keeps its four SRAMs in one
+column with the two 64 um capture channels, which takes 791.2 x 617.4 um
+(0.489 mm2) with the keep-outs, and the west strip keeps the two row
+buffers with their halos (0.236 mm2). With the 30 um channels and the
+margins, about 4.5 mm2 of rows remain, which hold 2.8 mm2 of placed cells at
+62%. The split in the following table gives a die of 3,387.4 x 2,026.1 um
+(6.863 mm2, aspect 1.67) with partitions of 1,353.6 x 982.8 um (aspect 1.4).
+
+=========================  ===============  ===============  ===============
+Figure                     Partition        Top              Whole design
+=========================  ===============  ===============  ===============
+Placed cells, budget       0.50 mm2         0.60 mm2         2.60 mm2
+Placed cells, frozen RTL   1.274 mm2        1.663 mm2        6.757 mm2
+Cut needed                 61%              64%              62%
+=========================  ===============  ===============  ===============
+
+The partition's units apart from the six stores already take 0.649 mm2 as
+placed, more than the partition's whole budget. Stores alone can therefore
+not close the outline, and a revision must also cut the read path, the
+lanes and the scheduler, which hold the function's datapath at four lanes.
+
+5.3.3 Revision
+~~~~~~~~~~~~~~
+
+The revision keeps the function, the 256-cycle block rate, the 18-cycle
+latency and the fixes of design review items C1 to C5, S3 and S4. Its
+levers are listed in the following table with the placed area that each
+removes, estimated from section 5.3.1. A kit latch takes 30.84 um2 with no
+padding, against 67.13 um2 for a padded scan flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - Lever
+     - Change
+     - Saving, um2
+     - Cost and risk
+   * - Latch arrays, partition
+     - Filter row groups, half-row queue, output buffer, slot lists and
+       window vectors become latch arrays: one registered write word for
+       each array, one clock gate and one row of latches for each word.
+       Cycle behaviour is unchanged.
+     - 4 x 203,000
+     - write data registers (441 bits); latch timing and test (section
+       5.3.5)
+   * - Latch rings, partition
+     - Each lane's accumulator ring becomes a latch array addressed by a
+       pointer, with a 31-to-1 read multiplexer.
+     - 4 x 80,000
+     - read multiplexers of 92 bits a lane
+   * - Latch arrays, top
+     - Tile keys, request queues and burst records become latch arrays.
+       The keys feed the comparators directly, so no read multiplexer is
+       added.
+     - 347,000
+     - write data registers (about 300 bits)
+   * - Direct-mapped tile tables
+     - A table maps each tile to one slot by the low bits of its column
+       and row (48 slots, 12-bit tags), and a lookup reads one entry, so
+       the 416 comparators go. A request then needs a slot that another
+       request may hold, and requests are split by window.
+     - about 280,000 after the latch keys
+     - residency protocol and lookup pipeline change, and the protocol
+       models must be checked again; rate under conflicts to be modelled
+   * - Output order in window 4
+     - Window 4's luma and chroma rows are worked in output order, so the
+       output buffer, once a latch array, shrinks to a two-beat skid.
+     - 4 x 45,000
+     - read-path sequencing of the last window
+   * - East strip
+     - The strip narrows to the merger's cells at 62%.
+     - die width
+     - none
+
+With every lever, the partition comes to about 0.95 mm2 and the top to
+about 1.04 mm2 as placed, which gives a die of about 10.6 mm2. The
+remaining gap lies in the datapath at four lanes: the read path's bank
+select and alignment, the eight horizontal and four vertical filter lanes
+and the lookup logic.
+
+5.3.4 Attempts
+~~~~~~~~~~~~~~
+
+Each attempt is synthesized at both levels and its outline derived by the
+floorplan's rules. The attempts are listed in the following table.
+
+=======  ===============================  ==========  ==========  ==========  ======
+Attempt  Change                           Partition   Top         Die         Run
+                                          placed mm2  placed mm2  mm2
+=======  ===============================  ==========  ==========  ==========  ======
+Frozen   none                             1.274       1.663       13.832      21
+=======  ===============================  ==========  ==========  ==========  ======
+
+5.3.5 Latch arrays
+~~~~~~~~~~~~~~~~~~
+
+A latch array (``obmc_latch_array``) replaces a store whose words are
+written one at a time from one data source. The write data is registered
+once for the whole array, in a scan flop for each bit, at the edge where the
+store wrote before. Each word has its own clock gate, whose output opens the
+word's kit latches (``sg13g2_dlhq_1``) in the high phase after that edge, so
+the word holds the new data from the next cycle on, as the register did.
+The held data changes only at a rising edge, half a cycle after every
+latch has closed, so no hold race exists between the data register and the
+latches. Reads take the latch outputs through the same multiplexers or
+comparators as before.
+
+The latches are not on a scan chain. In shift mode the clock gates' test
+enable opens every word, so the latches follow the write data register.
+In capture, the scan chains load the write data register and the logic
+that drives the word enables, and the flops behind the read multiplexers
+or comparators observe the words, so each latch is tested through one
+write and one read, as the SRAMs are through their ports. The sign-off
+configuration lists the latch cells with this reason.
+
 5.4 Clock trees
 ---------------
 
@@ -556,30 +762,6 @@ round against the sign-off extraction of its routed layout, as the
 partition does, and repairs the antennas that its new wires bring. On the
 router's own extraction the round reached +0.110 ns, where the sign-off
 command then read -0.068 ns (run 19).
-
-5.3 Outline
------------
-
-The outline is derived from the synthesized area, with each flop counted as
-its scan version and padded cells with their padding (design review R12).
-The RTL at freeze gives the figures in the following table (runs 12, 17
-and 20 of the run table).
-
-=========================  ===================  ===================  =================
-Figure                     Partition            Top                  Plan
-=========================  ===================  ===================  =================
-Synthesized cells          47,719               58,640 own logic     27,500 and 20,000
-Registers                  13,753               17,790               about a quarter
-Die                        1,756.80 x 1,481.76  4,573.92 x 3,024.00  3,330 x 2,080
-Area                       2.603 mm2            13.832 mm2           6.9 mm2
-=========================  ===================  ===================  =================
-
-The outline misses the 7 mm2 limit by a factor of 1.98. The registers are
-the cause: the eight tile tables hold 8,736 bits of key, valid bit and
-holder bits at the top, and each partition holds the block accumulator
-(2,944 bits), the token slot lists of two block contexts, the horizontal
-filter rows (1,792 bits) and the output buffer (1,280 bits). The plan's
-cell estimate left these stores out. The item is open (plan review A1).
 
 6 Power and manufacturability rules
 ===================================

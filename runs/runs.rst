@@ -41,6 +41,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 19    both         make signoff, stopped  -0.068    -0.110    +0.071    -           6      13.832 mm2
 20    obmc         sign-off (whole)       +0.055    0.000     +0.104    -           6      13.832 mm2
 20    both         flat timing            +0.055    0.000     +0.100    -           -      -
+21    both         area breakdown         -         -         -         -           -      6.757 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -56,4 +57,5 @@ repair. Run 18's partition row is the sign-off command's slack check, its
 top row the router's timing on its own extraction after the ECO round. Run
 19's row is the top's sign-off slack on that ECO round (the partition
 passed in the same run), run 20's the top's after the round against the
-sign-off extraction.
+sign-off extraction. Run 21's area is the placed area of the standard cells
+of the top and its four partitions, SRAMs excluded.
