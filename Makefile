@@ -91,7 +91,7 @@ flow-checks: part-flow-checks top-flow-checks
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-selftest check-scripts route-gate-bad part-clock-report-bad flat-timing-bad gds-scripts-bad bench-units \
+ci: model-selftest check-scripts route-gate-bad part-clock-report-bad flat-timing-bad gds-scripts-bad handoff-bad bench-units \
     function flow flow-checks early floorplan-check part-eco-gate part-eco-clock-report top-route-gate logic-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
@@ -117,35 +117,122 @@ signoff:
 	$(MAKE) --no-print-directory -k own-checks || failed=1; \
 	exit $$failed
 
-# Hand-off views: both GDS files, the partition's abstract and timing views,
-# the constraints, and each level's netlist and parasitics as the sign-off
-# run extracted them
-HANDOFF ?= build/handoff
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view comes from the databases that the sign-off run judged. The GDS
+# files, the partition's views, the synthesized netlists and the constraints
+# are inputs of that run, and the final netlists and parasitics come from its
+# own folders, so make signoff must have run on the present layouts. The
+# check compares each database with the sums in the run's report, reads
+# every view back, and writes the manifest.
+HANDOFF         ?= build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SPEF    := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: handoff
-handoff: part-gds top-gds part-views
-	@for level in $(LEVELS); do \
-	    test -f $(SIGNOFF_OUT)/$$level/layout/final.v \
-	        || { echo "handoff: no sign-off layout of $$level; run make signoff first"; exit 1; }; \
-	done
+# $(call signoff_spef,LEVEL,CORNER): the sign-off run's parasitics of a corner
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(patsubst $(2):%,%,$(filter $(2):%,$(HANDOFF_SPEF))).spef
+
+HANDOFF_SIGNOFF := $(foreach level,$(LEVELS),$(addprefix $(SIGNOFF_OUT)/$(level)/,report.json layout/final.v \
+    layout/final.pg.v) $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(level),$(corner))))
+
+$(HANDOFF_SIGNOFF):
+	@echo "handoff: no $@; make signoff writes the sign-off run's folders"; exit 1
+
+# Top views
+# ---------
+# The abstract and the timing view of each corner, from the repaired top
+# with the sign-off run's parasitics of that corner and the partition's view
+# of the same corner. The sessions run one after another, since each takes
+# the layout threads.
+TOP_VIEWS         := $(TOP_BUILD)/obmc.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/obmc_$(corner).lib)
+TOP_VIEW_SPEF     := $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,obmc,$(corner)))
+TOP_VIEW_SETTINGS := RESERVED_PERIOD=1.68 RESERVED_KEEPOUT=0.34
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+$(TOP_BUILD)/views.sha: $(TOP_BUILD)/final.def $(PART_VIEWS) $(TOP_VIEW_SPEF) FORCE
+	$(call content_sum,$@,$(TOP_BUILD)/7_eco.odb $(TOP_VIEW_SPEF) $(PART_VIEWS) $(TOP_SDC) flow/common.tcl \
+	    flow/top_views.tcl,$(TOP_VIEW_SETTINGS))
+$(TOP_BUILD)/obmc_%.lib: $(TOP_BUILD)/views.sha
+	@echo "top view $*"
+	@BUILD_DIR=$(TOP_BUILD) DESIGN=obmc VIEW_CORNER=$* VIEW_DIR=$(TOP_BUILD) PORT_DRIVERS=0 \
+	    PART_VIEW_LIB=$(PART_BUILD)/$(PART)_$*.lib VIEW_SPEF=$(call signoff_spef,obmc,$*) $(TOP_VIEW_SETTINGS) \
+	    $(ROUTER_RUN) flow/top_views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/views_$*.log; exit 1; }
+$(TOP_BUILD)/obmc.lef: $(TOP_BUILD)/obmc_slow.lib
+$(TOP_BUILD)/obmc_typ.lib: | $(TOP_BUILD)/obmc_slow.lib
+$(TOP_BUILD)/obmc_fast.lib: | $(TOP_BUILD)/obmc_typ.lib
+
+# Views and their sources
+# -----------------------
+# $(call handoff_view,KIND,LEVEL,CORNER,SOURCE,NAME,DATABASE): copy one view
+# and list it with the file it came from and the judged database behind it
+define handoff_view
+	@cp $(4) $(HANDOFF)/$(5)
+	@echo "$(1) $(2) $(3) $(HANDOFF)/$(5) $(4) $(6)" >> $(HANDOFF)/sources.txt
+
+endef
+
+# $(call handoff_level,LEVEL,GDS,DEF,LEF,VIEW FOLDER): every view of a level
+define handoff_level
+	$(call handoff_view,gds,$(1),-,$(2),$(1).gds,$(2))
+	$(call handoff_view,lef,$(1),-,$(4),$(1).lef,$(3))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,liberty,$(1),$(corner),$(5)/$(1)_$(corner).lib,$(1)_$(corner).lib,$(3)))
+	$(call handoff_view,netlist-synth,$(1),-,$(5)/synth.v,$(1).synth.v,$(5)/synth.v)
+	$(call handoff_view,netlist-final,$(1),-,$(SIGNOFF_OUT)/$(1)/layout/final.v,$(1).v,$(3))
+	$(call handoff_view,netlist-power,$(1),-,$(SIGNOFF_OUT)/$(1)/layout/final.pg.v,$(1).pg.v,$(3))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,spef,$(1),$(corner),$(call signoff_spef,$(1),$(corner)),$(1).$(corner).spef,$(3)))
+	$(foreach sdc,$(filter constraints/$(1).sdc constraints/$(1)_scan.sdc,$(TOP_SDC) $(PART_SDC)),$(call handoff_view,sdc,$(1),-,$(sdc),$(notdir $(sdc)),$(sdc)))
+endef
+
+# The top's GDS holds the four partitions, each with its four SRAMs, and the
+# two row buffers, all merged.
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py \
+    --report obmc=$(SIGNOFF_OUT)/obmc/report.json --report $(PART)=$(SIGNOFF_OUT)/$(PART)/report.json \
+    --def obmc=$(TOP_GDS_DEF) --def $(PART)=$(PART_GDS_DEF) \
+    --config obmc=signoff/obmc.toml --config $(PART)=signoff/$(PART).toml \
+    --cells obmc:$(PART)=4 --cells obmc:$(TOP_SRAM)=18 --cells $(PART):$(TOP_SRAM)=4 \
+    --open-tracks obmc:Metal5:1.68:0.31
+
+.PHONY: handoff handoff-bad
+handoff: part-gds top-gds part-views top-views $(HANDOFF_SIGNOFF)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(PART_GDS) $(HANDOFF)/$(PART).gds
-	cp $(TOP_GDS) $(HANDOFF)/obmc.gds
-	cp $(PART_VIEWS) constraints/*.sdc $(HANDOFF)/
-	@for level in $(LEVELS); do \
-	    cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level.v; \
-	    for spef in $(SIGNOFF_OUT)/$$level/parasitics/*.spef; do \
-	        cp $$spef $(HANDOFF)/$$level.$$(basename $$spef); \
-	    done; \
+	$(call handoff_level,obmc,$(TOP_GDS),$(TOP_GDS_DEF),$(TOP_BUILD)/obmc.lef,$(TOP_BUILD))
+	$(call handoff_level,$(PART),$(PART_GDS),$(PART_GDS_DEF),$(PART_BUILD)/$(PART).lef,$(PART_BUILD))
+	$(HANDOFF_CHECK) --sources $(HANDOFF)/sources.txt --manifest $(HANDOFF)/manifest.txt
+
+# Tables of the integration notes, from the hand-off views
+.PHONY: integration-tables
+integration-tables: handoff
+	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF) --report $(SIGNOFF_OUT)/obmc/report.json \
+	    --run "run 20" --out doc/handoff
+
+# A hand-off whose abstract has a pin on the wrong side and a Metal5 bar
+# over a reserved track, whose fast view has the slow delays, whose SPEF is
+# missing, and whose layout is not the one that the sign-off run judged
+HANDOFF_BAD := tests/cases/handoff_bad
+
+handoff-bad:
+	@mkdir -p build/handoff_bad
+	@$(PYTHON) scripts/handoff_check.py --sources $(HANDOFF_BAD)/sources.txt --manifest build/handoff_bad/manifest.txt \
+	    --report bad=$(HANDOFF_BAD)/report.json --def bad=$(HANDOFF_BAD)/bad.def --config bad=$(HANDOFF_BAD)/bad.toml \
+	    --open-tracks bad:Metal5:1.68:0.31 > build/handoff_bad/check.log 2>&1; status=$$?; \
+	cat build/handoff_bad/check.log; \
+	test $$status -eq 1 || { echo "handoff_check.py: exit $$status on the bad hand-off, expected 1"; exit 1; }; \
+	for cause in "pins differ from the DEF" "reach into a reserved track" "is not below the slow view" \
+	    "FAIL missing" "is not the database"; do \
+	    grep -q "$$cause" build/handoff_bad/manifest.txt || { echo "handoff_check.py: no '$$cause' failure"; exit 1; }; \
 	done
-	@ls $(HANDOFF)
+	@echo "handoff-bad: the check failed the bad hand-off as expected"
 
 # The project's own checks of what the command leaves out, on the routed
 # levels and their sign-off outputs, and each script on its bad input
 .PHONY: own-checks
 own-checks: floorplan-check part-eco-rules top-route-rules part-eco-clock-report flat-timing \
     part-density top-density logic-checks check-scripts route-gate-bad part-clock-report-bad \
-    flat-timing-bad gds-scripts-bad
+    flat-timing-bad gds-scripts-bad handoff-bad
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents
