@@ -194,7 +194,80 @@ that covers it. Bench runs are named as the sign-off command names them
        block accumulator, slot lists, filter rows, output buffer) need an
        outline of 12.9 mm2 at 62% utilization against 7 mm2.
      - serious
-     - None yet. The item is open with its figure, and needs a change of
-       the architecture (smaller stores or register files) that gets the
-       same review.
-     - first synthesis and floorplan of both levels (runs 01 and 02)
+     - Open. The outline revision of plan section 5.3 weighs latch arrays,
+       latch rings, direct-mapped tile tables and the output order of
+       window 4 against a budget of 0.50 mm2 of placed cells for each
+       partition and 0.60 mm2 for the top. It was reviewed as section 2
+       lists.
+     - first synthesis and floorplan of both levels (runs 01 and 02); area
+       breakdown (run 21); the attempts of plan section 5.3.4
+
+2 Outline revision
+==================
+
+The outline revision of plan section 5.3 was reviewed by one reviewer who
+had only the requirements and the revised plan, and who worked concrete
+cases through it. The budget, the latch arrays' timing and cycle behaviour,
+and the output order of window 4 held. The faults found are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - Requests split by window, with two trackers, deadlock a still frame
+       (8 x 2 blocks) at block (1, 1) of partition 0: window (1, 0) waits
+       for the tracker of the request that window 4 reads through, which
+       is released only after window 4.
+     - serious
+     - The direct-mapped lever needs four trackers for each partition
+       (704 more holder bits, counted in its saving in plan section
+       5.3.3), and states its release per window.
+     - not covered: the lever is not among this revision's attempts; the
+       protocol models would be run again before its RTL
+   * - O2
+     - Under a direct-mapped table, window (2, 1) with vector (0, +96)
+       maps all its tiles onto the slots that window 4's read-through
+       request (1, 1) holds, and waits on it while that request waits on
+       window 4 (block (2, 2) of a 16 x 8 frame).
+     - serious
+     - Window 4 reads through a phase-1 window only when no later window
+       maps another tile onto that window's slots; otherwise it sends its
+       own request.
+     - not covered: as O1
+   * - O3
+     - Under full scan, shift opens every latch word, so all words hold
+       one pattern, and a single capture pulse tests neither the write
+       decode nor the read select of a latch array.
+     - serious
+     - Plan section 5.3.5 defines a test of two capture pulses at the
+       functional clock, one to write and one to read. Its coverage is not
+       measured.
+     - not covered: a four-state simulation of a stuck word enable under
+       one and two pulses was not run
+   * - O4
+     - With every lever the placed cells come to 4.84 mm2 against 2.60,
+       and the die to about 10.5 mm2. The partition's logic outside its
+       stores alone exceeds its budget, and two lanes, the smallest size
+       that the specification allows, would still need about 8 mm2 and
+       512 cycles a block.
+     - serious
+     - None within this architecture. The conflict between the 7 mm2
+       outline and the 256-cycle rate at four lanes stands open, and the
+       attempts of plan section 5.3.4 give the best figure.
+     - the attempts' synthesis runs; the outline goal in signoff/pending
+   * - O5
+     - The direct-mapped index was given as the low bits of column and
+       row, which puts a window's luma and chroma tiles in one slot, and
+       48 slots are no power of two.
+     - moderate
+     - The index is the plane, ``tx mod 4`` and ``ty mod 6``, with a 12-bit
+       tag (plan section 5.3.3).
+     - not covered: as O1
+

@@ -670,13 +670,17 @@ padding, against 67.13 um2 for a padded scan flop.
      - 347,000
      - write data registers (about 300 bits)
    * - Direct-mapped tile tables
-     - A table maps each tile to one slot by the low bits of its column
-       and row (48 slots, 12-bit tags), and a lookup reads one entry, so
-       the 416 comparators go. A request then needs a slot that another
-       request may hold, and requests are split by window.
-     - about 280,000 after the latch keys
+     - A table maps each tile to one of 48 slots by its plane, ``tx mod 4``
+       and ``ty mod 6``, with a 12-bit tag (``tx / 4``, ``ty / 6``), and a
+       lookup reads one entry, so the 416 comparators go. A window's 2 x 4
+       tiles never share a slot, but windows of one request can. Requests
+       are therefore split by window, with four trackers for each
+       partition, and window 4 reads through a phase-1 window only when no
+       later window maps another tile onto that window's slots.
+     - about 230,000 after the latch keys
      - residency protocol and lookup pipeline change, and the protocol
-       models must be checked again; rate under conflicts to be modelled
+       models must be checked again; 704 more holder bits for four
+       trackers; look-ahead of one window, not one block
    * - Output order in window 4
      - Window 4's luma and chroma rows are worked in output order, so the
        output buffer, once a latch array, shrinks to a two-beat skid.
@@ -688,10 +692,15 @@ padding, against 67.13 um2 for a padded scan flop.
      - none
 
 With every lever, the partition comes to about 0.95 mm2 and the top to
-about 1.04 mm2 as placed, which gives a die of about 10.6 mm2. The
+about 1.09 mm2 as placed, which gives a die of about 10.6 mm2. The
 remaining gap lies in the datapath at four lanes: the read path's bank
 select and alignment, the eight horizontal and four vertical filter lanes
-and the lookup logic.
+and the lookup logic. Two lanes, which the specification allows, would
+take about a third of the cells away but need 512 cycles a block (section
+3.9), and still leave a die of about 8 mm2. The 7 mm2 outline and the
+256-cycle block rate at four lanes therefore cannot both be met with this
+architecture, and the conflict stands open with the specification's
+owner (design review O4).
 
 5.3.4 Attempts
 ~~~~~~~~~~~~~~
@@ -721,12 +730,16 @@ latches. Reads take the latch outputs through the same multiplexers or
 comparators as before.
 
 The latches are not on a scan chain. In shift mode the clock gates' test
-enable opens every word, so the latches follow the write data register.
-In capture, the scan chains load the write data register and the logic
-that drives the word enables, and the flops behind the read multiplexers
-or comparators observe the words, so each latch is tested through one
-write and one read, as the SRAMs are through their ports. The sign-off
-configuration lists the latch cells with this reason.
+enable opens every word, so every word follows the write data register and
+holds the same pattern at the end of the shift. One capture pulse
+therefore tests neither the write decode nor the read select. The arrays
+are tested with two capture pulses at the functional clock after each
+shift: the first writes the word that the scan-loaded enables name, with
+the scan-loaded data, and the second captures the word that the read
+select names into the flops behind the multiplexers or comparators. Each
+latch is thereby tested through one write and one read, as the SRAMs are
+through their ports. The coverage of this test has not been measured. The
+sign-off configuration lists the latch cells with this reason.
 
 5.4 Clock trees
 ---------------
