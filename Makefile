@@ -232,7 +232,7 @@ handoff-bad:
 .PHONY: own-checks
 own-checks: floorplan-check part-eco-rules top-route-rules part-eco-clock-report flat-timing \
     part-density top-density logic-checks check-scripts route-gate-bad part-clock-report-bad \
-    flat-timing-bad gds-scripts-bad handoff-bad
+    flat-timing-bad gds-scripts-bad handoff-bad bench-part-open
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents

@@ -69,8 +69,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=pan +test=workload",
-      "+case=still +test=frames",
+      "+case=pan +test=narrow",
       "+case=crowd +test=frames",
       "+case=edges +test=frames",
       "+case=twoframes +test=frames",
@@ -80,7 +79,8 @@
       "+case=shear +test=frames +gap=200 +stall=2",
       "+case=still +test=registers",
       "+case=still +test=clk_reset",
-      "+case=far +test=ring_reset"
+      "+case=far +test=ring_reset",
+      "+case=wide +test=workload"
     ]
   },
   "spec": "doc/plan.rst",

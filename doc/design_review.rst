@@ -34,8 +34,8 @@ that covers it. Bench runs are named as the sign-off command names them
        reserved words of each bank and paces itself with two-phase requests
        on the westward request chain. ``vec_ready`` follows the partitions'
        room.
-     - top bench ``case=still,test=frames`` (first block row and frame),
-       ``case=pan,test=workload`` (block_cycles)
+     - top bench ``case=still,test=registers`` (first block row and frame,
+       twice), ``case=wide,test=workload`` (block_cycles)
    * - R2
      - Tiles made for one block's window need about 84 beats a block in a
        pan, 336 per 256 cycles against the 256 that the R channel carries.
@@ -43,7 +43,7 @@ that covers it. Bench runs are named as the sign-off command names them
      - Tiles are fixed 12 x 4 pieces of each plane, keyed by position and
        shared by every window and block. A tile is one 4-beat burst.
      - reference model counts (plan section 3.9), top bench
-       ``case=pan,test=workload``
+       ``case=wide,test=workload``
    * - R3
      - Each window needs 11 horizontally filtered rows for 8 output rows, so
        lanes of one horizontal sample take 352 cycles a block.
@@ -59,7 +59,7 @@ that covers it. Bench runs are named as the sign-off command names them
      - serious
      - The intake emits the replicated column and row. The chain merges and
        the merger count blocks from the frame geometry.
-     - top bench ``case=still,test=frames``, ``case=twoframes,test=frames``
+     - top bench ``case=still,test=registers``, ``case=twoframes,test=frames``
    * - R5
      - A vector of -2.25 pixels in column 0 reads the last sample of the row
        above, and row 0's halo reads before the plane's base address.
@@ -152,7 +152,7 @@ that covers it. Bench runs are named as the sign-off command names them
        partition serving its two tables. A block needs at most 128 lookups
        (the model counts at most 64 per reference) of the partition's 256
        cycles.
-     - reference model counts, top bench ``case=pan,test=workload``
+     - reference model counts, top bench ``case=wide,test=workload``
    * - C4
      - The latency counted from the second token hides the round trip of
        a phase-2 request: a still picture's last window needs no new tile,
@@ -163,7 +163,9 @@ that covers it. Bench runs are named as the sign-off command names them
        needs tiles outside the phase-1 areas that happen to be resident,
        the count still starts at the token. That case is open.
      - partition bench ``case=pan,test=latency,part=3,stall=0`` and the
-       edge-block runs (block_latency 18, limit 18)
+       edge-block runs (block_latency 18, limit 18); the open case fails
+       the partition bench's ``case=resident,test=resident`` (``make
+       bench-part-open``, 26 cycles, run 22), which stays listed
    * - C5
      - The scheduler allocates any free slot, but nothing tells the
        partition which slot holds a tile.

@@ -433,6 +433,18 @@ to 7 pixels, 12 x 8 tiles need 28% more R beats (47.6 against 37.2 a block),
 and a table of 26 such tiles cannot hold a three-window request of up to 36
 tiles, which deadlocks under random motion.
 
+The merger takes each row's blocks in the order of section 2.7, and a
+partition starts window 4 of a block only once its previous block has left,
+so partitions 0 to 2 run at the row time of partition 3, whose row holds the
+extra block of column ``VW``. They take about (S+1)/S of partition 3's block
+time, which costs 1/60 at the 1080p width but a quarter in a frame 16 blocks
+wide. Block rates are therefore stated at the 1080p width. There the top
+bench measures 292 cycles a block for partitions 0 to 2 and 286 for
+partition 3 (run 22), where the lanes need 254 to 256 cycles and the R
+channel is 58% busy. Partition 3's lanes wait for filtered rows, mostly
+while fill writes hold the bank pair, which have priority over reads. The
+rate misses the specification's 256 cycles, and the item is open.
+
 Four lanes were chosen, as the only even value whose modelled block time in
 the sustained workload meets 256 cycles with a cell count nearest the plan's
 27,500 (two lanes need 512 cycles). The synthesis record gives the counts.
@@ -825,11 +837,16 @@ per-block counts of section 3.9. The residency protocol and the lookup
 pipeline are model-checked as the Seaspray-OBMC Protocol Models document
 describes. The top bench and the partition bench are written from this
 specification and the interface document, apart from the RTL, and compare
-every pixel beat with the model's. The top bench's sustained workload prints
-``FIGURE block_cycles``, the cycles per block of one partition. The
-partition bench prints ``FIGURE block_latency`` in every run and
-``FIGURE block_cycles`` in its own sustained workload. Frame geometry is
-programmable down to 8 x 2 blocks, so that bench runs stay short.
+every pixel beat with the model's. The top bench's sustained workload runs a
+pan at the 1080p width (240 x 4 vector blocks) and prints
+``FIGURE block_cycles``, the cycles per block of the slowest partition from
+its first block of output row 2 to its first block of the last row. Row 0
+fills the tables, row 1 still catches up from it, and the last row's blocks
+have only two windows, so none of them counts. The same measure on a pan 16
+blocks wide prints ``FIGURE block_cycles_narrow``. The partition bench
+prints ``FIGURE block_latency`` in every run and ``FIGURE block_cycles`` in
+its own sustained workload. Frame geometry is programmable down to 8 x 2
+blocks, so that the other bench runs stay short.
 
 The project's own scripts cover what the sign-off command leaves out: the
 rule report, the floorplan and scan target check, utilization, a scan shift

@@ -116,6 +116,15 @@ def quadrant_field(geometry, split_row, split_column):
     return pairs
 
 
+def corner_field(geometry, pair, step, first_row, first_column):
+    """One motion, and from (first_row, first_column) on the same moved by step."""
+    (fx, fy), (bx, by) = pair
+    sx, sy = step
+    moved = ((fx + sx, fy + sy), (bx + sx, by + sy))
+    return [moved if r >= first_row and c >= first_column else pair
+            for r in range(geometry.vh) for c in range(geometry.vw)]
+
+
 def row_shear_field(geometry, steps):
     return [((5, -3), (steps[min(r, len(steps) - 1)], 2))
             for r in range(geometry.vh) for c in range(geometry.vw)]
@@ -165,6 +174,10 @@ def case_list():
     pan = Case("pan", 16, 4, latency=24, stride_pad=2, seed=2)
     pan.fields = [uniform_field(pan.geometry, ((5, -3), (-6, 2)))]
 
+    # The pan at the product's width, with the height cut to keep the run short
+    wide = Case("wide", 240, 4, latency=24, stride_pad=2, seed=2)
+    wide.fields = [uniform_field(wide.geometry, ((5, -3), (-6, 2)))]
+
     still = Case("still", 8, 2, latency=8, seed=3)
     still.fields = [uniform_field(still.geometry, ((0, 0), (0, 0)))]
 
@@ -211,7 +224,13 @@ def case_list():
     right = Case("right", 8, 2, latency=16, seed=13)
     right.fields = [uniform_field(right.geometry, ((-5, 3), (32767, 6)))]
 
-    return [still, pan, rand, edges, two, collide, burst, error, shear, crowd, far, right]
+    # The median leaves (3, 3) as the only moved vector of its block, so its
+    # window 4 reaches one tile row above the phase-1 windows, a row that
+    # block (2, 3) has already fetched
+    resident = Case("resident", 8, 5, latency=16, seed=14)
+    resident.fields = [corner_field(resident.geometry, ((4, 0), (-4, 0)), (0, -16), 2, 3)]
+
+    return [still, pan, wide, resident, rand, edges, two, collide, burst, error, shear, crowd, far, right]
 
 
 # ----------------------------------------------------------------------------

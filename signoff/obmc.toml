@@ -61,6 +61,13 @@ reason = "every burst has exactly four beats, and the distributor counts the bea
 # ----------------------------------------------------------------------------
 # The kit's extra rules run on one core for over an hour on a die this size;
 # they are left out, as the release bar leaves them out over 10,000 cells
+# Power comes from the sustained workload at the product's width, over the
+# block rows in which the rate is measured
+[power]
+workload = "case=wide,test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [decks]
 extra_rules = false
 

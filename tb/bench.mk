@@ -29,8 +29,7 @@ RUN_OPTIONS := +case_root=$(CASE_ROOT) +verilator+seed+1 +verilator+error+limit+
 # ============================================================================
 
 TOP_RUNS := \
-    "+case=pan +test=workload" \
-    "+case=still +test=frames" \
+    "+case=pan +test=narrow" \
     "+case=crowd +test=frames" \
     "+case=edges +test=frames" \
     "+case=twoframes +test=frames" \
@@ -40,7 +39,8 @@ TOP_RUNS := \
     "+case=shear +test=frames +gap=200 +stall=2" \
     "+case=still +test=registers" \
     "+case=still +test=clk_reset" \
-    "+case=far +test=ring_reset"
+    "+case=far +test=ring_reset" \
+    "+case=wide +test=workload"
 
 PART_RUNS := \
     "+case=pan +test=workload +part=3 +stall=0 +latency=1" \
@@ -55,6 +55,12 @@ PART_RUNS := \
     "+case=still +test=registers +part=3" \
     "+case=still +test=clk_reset +part=1" \
     "+case=far +test=ring_reset +part=0"
+
+# Runs of open review items, which fail on the present RTL. They stay out of
+# the design's bench list, because a failing run there would stop the
+# mutant and gate-level checks of the partition.
+PART_OPEN_RUNS := \
+    "+case=resident +test=resident +part=1 +stall=0 +latency=1"
 
 # ============================================================================
 # Builds
@@ -94,13 +100,16 @@ define run_bench
 	test $$failed -eq 0
 endef
 
-.PHONY: bench-top bench-part
+.PHONY: bench-top bench-part bench-part-open
 
 bench-top: $(BENCH_DIR)/top/obj/bench
 	$(call run_bench,top,$(TOP_RUNS))
 
 bench-part: $(BENCH_DIR)/part/obj/bench
 	$(call run_bench,part,$(PART_RUNS))
+
+bench-part-open: $(BENCH_DIR)/part/obj/bench
+	$(call run_bench,part,$(PART_OPEN_RUNS))
 
 # ============================================================================
 # Unit bench of the lookup pipeline

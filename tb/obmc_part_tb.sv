@@ -379,6 +379,7 @@ module obmc_part_tb;
         int               block;
         int               phase;
         int               count;
+        int               tiles;
         logic [2:0][63:0] vectors;
         logic [51:0]      mask0;
         logic [51:0]      mask1;
@@ -763,6 +764,7 @@ module obmc_part_tb;
         request.block       = b;
         request.phase       = phase;
         request.count       = count;
+        request.tiles       = 0;
         request.vectors     = '0;
         request.mask0       = '0;
         request.mask1       = '0;
@@ -1066,6 +1068,7 @@ module obmc_part_tb;
         last_allocation = lasts;
         requests[r].mask0 = masks[0];
         requests[r].mask1 = masks[1];
+        requests[r].tiles = fills.size() / 4;
         tiles_fetched += fills.size() / 4;
         if (stress)
             fills.shuffle();
@@ -1354,6 +1357,23 @@ module obmc_part_tb;
         return vector_later ? "vector" : "token";
     endfunction
 
+    // Block b started on an idle partition with pix_out free from the trigger on
+    function automatic bit started_idle(input int b, input longint trigger);
+        if (block_previous_done[b] > trigger)
+            return 1'b0;
+        if (block_window_count[b] > 1 && block_vector_cycle[b] - block_phase1_cycle[b] < IDLE_CYCLES)
+            return 1'b0;
+        if (b > 0 && block_done_cycle[b - 1] >= 0 && block_vector_cycle[b] - block_done_cycle[b - 1] < IDLE_CYCLES)
+            return 1'b0;
+        foreach (fill_cycles[k])
+            if (fill_cycles[k] > trigger && fill_cycles[k] <= block_first_cycle[b] && fill_owner[k] != b)
+                return 1'b0;
+        foreach (ready_low[k])
+            if (ready_low[k] >= trigger && ready_low[k] <= block_first_cycle[b])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
     // Latency of blocks that started on an idle partition with pix_out free
     task automatic report_latency();
         int worst;
@@ -1364,28 +1384,16 @@ module obmc_part_tb;
         foreach (block_row[b]) begin
             longint trigger;
             longint latency;
-            bit     clean;
 
             if (block_first_cycle[b] < 0 || block_vector_cycle[b] < 0 || block_token_cycle[b] < 0)
                 continue;
             trigger = (block_vector_cycle[b] > block_token_cycle[b]) ? block_vector_cycle[b]
                                                                      : block_token_cycle[b];
-            clean = block_previous_done[b] <= trigger;
-            if (block_window_count[b] > 1 && block_vector_cycle[b] - block_phase1_cycle[b] < IDLE_CYCLES)
-                clean = 1'b0;
-            if (b > 0 && block_done_cycle[b - 1] >= 0 && block_vector_cycle[b] - block_done_cycle[b - 1] < IDLE_CYCLES)
-                clean = 1'b0;
-            foreach (fill_cycles[k])
-                if (fill_cycles[k] > trigger && fill_cycles[k] <= block_first_cycle[b] && fill_owner[k] != b)
-                    clean = 1'b0;
-            foreach (ready_low[k])
-                if (ready_low[k] >= trigger && ready_low[k] <= block_first_cycle[b])
-                    clean = 1'b0;
-            if (!clean)
+            if (!started_idle(b, trigger))
                 continue;
             latency = block_first_cycle[b] - trigger;
             counted++;
-            if (latency > LATENCY_LIMIT || test_name == "latency")
+            if (latency > LATENCY_LIMIT || test_name == "latency" || test_name == "resident")
                 $display("block (%0d,%0d) frame %0d: latency %0d cycles from the %s",
                          block_row[b], block_column[b], block_frame[b], latency,
                          trigger_name(block_vector_cycle[b] > block_token_cycle[b]));
@@ -1396,6 +1404,44 @@ module obmc_part_tb;
         $display("check block latency: %0d blocks measured, largest %0d cycles, limit %0d",
                  counted, worst, LATENCY_LIMIT);
         $display("FIGURE block_latency %0d", worst);
+    endtask
+
+    // A block whose window 4 lies outside every phase-1 window's tile area
+    // still sends a phase-2 request when all its tiles are in the table.
+    // Nothing is fetched for it, so its latency counts from its last vector.
+    task automatic report_resident_latency();
+        int worst;
+        int counted;
+
+        worst   = -1;
+        counted = 0;
+        foreach (block_row[b]) begin
+            int     phase2;
+            longint latency;
+
+            phase2 = -1;
+            foreach (requests[r])
+                if (requests[r].block == b && requests[r].phase == 2)
+                    phase2 = r;
+            if (phase2 < 0 || requests[phase2].tiles != 0 || block_window_count[b] < 2 ||
+                block_first_cycle[b] < 0 || block_vector_cycle[b] < 0 || block_token_cycle[b] < 0)
+                continue;
+            if (!started_idle(b, block_vector_cycle[b]))
+                continue;
+            latency = block_first_cycle[b] - block_vector_cycle[b];
+            counted++;
+            $display("block (%0d,%0d) frame %0d: window 4 resident, phase-2 token %0d cycles and first beat %0d cycles after the vector",
+                     block_row[b], block_column[b], block_frame[b],
+                     block_token_cycle[b] - block_vector_cycle[b], latency);
+            checks++;
+            if (latency > LATENCY_LIMIT)
+                fail($sformatf("block (%0d,%0d): first beat %0d cycles after its last vector with window 4's tiles resident, limit %0d",
+                               block_row[b], block_column[b], latency, LATENCY_LIMIT));
+            if (int'(latency) > worst)
+                worst = int'(latency);
+        end
+        check(counted > 0, "no block with window 4 resident outside the phase-1 areas started on an idle partition");
+        $display("FIGURE block_latency_resident %0d", worst);
     endtask
 
     // Steady state: the blocks of output rows 1 to VH-1. Row 0 fills the
@@ -1688,7 +1734,7 @@ module obmc_part_tb;
         if (!$value$plusargs("part=%d", part))
             part = 3;
         if (!$value$plusargs("pace=%s", pace_mode))
-            pace_mode = (test_name == "latency") ? "all" : "first";
+            pace_mode = (test_name == "latency" || test_name == "resident") ? "all" : "first";
         case_dir      = {case_root, "/", case_name};
         part_id       = 2'(part);
         last_of_chain = (part >= 2);
@@ -1731,13 +1777,16 @@ module obmc_part_tb;
                               report_block_cycles();
                           end
             "frames",
-            "latency":    test_frames();
+            "latency",
+            "resident":   test_frames();
             "registers":  test_registers();
             "clk_reset":  test_clk_reset();
             "ring_reset": test_ring_reset();
             default:      fail({"unknown test ", test_name});
         endcase
         report_latency();
+        if (test_name == "resident")
+            report_resident_latency();
         finish_run();
     end
 

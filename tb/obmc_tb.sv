@@ -261,6 +261,8 @@ module obmc_tb;
     int     pixel_stall;
     bit     pixel_quiet;
     longint block_start [$];
+    real    block_start_ns [$];
+    int     block_start_r_beats [$];
 
     initial begin
         pix_ready    = 1'b0;
@@ -297,8 +299,11 @@ module obmc_tb;
                 report_pixel(pixel_index, pix_data);
             else if (pix_data !== expected[pixel_index][39:0])
                 report_pixel(pixel_index, pix_data);
-            if (pixel_index % 32 == 0)
+            if (pixel_index % 32 == 0) begin
                 block_start.push_back(cycle);
+                block_start_ns.push_back($realtime);
+                block_start_r_beats.push_back(u_memory.beats_returned);
+            end
             pixel_index++;
         end
         case (pixel_stall)
@@ -361,6 +366,11 @@ module obmc_tb;
         if ((status & mask) != wanted)
             fail($sformatf("%s: STATUS 0x%08h after %0.0f us", what, status, limit_us));
     endtask
+
+    // Waits and the watchdog grow with frames longer than the short cases
+    function automatic real frame_us();
+        return 200.0 * ((frame_beats > 8192) ? frame_beats / 8192.0 : 1.0);
+    endfunction
 
     task automatic wait_pixels(input int count, input real limit_us);
         real deadline;
@@ -433,7 +443,7 @@ module obmc_tb;
                                  input int frames_before = 0);
         int first_row;
 
-        wait_pixels(frames * frame_beats, 200.0);
+        wait_pixels(frames * frame_beats, frame_us());
         wait_status(32'h5, 32'h0, 50.0, "unit idle after the last frame");
         expect_register(0, TOP_STATUS, error_bit, "STATUS after the frames");
         expect_register(0, TOP_CONTROL, 32'd0, "CONTROL after the frames");
@@ -456,7 +466,7 @@ module obmc_tb;
         vector_enable = 1'b1;
         start_frames(frames);
         errors_before = pixel_errors;
-        wait_pixels((settings.vw + 1) * 32, 200.0);
+        wait_pixels((settings.vw + 1) * 32, frame_us());
         $display("check first block row: %0d beats, %0d mismatches",
                  (settings.vw + 1) * 32, pixel_errors - errors_before);
         finish_frames(frames, error_bit, frames_before);
@@ -464,46 +474,101 @@ module obmc_tb;
                  frames, pixel_index, pixel_errors);
     endtask
 
-    // Steady state of each partition: its blocks of output rows 1 to VH-1.
-    // Row 0 fills the tables and row VH has two windows a block, so both are left out.
-    task automatic report_block_cycles();
+    // Steady state of each partition: its blocks of output rows 2 to VH-1,
+    // from its first block of row 2 to its first block of row VH. Row 0 fills
+    // the tables, row 1 still takes up the partitions' skew at the end of
+    // row 0, and row VH has two windows a block, so all three are left out.
+    localparam int STEADY_ROW    = 2;
+
+    // Cycles of the four lanes for each distinct window of a block
+    localparam int WINDOW_CYCLES = 64;
+
+    task automatic report_block_cycles(input string figure);
         int     worst;
         int     blocks_per_row;
-        longint first;
-        longint finish;
-        int     count;
-        int     value;
-        int     row;
+        int     own_blocks;
+        longint row_start [4][];
+        longint lane_cycles [4];
+        real    steady_from_ns;
+        real    steady_to_ns;
+        longint steady_from;
+        longint steady_to;
+        int     r_beats_from;
+        int     r_beats_to;
 
         worst          = 0;
         blocks_per_row = settings.vw + 1;
+        steady_from_ns = -1.0;
+        steady_to_ns   = -1.0;
+        steady_from    = -1;
+        steady_to      = -1;
+        r_beats_from   = 0;
+        r_beats_to     = 0;
         for (int p = 0; p < 4; p++) begin
-            first  = -1;
-            finish = -1;
-            count  = 0;
-            for (int b = blocks_per_row; b < (settings.vh + 1) * blocks_per_row && b < block_start.size(); b++) begin
-                if (owner_of(output_column(b % blocks_per_row, settings.vw), settings.vw) != p)
-                    continue;
-                row = b / blocks_per_row;
-                if (row == settings.vh) begin
-                    finish = block_start[b];
-                    break;
-                end
-                if (first < 0)
-                    first = block_start[b];
-                count++;
+            row_start[p] = new[settings.vh + 1];
+            foreach (row_start[p][r])
+                row_start[p][r] = -1;
+            lane_cycles[p] = 0;
+        end
+        for (int b = blocks_per_row; b < (settings.vh + 1) * blocks_per_row && b < block_start.size(); b++) begin
+            int p;
+            int row;
+            int rows [$];
+            int columns [$];
+
+            p   = owner_of(output_column(b % blocks_per_row, settings.vw), settings.vw);
+            row = b / blocks_per_row;
+            if (row >= STEADY_ROW && row < settings.vh) begin
+                block_windows(row, output_column(b % blocks_per_row, settings.vw), settings.vw, settings.vh,
+                              rows, columns);
+                lane_cycles[p] += WINDOW_CYCLES * rows.size();
             end
-            if (first < 0 || finish < 0 || count == 0) begin
-                fail($sformatf("block cycles of partition %0d unmeasured: %0d blocks seen", p, count));
+            if (row_start[p][row] >= 0)
+                continue;
+            row_start[p][row] = block_start[b];
+            if (row == STEADY_ROW && (steady_from < 0 || block_start[b] < steady_from)) begin
+                steady_from    = block_start[b];
+                steady_from_ns = block_start_ns[b];
+                r_beats_from   = block_start_r_beats[b];
+            end
+            if (row == settings.vh && block_start[b] > steady_to) begin
+                steady_to    = block_start[b];
+                steady_to_ns = block_start_ns[b];
+                r_beats_to   = block_start_r_beats[b];
+            end
+        end
+
+        for (int p = 0; p < 4; p++) begin
+            int value;
+
+            own_blocks = settings.vw / 4 + ((p == 3) ? 1 : 0);
+            if (settings.vh <= STEADY_ROW || row_start[p][STEADY_ROW] < 0 || row_start[p][settings.vh] < 0) begin
+                fail($sformatf("block cycles of partition %0d unmeasured: rows %0d and %0d not both seen",
+                               p, STEADY_ROW, settings.vh));
                 continue;
             end
-            value = int'((finish - first) / count);
-            $display("partition %0d: %0d blocks of rows 1 to %0d, %0d cycles a block", p, count,
-                     settings.vh - 1, value);
+            for (int row = 1; row < settings.vh; row++)
+                $display("partition %0d row %0d: %0d blocks, %0d cycles, %0.1f cycles a block", p, row,
+                         own_blocks, row_start[p][row + 1] - row_start[p][row],
+                         real'(row_start[p][row + 1] - row_start[p][row]) / own_blocks);
+            value = int'((row_start[p][settings.vh] - row_start[p][STEADY_ROW]) /
+                         (own_blocks * (settings.vh - STEADY_ROW)));
+            $display("partition %0d: %0d blocks of rows %0d to %0d, %0d cycles a block, %0.1f for the lanes",
+                     p, own_blocks * (settings.vh - STEADY_ROW), STEADY_ROW, settings.vh - 1, value,
+                     real'(lane_cycles[p]) / (own_blocks * (settings.vh - STEADY_ROW)));
             if (value > worst)
                 worst = value;
         end
-        $display("FIGURE block_cycles %0d", worst);
+        if (steady_to > steady_from)
+            $display("R channel: %0d beats in the %0d cycles of rows %0d to %0d, %0.1f%% busy, %0.1f beats a block",
+                     r_beats_to - r_beats_from, steady_to - steady_from, STEADY_ROW, settings.vh - 1,
+                     100.0 * (r_beats_to - r_beats_from) / (steady_to - steady_from),
+                     real'(r_beats_to - r_beats_from) / (blocks_per_row * (settings.vh - STEADY_ROW)));
+        $display("FIGURE %s %0d", figure, worst);
+        if (figure == "block_cycles") begin
+            $display("FIGURE steady_from_ns %0d", longint'(steady_from_ns));
+            $display("FIGURE steady_to_ns %0d", longint'(steady_to_ns));
+        end
     endtask
 
     // ========================================================================
@@ -516,7 +581,7 @@ module obmc_tb;
 
     task automatic test_workload();
         run_frames(settings.frames, 32'd0);
-        report_block_cycles();
+        report_block_cycles((test_name == "narrow") ? "block_cycles_narrow" : "block_cycles");
     endtask
 
     task automatic test_error();
@@ -790,12 +855,14 @@ module obmc_tb;
         if (!$value$plusargs("case_root=%s", case_root))
             case_root = "tests/cases";
         load_case(case_name);
+        watchdog_extra_us += frame_us() - 200.0;
 
         // Every ring node delays the stream by one ring cycle
         u_ring.expected_delay = 5;
         power_on_reset();
         case (test_name)
-            "workload":   test_workload();
+            "workload",
+            "narrow":     test_workload();
             "frames":     test_frames();
             "error":      test_error();
             "registers":  test_registers();
@@ -842,6 +909,8 @@ module obmc_tb;
         watchdog_extra_us += 200.0 * settings.frames;
         pixel_index = 0;
         block_start.delete();
+        block_start_ns.delete();
+        block_start_r_beats.delete();
         run_frames(settings.frames, 32'd0, frames_before);
     endtask
 
