@@ -42,6 +42,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 20    obmc         sign-off (whole)       +0.055    0.000     +0.104    -           6      13.832 mm2
 20    both         flat timing            +0.055    0.000     +0.100    -           -      -
 21    both         area breakdown         -         -         -         -           -      6.757 mm2
+22    obmc         bench, 1080p width     -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
