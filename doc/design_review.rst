@@ -202,7 +202,8 @@ that covers it. Bench runs are named as the sign-off command names them
        partition and 0.60 mm2 for the top. It was reviewed as section 2
        lists.
      - first synthesis and floorplan of both levels (runs 01 and 02); area
-       breakdown (run 21); the attempts of plan section 5.3.4
+       breakdown (run 21); the three attempts of plan section 5.3.4 (runs
+       24 to 26, best 11.538 mm2)
 
 2 Outline revision
 ==================
@@ -263,7 +264,8 @@ following table.
      - None within this architecture. The conflict between the 7 mm2
        outline and the 256-cycle rate at four lanes stands open, and the
        attempts of plan section 5.3.4 give the best figure.
-     - the attempts' synthesis runs; the outline goal in signoff/pending
+     - the attempts' synthesis runs (runs 24 to 26); the outline goal in
+       signoff/pending
    * - O5
      - The direct-mapped index was given as the low bits of column and
        row, which puts a window's luma and chroma tiles in one slot, and

@@ -717,15 +717,31 @@ owner (design review O4).
 5.3.4 Attempts
 ~~~~~~~~~~~~~~
 
-Each attempt is synthesized at both levels and its outline derived by the
-floorplan's rules. The attempts are listed in the following table.
+Each attempt is synthesized at both levels, and its outline is derived by
+the floorplan stages' own rules. The attempts' RTL stays off the main line,
+in the branch ``outline-attempts``. Placed cells are the floorplan's
+figures: flops as scan flops, and padded cells with their padding. The
+attempts are listed in the following table.
 
-=======  ===============================  ==========  ==========  ==========  ======
-Attempt  Change                           Partition   Top         Die         Run
-                                          placed mm2  placed mm2  mm2
-=======  ===============================  ==========  ==========  ==========  ======
-Frozen   none                             1.274       1.663       13.832      21
-=======  ===============================  ==========  ==========  ==========  ======
+=======  ================================  ==========  ==========  ==========  ======
+Attempt  Change                            Partition   Top         Die         Run
+                                           placed mm2  placed mm2  mm2
+=======  ================================  ==========  ==========  ==========  ======
+Frozen   none                              1.283       1.648       13.832      20
+1        latch arrays of the stores        1.072       1.331       11.906      24
+2        1, and latch rings                1.017       1.331       11.538      25
+3        2 at two lanes (512 cycles)       0.974       1.331       11.290      26
+=======  ================================  ==========  ==========  ==========  ======
+
+Every attempt keeps the function: both benches give the frozen RTL's output,
+and each synthesized netlist is proved equal to its RTL. None reaches the
+budget. The best figure that keeps the block rate is attempt 2's 11.538 mm2,
+and even two lanes leave 11.290 mm2, since the stores, the read path and the
+scheduler do not scale with the lanes. The frozen RTL and its layout stay the
+design of record, and the outline stays open with that figure. The latch
+arrays are not taken into it: they save 2.3 mm2 of die, but do not close the
+outline, and they slow the sign-off command's gate-level and mutant runs
+five to ten times.
 
 5.3.5 Latch arrays
 ~~~~~~~~~~~~~~~~~~

@@ -43,6 +43,9 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 20    both         flat timing            +0.055    0.000     +0.100    -           -      -
 21    both         area breakdown         -         -         -         -           -      6.757 mm2
 22    obmc         bench, 1080p width     -         -         -         -           -      -
+24    both         outline attempt 1      -         -         -         -           -      11.906 mm2
+25    both         outline attempt 2      -         -         -         -           -      11.538 mm2
+26    both         outline attempt 3      -         -         -         -           -      11.290 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -59,4 +62,5 @@ top row the router's timing on its own extraction after the ECO round. Run
 19's row is the top's sign-off slack on that ECO round (the partition
 passed in the same run), run 20's the top's after the round against the
 sign-off extraction. Run 21's area is the placed area of the standard cells
-of the top and its four partitions, SRAMs excluded.
+of the top and its four partitions, SRAMs excluded, and runs 24 to 26 give
+the die that the floorplan stages derive from synthesis alone.
