@@ -36,9 +36,9 @@ Die                         13.832 mm2             11.906 mm2
 
 The top's outline was derived by its floorplan stage with a copy of the
 frozen partition abstract resized to the attempt's partition die, since the
-top's outline depends only on the partition's size; ``make top-floorplan``
-on the commit builds the partition's own abstract first and gives the same
-figure. The die misses 7 mm2 by 4.9 mm2.
+top's outline depends only on the partition's size. ``make top-floorplan``
+on the commit builds the partition's own abstract first; for attempt 2 that
+gave the same figure (run 25). The die misses 7 mm2 by 4.9 mm2.
 
 The sign-off command's bench now takes about five times as long at the
 partition and five to ten times at the top (96 s and 764 s against 20 s
