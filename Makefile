@@ -37,6 +37,7 @@ help:
 	@echo "make handoff    GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make part-gds   partition GDS from the ECO layout, with metal fill (top-gds: the top's)"
 	@echo "make part-density  the kit's density rules on the partition GDS (top-density: the top's)"
+	@echo "make part-antenna  a strict copy of the kit's antenna deck on the partition GDS (top-antenna: the top's)"
 	@echo "make flat-timing  flat setup, hold and clk tree of the top with its partitions"
 	@echo "make logic-checks  equivalence, reset X simulation and scan flush of both levels"
 	@echo "make model      protocol model checks (outside CI)"
@@ -91,7 +92,7 @@ flow-checks: part-flow-checks top-flow-checks
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-selftest check-scripts route-gate-bad part-clock-report-bad flat-timing-bad gds-scripts-bad handoff-bad bench-units \
+ci: model-selftest check-scripts route-gate-bad part-clock-report-bad flat-timing-bad gds-scripts-bad handoff-bad antenna-bad bench-units \
     function flow flow-checks early floorplan-check part-eco-gate part-eco-clock-report top-route-gate logic-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
@@ -232,7 +233,7 @@ handoff-bad:
 .PHONY: own-checks
 own-checks: floorplan-check part-eco-rules top-route-rules part-eco-clock-report flat-timing \
     part-density top-density logic-checks check-scripts route-gate-bad part-clock-report-bad \
-    flat-timing-bad gds-scripts-bad handoff-bad bench-part-open
+    flat-timing-bad gds-scripts-bad handoff-bad antenna-bad bench-part-open part-antenna top-antenna
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents

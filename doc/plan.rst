@@ -845,6 +845,15 @@ top places one beside each of its gates that a partition output drives.
 Nets that the top's router leaves over the ratio after its metal jumpers
 get diodes beside their gates and one more detailed route.
 
+The kit's antenna deck decides once for each net, with every layer joined,
+whether a diffusion protects its gates, so a gate whose driver only a
+higher metal reaches is judged with a diode and passes. Nets across the
+partition's edge are such nets. Both GDS files are therefore also checked
+with a strict copy of the kit's deck, made from the installed kit at run
+time, in which a layer's area counts only while no diffusion is joined to
+the gate through that layer and those below it. A ratio of up to 220
+against the rule's 200 may stand.
+
 7 Verification
 ==============
 

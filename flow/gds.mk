@@ -50,7 +50,7 @@ define gds_stream
 	    $(addprefix --gds ,$(3)) --out $(4)
 endef
 
-.PHONY: part-gds top-gds part-density top-density gds-scripts-bad
+.PHONY: part-gds top-gds part-density top-density gds-scripts-bad part-antenna top-antenna antenna-bad
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -121,6 +121,53 @@ top-density: $(TOP_GDS)
 	$(call gds_density,$(TOP_GDS),obmc,$(GDS_BUILD)/obmc.density,$(GDS_TOP_DENSITY_OPEN))
 
 # ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+# The kit's antenna deck counts a driver that only a higher metal joins, so
+# nets across the partition's edge pass it. A strict copy, made at run time
+# from the installed kit, judges each layer until a diffusion is joined. A
+# ratio up to 220 against the rule's 200 may stand. A marker above that
+# fails unless signoff/pending lists antenna_strict_partition or
+# antenna_strict_top. The deck runs on one thread and takes long on the
+# top, so its report database is kept until the GDS, the kit's deck or the
+# deck script change. The GDS and the DEF that names the cells at the
+# markers can be pointed elsewhere.
+ANTENNA_KIT_DECK := $(GDS_KIT)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS  ?= 1
+ANTENNA_TIMEOUT  ?= 14400
+ANTENNA_PART_GDS ?= $(PART_GDS)
+ANTENNA_TOP_GDS  ?= $(TOP_GDS)
+ANTENNA_PART_DEF ?= $(PART_GDS_DEF)
+ANTENNA_TOP_DEF  ?= $(TOP_GDS_DEF)
+ANTENNA_PART_RUN := $(GDS_BUILD)/$(PART).antenna
+ANTENNA_TOP_RUN  := $(GDS_BUILD)/obmc.antenna
+
+# $(call antenna_deck,GDS,TOP,FOLDER)
+define antenna_deck
+	scripts/antenna_strict.sh $(ANTENNA_KIT_DECK) $(1) $(2) $(3) $(ANTENNA_THREADS) $(ANTENNA_TIMEOUT)
+endef
+
+# $(call antenna_report,TOP,LEVEL,FOLDER,GDS,LOCATOR ARGUMENTS)
+define antenna_report
+	$(PYTHON) scripts/antenna_strict.py --lyrdb $(3)/antenna.lyrdb --topcell $(1) --level $(2) \
+	    --pending signoff/pending --out $(3)/antenna_strict.rpt --gds $(4) $(5)
+endef
+
+$(ANTENNA_PART_RUN)/antenna.lyrdb: $(ANTENNA_PART_GDS) $(ANTENNA_KIT_DECK) scripts/antenna_strict.sh
+	$(call antenna_deck,$(ANTENNA_PART_GDS),$(PART),$(ANTENNA_PART_RUN))
+
+$(ANTENNA_TOP_RUN)/antenna.lyrdb: $(ANTENNA_TOP_GDS) $(ANTENNA_KIT_DECK) scripts/antenna_strict.sh
+	$(call antenna_deck,$(ANTENNA_TOP_GDS),obmc,$(ANTENNA_TOP_RUN))
+
+part-antenna: $(ANTENNA_PART_RUN)/antenna.lyrdb
+	$(call antenna_report,$(PART),partition,$(ANTENNA_PART_RUN),$(ANTENNA_PART_GDS), \
+	    --def $(ANTENNA_PART_DEF) $(addprefix --lef ,$(PART_LEFS)))
+
+top-antenna: $(ANTENNA_TOP_RUN)/antenna.lyrdb
+	$(call antenna_report,obmc,top,$(ANTENNA_TOP_RUN),$(ANTENNA_TOP_GDS), \
+	    --def $(ANTENNA_TOP_DEF) $(addprefix --lef ,$(TOP_LEFS)) --child $(PART)=$(ANTENNA_PART_DEF))
+
+# ----------------------------------------------------------------------------
 # Script checks
 # ----------------------------------------------------------------------------
 # A layout whose cells lack their GDS or whose layer the map leaves out must
@@ -145,3 +192,42 @@ gds-scripts-bad:
 	    --layers Metal2 --jobs 1 > $(GDS_BAD)/twice.log 2>&1; status=$$?; tail -1 $(GDS_BAD)/twice.log; \
 	test $$status -eq 1 || { echo "metal_fill.py: exit $$status on filled input, expected 1"; exit 1; }
 	@echo "gds-scripts-bad: both scripts failed on their bad inputs as expected"
+
+# Gates of 0.13 um2 on long wires: at ratio 500 on Metal1, at 400 on Metal2
+# with the driver joined on Metal3 only, which the kit's deck passes, and at
+# 210 within the allowance. The check must fail on them, pass with them
+# listed, fail on a listed row with only the gate at 210 left, and fail where
+# klayout stops (a top cell that the GDS lacks) or the report database is
+# cut off.
+ANTENNA_BAD := $(GDS_BAD)/antenna
+
+antenna-bad:
+	@mkdir -p $(ANTENNA_BAD)
+	@$(PYTHON) tests/cases/antenna_bad_gds.py --out $(ANTENNA_BAD)/bad.gds
+	@$(PYTHON) tests/cases/antenna_bad_gds.py --clean --out $(ANTENNA_BAD)/clean.gds
+	@$(call antenna_deck,$(ANTENNA_BAD)/bad.gds,antenna_bad,$(ANTENNA_BAD)/bad) > /dev/null
+	@$(call antenna_deck,$(ANTENNA_BAD)/clean.gds,antenna_bad,$(ANTENNA_BAD)/clean) > /dev/null
+	@$(call antenna_deck,$(ANTENNA_BAD)/bad.gds,no_such_cell,$(ANTENNA_BAD)/no_cell); status=$$?; \
+	test $$status -eq 2 || { echo "antenna_strict.sh: exit $$status when klayout fails, expected 2"; exit 1; }
+	@$(call antenna_report,antenna_bad,bad,$(ANTENNA_BAD)/bad,$(ANTENNA_BAD)/bad.gds) > /dev/null; status=$$?; \
+	tail -1 $(ANTENNA_BAD)/bad/antenna_strict.rpt; \
+	test $$status -eq 1 || { echo "antenna_strict.py: exit $$status on the bad GDS, expected 1"; exit 1; }; \
+	grep -qE "^over 220 +2$$" $(ANTENNA_BAD)/bad/antenna_strict.rpt \
+	    || { echo "antenna_strict.py: expected two gates over 220"; exit 1; }; \
+	grep -qE "^200 to 220 +1$$" $(ANTENNA_BAD)/bad/antenna_strict.rpt \
+	    || { echo "antenna_strict.py: expected one gate from 200 to 220"; exit 1; }; \
+	grep -qE "^ +40[0-9.]+ +Metal2 " $(ANTENNA_BAD)/bad/antenna_strict.rpt \
+	    || { echo "antenna_strict.py: the gate whose driver joins on Metal3 was not seen"; exit 1; }
+	@$(PYTHON) scripts/antenna_strict.py --lyrdb $(ANTENNA_BAD)/bad/antenna.lyrdb --topcell antenna_bad --level bad \
+	    --pending tests/cases/antenna_bad.pending --out $(ANTENNA_BAD)/listed.rpt > /dev/null; status=$$?; \
+	tail -1 $(ANTENNA_BAD)/listed.rpt; \
+	test $$status -eq 0 || { echo "antenna_strict.py: exit $$status with the markers listed, expected 0"; exit 1; }
+	@$(PYTHON) scripts/antenna_strict.py --lyrdb $(ANTENNA_BAD)/clean/antenna.lyrdb --topcell antenna_bad --level bad \
+	    --pending tests/cases/antenna_bad.pending --out $(ANTENNA_BAD)/stale.rpt > /dev/null; status=$$?; \
+	tail -1 $(ANTENNA_BAD)/stale.rpt; \
+	test $$status -eq 1 || { echo "antenna_strict.py: exit $$status on a stale row, expected 1"; exit 1; }
+	@head -c 4000 $(ANTENNA_BAD)/bad/antenna.lyrdb > $(ANTENNA_BAD)/cut.lyrdb
+	@$(PYTHON) scripts/antenna_strict.py --lyrdb $(ANTENNA_BAD)/cut.lyrdb --topcell antenna_bad --level bad \
+	    --pending signoff/pending --out $(ANTENNA_BAD)/cut.rpt; status=$$?; \
+	test $$status -eq 2 || { echo "antenna_strict.py: exit $$status on a cut-off report, expected 2"; exit 1; }
+	@echo "antenna-bad: the strict antenna check failed on its bad inputs as expected"

@@ -46,6 +46,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 24    both         outline attempt 1      -         -         -         -           -      11.906 mm2
 25    both         outline attempt 2      -         -         -         -           -      11.538 mm2
 26    both         outline attempt 3      -         -         -         -           -      11.290 mm2
+27    both         strict antenna deck    -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
