@@ -511,14 +511,24 @@ on the north edge with ``clk`` at the middle.
 The partitions form a 2 x 2 grid with 30 um channels between rows and
 columns. P0 (south west) and P2 (south east) are placed R0, P1 (north west)
 and P3 (north east) MX, so that every partition's north pins face the row
-channel. The west strip holds the intake with its two row buffers (rotated,
-pins facing east), the fetch scheduler, the distributor and the ring node,
-and the clock root at the southwest corner. The east strip, 60 um wide,
+channel. The west strip holds the intake with its two row buffers, the
+fetch scheduler, the distributor and the ring node, and the clock root at
+the southwest corner. The row buffers stand at the strip's north end,
+unturned, the lower one mirrored so that its pins face north and the upper
+one's south, across a channel that holds the intake's cells at 62%. Each
+capture register starts at its pin's column in the first rows past the pin
+channel. Turned R90 with their pins facing east, the buffers' pin wires had
+to leave on Metal2 across its direction and step onto the 0.42 um grid,
+where neighbouring pins' steps ended 0.20 um apart against the 0.21 um that
+the kit needs, at pin pairs that no position on the grid avoided (run 28).
+Placed about the middle of the strip, the pair cut off the strip's
+north-south wires. The east strip, 60 um wide,
 holds the merger and the pixel port, whose pins lie in the 1,200 um of the
 east edge about the row channel, where both pixel chains arrive. The west
 strip is sized for the top's cells at 62% utilization, less the merger's
 share, which the east strip takes. Counted over every row of the top,
-including the east strip's empty ones, utilization at placement is 59%.
+including the east strip's empty ones, utilization at placement is 59.2%
+(run 28).
 When the west strip was sized as if the east strip's rows served all of
 the top's cells, the placer spread the fetch scheduler into the east strip
 and split the merger across the die (run 11). Logic is kept out of the
@@ -782,9 +792,16 @@ The top's tree is built from the ``clk`` port at the southwest corner. The
 partitions' clock pins are sinks that carry the insertion delay of the
 partition's timing view (about 2 ns at the slow corner), so the tree
 reaches them that much earlier than the top's own registers, and the
-registers of every level are clocked at about the same time. The tree's own
-skew is bounded at 0.2 ns, which leaves the rest of the 0.7 ns skew limit to
-the partitions. Clock nets above the last buffer level are held to Metal4,
+registers of every level are clocked at about the same time. Flat timing
+measures every flop and SRAM clock pin of the core domain at both corners
+(run 28). At the slow corner the top's own sinks spread 0.284 ns and lie
+inside the partitions' spread, and the skew is 0.621 ns, from partition 0's
+SRAM clock pin (2.688 ns, early by design, design review R10) to a
+partition register (3.309 ns). At the fast corner it is 0.286 ns. Partition
+0's pin is reached 0.125 ns before the other three. Delaying the
+partitions' pins to centre their spread on the top's gave 0.539 ns, but
+cost the paths from the partitions into the merger 0.16 ns of setup, and
+was dropped. Clock nets above the last buffer level are held to Metal4,
 Metal5 and TopMetal1 by name before routing.
 
 5.5 Routing and views

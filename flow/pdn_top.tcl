@@ -47,9 +47,9 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # Row buffers
 # -----------
 
-# The SRAM supply bars are Metal4 and run east to west once the macro is
-# turned R90. Metal5 straps over each bar, again between reserved tracks,
-# take them up to the TopMetal1 straps.
+# The SRAM supply bars are Metal4 and run north to south. Metal5 straps
+# between reserved tracks cross them and take them up to the TopMetal1
+# straps.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

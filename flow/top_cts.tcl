@@ -33,9 +33,11 @@ set_dont_use {
 # -----------
 
 # The partitions' clock pins are sinks with the insertion delay of their
-# views, so the tree reaches them that much ahead of the top's registers and
-# every register of the core domain is clocked at about the same time. The
-# kit's fanout limit of 8 binds the leaf clusters.
+# views, so the tree reaches them that much ahead of the top's registers.
+# The tree balances the view's latest register, and each partition clocks
+# its other registers and its SRAMs up to 0.5 ns earlier (design review
+# R10), so the top's registers must not reach far past the partitions'
+# latest. The kit's fanout limit of 8 binds the leaf clusters.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_buffers \
   -max_skew $::env(CTS_MAX_SKEW)
@@ -63,7 +65,9 @@ proc report_macro_clocks {} {
   }
 }
 report_macro_clocks
-report_clock_latency -clock clk -digits 3
+foreach scene {slow fast} {
+  report_clock_latency -clock clk -scenes $scene -include_internal_latency -digits 3
+}
 
 # Timing repair
 # -------------
@@ -85,6 +89,12 @@ report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 report_design_area >> $report
 report_clock_skew -digits 3 >> $report
+foreach scene {slow fast} {
+  set stream [open $report a]
+  puts $stream "Latency of clk at the $scene corner, with the partitions' own trees"
+  close $stream
+  report_clock_latency -clock clk -scenes $scene -include_internal_latency -digits 3 >> $report
+}
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay max -digits 3 -fields {slew cap fanout} >> $report
 report_checks -path_delay min -digits 3 >> $report

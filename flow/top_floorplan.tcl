@@ -54,6 +54,7 @@ set row_buffers {}
 set cell_area 0.0
 set padded_area 0.0
 set merger_area 0.0
+set intake_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq $::env(PARTITION_MASTER)} {
@@ -73,6 +74,9 @@ foreach inst [$block getInsts] {
     set padded_area [expr {$padded_area + $width * $height}]
     if {[regexp {^u_merge[./]} [$inst getName]]} {
       set merger_area [expr {$merger_area + $width * $height}]
+    }
+    if {[regexp {^u_intake[./]} [$inst getName]]} {
+      set intake_area [expr {$intake_area + $width * $height}]
     }
   }
 }
@@ -116,7 +120,7 @@ set sram_area  [expr {2 * ($sram_short + 2 * $halo + $pin_channel) * ($sram_long
 set strip_area [expr {$padded_area / $utilization + $sram_area}]
 set east_area  [expr {min(($east_width - $core_x - $halo) * $row_height, $merger_area / $utilization)}]
 set west_width [snap [expr {($strip_area - $east_area) / $row_height + $core_x + $halo}] 10.0]
-set west_width [expr {max($west_width, $sram_short + 2 * $halo + $pin_channel + 60.0)}]
+set west_width [expr {max($west_width, $sram_long + 2 * $halo + 60.0)}]
 set die_width  [snap [expr {$west_width + 2 * $part_width + $channel + $east_width}] $site_width]
 
 set area_mm2 [expr {$die_width * $die_height / 1e6}]
@@ -182,18 +186,24 @@ foreach inst $partitions {
 # Row buffers
 # -----------
 
-# Both SRAMs stand at the west edge of the strip, turned R90 so their pins
-# face east into the intake logic, one above the other about the middle.
+# Both SRAMs lie at the north end of the west strip, the lower one mirrored,
+# so that their pins face each other across a channel and leave along the
+# Metal2 direction. Turned R90 with the pins east, the pins' Metal2 wires had
+# to jog across the tracks at a 0.51 um pitch, and the router left spacing
+# faults between neighbouring pins (runs 18 and 20). The channel is sized for
+# the cells that carry the intake's name at the target utilization. About
+# the middle of the strip the pair cut off the strip's north-south wires, and
+# global routing ran out of tracks beside it.
 set sram_x     [snap $halo $site_width]
-set sram_gap   [snap [expr {2 * $halo + 10.0}] $period]
-set sram_south [snap [expr {($die_height - $sram_gap) / 2 - $sram_long}] $period]
-set index 0
-foreach inst $row_buffers {
-  set y [snap [expr {$sram_south + $index * ($sram_long + $sram_gap)}] $period]
-  $inst setOrient R90
+set sram_gap   [snap [expr {2 * ($halo + $pin_channel) + $intake_area / $utilization / $sram_long}] $period]
+set sram_north [expr {floor(($die_height - $core_y - $halo - $sram_short) / $period + 1e-9) * $period}]
+set sram_south [expr {floor(($sram_north - $sram_gap - $sram_short) / $period + 1e-9) * $period}]
+set sram_places [list [list $sram_south MX] [list $sram_north R0]]
+foreach inst $row_buffers place $sram_places {
+  lassign $place y orient
+  $inst setOrient $orient
   $inst setLocation [expr {round($sram_x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  incr index
 }
 
 # Rows and keep-outs
@@ -203,11 +213,11 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # The pin face of each row buffer keeps a channel for its 140 data and
 # address wires.
-foreach inst $row_buffers {
-  set box [$inst getBBox]
-  create_blockage -region [list [um [$box xMax]] [expr {[um [$box yMin]] - $halo}] \
-    [expr {[um [$box xMax]] + $halo + $pin_channel}] [expr {[um [$box yMax]] + $halo}]]
-}
+lassign [lmap inst $row_buffers {$inst getBBox}] lower upper
+create_blockage -region [list [expr {[um [$lower xMin]] - $halo}] [um [$lower yMax]] \
+  [expr {[um [$lower xMax]] + $halo}] [expr {[um [$lower yMax]] + $halo + $pin_channel}]]
+create_blockage -region [list [expr {[um [$upper xMin]] - $halo}] [expr {[um [$upper yMin]] - $halo - $pin_channel}] \
+  [expr {[um [$upper xMax]] + $halo}] [um [$upper yMin]]]
 
 # Channels between the partitions take routing, the clock trunk and
 # repeaters only. Soft blockages did not keep global placement out of them,
@@ -262,15 +272,18 @@ proc ports {pattern} {
   return $names
 }
 
-set north_ports  [concat [ports vec_*] [ports axi_ar*]]
+set vector_ports [ports vec_*]
+set north_ports  [ports axi_ar*]
 set south_ports  [concat [ports axi_r*]]
 set corner_ports [concat [ports clk] [ports rst_n] [ports ring_*]]
 set scan_ports   [ports scan_*]
 set sram_low     [expr {$sram_south - $halo}]
-set sram_high    [expr {$sram_south + 2 * $sram_long + $sram_gap + $halo}]
 
-set_io_pin_constraint -pin_names $north_ports -region left:[format %.2f $sram_high]-[format %.2f $die_height]
-set_io_pin_constraint -pin_names $south_ports -region left:0-[format %.2f $sram_low]
+# The vector port enters the channel between the row buffers, the read
+# address leaves below them and the read data arrives in the lowest quarter.
+set_io_pin_constraint -pin_names $vector_ports -region left:[format %.2f [expr {$sram_south + $sram_short + $halo}]]-[format %.2f [expr {$sram_north - $halo}]]
+set_io_pin_constraint -pin_names $north_ports -region left:[format %.2f [expr {$die_height / 2}]]-[format %.2f $sram_low]
+set_io_pin_constraint -pin_names $south_ports -region left:0-[format %.2f [expr {$die_height / 4}]]
 set_io_pin_constraint -pin_names [ports pix_*] -region right:[format %.2f $merger_low]-[format %.2f $merger_high]
 set_io_pin_constraint -pin_names $corner_ports -region bottom:0-150
 set_io_pin_constraint -pin_names $scan_ports -region bottom:150-[format %.2f $west_x]

@@ -43,41 +43,57 @@ global_connect
 # -----------------
 
 # The row buffers' clock-to-output leaves about a nanosecond of the period,
-# so each register that an SRAM output drives alone starts in the row of its
-# pin, just east of the pin channel, and its net gets no buffer. Global
-# placement leaves it there and detailed placement legalizes it.
+# so each register that an SRAM output drives alone starts at the x of its
+# pin, in the first two rows past the pin channel, and its net gets no
+# buffer. The outputs lie 11.24 um apart, less than a scan flop's width, so
+# neighbouring bits take alternate rows. Global placement leaves them there
+# and detailed placement legalizes them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [expr {round(0.48 * $dbu)}]
 set row_step [expr {round(3.78 * $dbu)}]
 set core_y [[$block getCoreArea] yMin]
-set reach [expr {round(($::env(MACRO_HALO) + $::env(SRAM_PIN_CHANNEL) + 1.0) * $dbu)}]
+set reach [expr {round(($::env(MACRO_HALO) + $::env(SRAM_PIN_CHANNEL)) * $dbu)}]
 
 set captures {}
 set row_ends [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq $::env(PARTITION_MASTER)} continue
-  set edge [expr {[[$inst getBBox] xMax] + $reach}]
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set outputs {}
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
     if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
-    set register [[lindex $loads 0] getInst]
-    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-    set y [expr {$core_y + $row_step * int(($pin_y - $core_y) / $row_step)}]
-    set x [expr {$site * int(ceil(double($edge) / $site))}]
+    set pin_box [$iterm getBBox]
+    lappend outputs [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $net [[lindex $loads 0] getInst]]
+  }
+  set index 0
+  foreach output [lsort -integer -index 0 $outputs] {
+    lassign $output pin_x pin_y net register
+    set width [[$register getMaster] getWidth]
+    if {$pin_y > $middle} {
+      set row [expr {int(ceil(double([$box yMax] + $reach - $core_y) / $row_step)) + $index % 2}]
+    } else {
+      set row [expr {int(floor(double([$box yMin] - $reach - $core_y) / $row_step)) - 1 - $index % 2}]
+    }
+    set y [expr {$core_y + $row * $row_step}]
+    set x [expr {$site * round(double($pin_x - $width / 2) / $site)}]
     if {[dict exists $row_ends $y]} {
       set x [expr {max($x, [dict get $row_ends $y])}]
     }
-    $register setOrient [expr {(($y - $core_y) / $row_step) % 2 ? "MX" : "R0"}]
+    $register setOrient [expr {$row % 2 ? "MX" : "R0"}]
     $register setLocation $x $y
     $register setPlacementStatus FIRM
-    dict set row_ends $y [expr {$x + [[$register getMaster] getWidth] + $site}]
+    dict set row_ends $y [expr {$x + $width + $site}]
     set_dont_touch [get_nets [$net getName]]
     lappend captures $register
+    incr index
   }
 }
 puts "Capture registers placed at the row buffer pins: [llength $captures]"
@@ -167,8 +183,12 @@ detailed_placement
 # -------------------------------------
 
 # Legalization can push a logic cell into the end of a channel. The channels
-# are blocked again with their repeaters and ties held in place, so that one
-# more legalization moves the logic out, and are opened again after it.
+# are blocked again with their repeaters and ties held in place, and each
+# logic cell in them is set just past the nearer end of its channel, so that
+# one more legalization moves it only that far. Left inside the blockage, a
+# merger cell at the east end of the row channel went 3.5 mm west, since the
+# east strip's rows beside the channel were full. The channels are opened
+# again after it.
 proc is_repeater {master} {
   set inputs 0
   set outputs 0
@@ -194,6 +214,11 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
         lappend held $inst
       } else {
+        if {[$box xMin] - $x1 < $x2 - [$box xMax]} {
+          $inst setLocation [expr {$x1 - [$box dx] - $site}] [$box yMin]
+        } else {
+          $inst setLocation [expr {$x2 + $site}] [$box yMin]
+        }
         incr moved
       }
       break

@@ -123,11 +123,9 @@ if {$stage eq "global"} {
   # --------------
 
   # The reserved Metal5 tracks are obstructions from the rules, so the
-  # router keeps them empty. The row buffers are turned, so their Metal2
-  # pins lie across the Metal2 direction at a 0.51 um pitch, and a call can
-  # end with a spacing fault between neighbouring pins. Each further call
-  # first removes the wires of the nets in the faults, and routes them again
-  # from another seed, up to ROUTE_CALLS calls.
+  # router keeps them empty. A call that ends with faults is followed by
+  # another, which first removes the wires of the nets in the faults and
+  # routes them again from another seed, up to ROUTE_CALLS calls.
   proc fault_nets {report} {
     set stream [open $report]
     set text [read $stream]

@@ -182,60 +182,59 @@ if {[info exists ::env(FLAT_SESSION)]} {
         # Clock sinks
         # --------------------------------------------------------------------
         # Late arrivals at every register and SRAM clock pin of clk, behind
-        # clock gates too, with the constraints' derates and port driver.
-        if {$corner eq "slow"} {
-            set memories {}
-            foreach cell [get_lib_cells */*] {
-                if {[get_property $cell is_memory]} {
-                    lappend memories [get_name $cell]
-                }
+        # clock gates too, with the constraints' derates and port driver, at
+        # each corner.
+        set memories {}
+        foreach cell [get_lib_cells */*] {
+            if {[get_property $cell is_memory]} {
+                lappend memories [get_name $cell]
             }
-            set groups [dict create]
-            foreach group [concat $partitions $top] {
-                dict set groups $group [dict create flops 0 srams 0 earliest {} latest {}]
-            }
-            # A sink whose clock the flat logic holds constant, such as one
-            # behind a clock gate whose enable the top ties off, has no
-            # arrival. It is counted apart and not measured.
-            set untimed {}
-            set held {}
-            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                set name [get_full_name $pin]
-                with_output_to_variable text [list report_arrival $pin]
-                if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
-                    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-                        lappend held $name
-                    } else {
-                        lappend untimed $name
-                    }
-                    continue
-                }
-                set group [lindex [split $name /] 0]
-                if {$group ni $partitions} {
-                    set group $top
-                }
-                set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $memories ? "srams" : "flops"}]
-                dict with groups $group {
-                    incr $kind
-                    if {$earliest eq "" || $late < [lindex $earliest 0]} {
-                        set earliest [list $late $name]
-                    }
-                    if {$latest eq "" || $late > [lindex $latest 0]} {
-                        set latest [list $late $name]
-                    }
-                }
-            }
-            if {[llength $untimed]} {
-                error "[llength $untimed] clock sinks without an arrival, such as [lrange $untimed 0 4]"
-            }
-            dict for {group figures} $groups {
-                if {[dict get $figures flops] == 0 || [dict get $figures srams] == 0} {
-                    error "$group has [dict get $figures flops] flops and [dict get $figures srams] SRAM clock pins on $clock"
-                }
-            }
-            dict set result clock $groups
-            dict set result held [list [llength $held] [lrange $held 0 2]]
         }
+        set groups [dict create]
+        foreach group [concat $partitions $top] {
+            dict set groups $group [dict create flops 0 srams 0 earliest {} latest {}]
+        }
+        # A sink whose clock the flat logic holds constant, such as one
+        # behind a clock gate whose enable the top ties off, has no
+        # arrival. It is counted apart and not measured.
+        set untimed {}
+        set held {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set name [get_full_name $pin]
+            with_output_to_variable text [list report_arrival $pin]
+            if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+                if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                    lappend held $name
+                } else {
+                    lappend untimed $name
+                }
+                continue
+            }
+            set group [lindex [split $name /] 0]
+            if {$group ni $partitions} {
+                set group $top
+            }
+            set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $memories ? "srams" : "flops"}]
+            dict with groups $group {
+                incr $kind
+                if {$earliest eq "" || $late < [lindex $earliest 0]} {
+                    set earliest [list $late $name]
+                }
+                if {$latest eq "" || $late > [lindex $latest 0]} {
+                    set latest [list $late $name]
+                }
+            }
+        }
+        if {[llength $untimed]} {
+            error "[llength $untimed] clock sinks without an arrival, such as [lrange $untimed 0 4]"
+        }
+        dict for {group figures} $groups {
+            if {[dict get $figures flops] == 0 || [dict get $figures srams] == 0} {
+                error "$group has [dict get $figures flops] flops and [dict get $figures srams] SRAM clock pins on $clock"
+            }
+        }
+        dict set result clock $groups
+        dict set result held [list [llength $held] [lrange $held 0 2]]
     } message]} {
         puts $::errorInfo
         puts "Error: $message"
@@ -415,32 +414,34 @@ if {[catch {
     set insertion 0.0
     set skew 0.0
     foreach mode $modes {
-        set groups [dict get $results $mode slow clock]
-        note ""
-        note "Clock $clock, $mode mode, [dict get $corners slow name], late arrival with the constraints' derates"
-        note [format "  %-10s %7s %6s %9s %9s %7s  %s" group flops SRAMs earliest latest spread "latest sink"]
-        dict for {group sinks} $groups {
-            set first [dict get $sinks earliest]
-            set last  [dict get $sinks latest]
-            note [format "  %-10s %7d %6d %9.3f %9.3f %7.3f  %s" $group [dict get $sinks flops] [dict get $sinks srams] \
-                [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $last 1]]
+        dict for {corner settings} $corners {
+            set groups [dict get $results $mode $corner clock]
+            note ""
+            note "Clock $clock, $mode mode, [dict get $settings name], late arrival with the constraints' derates"
+            note [format "  %-10s %7s %6s %9s %9s %7s  %s" group flops SRAMs earliest latest spread "latest sink"]
+            dict for {group sinks} $groups {
+                set first [dict get $sinks earliest]
+                set last  [dict get $sinks latest]
+                note [format "  %-10s %7d %6d %9.3f %9.3f %7.3f  %s" $group [dict get $sinks flops] [dict get $sinks srams] \
+                    [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $last 1]]
+            }
+            set all   [dict values $groups]
+            set first [lindex [lsort -real -index 0 [lmap sinks $all { dict get $sinks earliest }]] 0]
+            set last  [lindex [lsort -real -index 0 [lmap sinks $all { dict get $sinks latest }]] end]
+            set flops [tcl::mathop::+ {*}[lmap sinks $all { dict get $sinks flops }]]
+            set srams [tcl::mathop::+ {*}[lmap sinks $all { dict get $sinks srams }]]
+            set spread [expr {[lindex $last 0] - [lindex $first 0]}]
+            note [format "  %-10s %7d %6d %9.3f %9.3f %7.3f  %s" all $flops $srams \
+                [lindex $first 0] [lindex $last 0] $spread [lindex $last 1]]
+            note "  earliest sink: [lindex $first 1]"
+            lassign [dict get $results $mode $corner held] count examples
+            note "  sinks whose clock the logic holds constant, not measured: $count"
+            foreach name $examples {
+                note "    $name"
+            }
+            set insertion [expr {max($insertion, [lindex $last 0])}]
+            set skew      [expr {max($skew, $spread)}]
         }
-        set all   [dict values $groups]
-        set first [lindex [lsort -real -index 0 [lmap sinks $all { dict get $sinks earliest }]] 0]
-        set last  [lindex [lsort -real -index 0 [lmap sinks $all { dict get $sinks latest }]] end]
-        set flops [tcl::mathop::+ {*}[lmap sinks $all { dict get $sinks flops }]]
-        set srams [tcl::mathop::+ {*}[lmap sinks $all { dict get $sinks srams }]]
-        set spread [expr {[lindex $last 0] - [lindex $first 0]}]
-        note [format "  %-10s %7d %6d %9.3f %9.3f %7.3f  %s" all $flops $srams \
-            [lindex $first 0] [lindex $last 0] $spread [lindex $last 1]]
-        note "  earliest sink: [lindex $first 1]"
-        lassign [dict get $results $mode slow held] count examples
-        note "  sinks whose clock the logic holds constant, not measured: $count"
-        foreach name $examples {
-            note "    $name"
-        }
-        set insertion [expr {max($insertion, [lindex $last 0])}]
-        set skew      [expr {max($skew, $spread)}]
     }
     dict set figures flat_clock_insertion $insertion
     dict set figures flat_clock_skew $skew

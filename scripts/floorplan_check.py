@@ -34,7 +34,7 @@ TARGETS = {
         "channel": 30.0,
         "corner_reach": 400.0,
         "orientations": {"u_part0": "N", "u_part1": "FS", "u_part2": "N", "u_part3": "FS"},
-        "sram_face": "east",
+        "sram_faces": ("north", "south"),
         "srams": 2,
         "max_area_mm2": 7.0,
         "aspect": (1.6, 0.1),
@@ -380,13 +380,24 @@ def check_top_orientation(report, design, library, boxes, target):
     srams = [n for n, c in design.components.items() if fnmatch.fnmatchcase(c.master, SRAM_PATTERN)]
     if len(srams) != target["srams"]:
         misses.append(f"{len(srams)} SRAMs, {target['srams']} planned")
-    for name, component in sorted(design.components.items()):
-        if fnmatch.fnmatchcase(component.master, SRAM_PATTERN):
-            face = sram_face(design, library, component)
-            if face != target["sram_face"]:
-                misses.append(f"SRAM {name} ({component.orient}) has its pins facing {face}, "
-                              f"not {target['sram_face']}")
-    report.check("macro orientation", misses, "partitions R0 south, MX north; row buffer pins east")
+    # The row buffers stand in the west strip, the lower one's pins facing
+    # north and the upper one's south, across the intake's channel
+    sram_boxes = {n: lf.component_box(design, library, design.components[n]) for n in srams}
+    ordered = sorted(srams, key=lambda n: sram_boxes[n][1])
+    west_edge = min(lf.component_box(design, library, c)[0] for c in parts.values()) if parts else None
+    for name, want in zip(ordered, target["sram_faces"]):
+        component = design.components[name]
+        face = sram_face(design, library, component)
+        if face != want:
+            misses.append(f"SRAM {name} ({component.orient}) has its pins facing {face}, not {want}")
+        if west_edge is not None and sram_boxes[name][2] > west_edge:
+            misses.append(f"SRAM {name} reaches past the west strip into the partitions")
+    if len(ordered) == 2:
+        low, high = sram_boxes[ordered[0]], sram_boxes[ordered[1]]
+        if min(low[2], high[2]) - max(low[0], high[0]) <= 0:
+            misses.append("the row buffers do not face each other across one channel")
+    report.check("macro orientation", misses,
+                 "partitions R0 south, MX north; row buffers facing each other across the intake channel")
 
 
 def check_partition_orientation(report, design, library, boxes, target):
