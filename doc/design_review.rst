@@ -275,3 +275,90 @@ following table.
        tag (plan section 5.3.3).
      - not covered: as O1
 
+3 Closure items
+===============
+
+The items that the closure of both levels found after the plan's reviews
+are listed in the following table, each with the test or run that covers
+it. Items that stay open stand in signoff/pending with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - A block whose window 4 needs resident tiles outside the phase-1
+       areas waits for a phase-2 round trip, and its first beat leaves 26
+       cycles after its last vector (design review C4).
+     - serious
+     - None yet. A fix would have the top look up window 4 when the last
+       vector passes the intake and send the slot list with the vector,
+       which changes the residency protocol and needs its models again.
+     - partition bench ``case=resident,test=resident`` (``make
+       bench-part-open``, fails, listed; run 22)
+   * - K2
+     - At the 1080p width the top measures 292 cycles a block against
+       256. The 16-column bench frame hid the cause behind the merger's
+       order (314 cycles).
+     - serious
+     - None yet. Partition 3's lanes wait for filtered rows while fill
+       writes hold the bank pair, and partitions 0 to 2 follow its row of
+       61 blocks.
+     - top bench ``case=wide,test=workload`` (run 22)
+   * - K3
+     - Flat clock skew of 0.741 ns at the slow corner, from a partition
+       SRAM clock pin to a top register.
+     - moderate
+     - The row buffers' new place shortened the top's tree, whose sinks
+       now spread 0.284 ns inside the partitions' spread: 0.621 ns at slow
+       and 0.286 ns at fast.
+     - flat timing, both corners (run 28)
+   * - K4
+     - Six Metal2 spacing faults of 0.20 um at the turned row buffers'
+       pins.
+     - serious
+     - The row buffers stand unturned with their pins facing across the
+       intake's channel, so that pin wires leave along Metal2.
+     - router DRC, sign-off routing and DRC (run 28)
+   * - K5
+     - The rule report's clock-layer rule finds pin-access jogs on Metal2
+       and Metal3 on clock nets held to Metal4 and Metal5 (59 in the
+       partition, 356 at the top).
+     - moderate
+     - Open. Most jogs lie where every Metal4 track over a trunk pin is
+       under a supply strap. Moving trunk cells clear of the straps removed
+       the partition's 59, but raised its clock skew to 0.684 ns and cost
+       the top 0.093 ns of setup, so it is not taken in.
+     - rule reports of both routed levels (runs 23 and 28); the trial of
+       run 29
+   * - K6
+     - Five top mutants survive (25 of 30 against 26).
+     - minor
+     - Each survivor was traced through the RTL, and none can change a
+       port. No test was added.
+     - the command's mutants check (run 22)
+   * - K7
+     - The command and the kit's antenna deck do not judge nets across the
+       partition's edge.
+     - serious
+     - A strict copy of the kit's deck runs on both GDS files as an own
+       check, and the command's gap is listed as a tool item.
+     - ``make part-antenna``, ``make top-antenna`` (run 27)
+   * - K8
+     - ``make signoff`` had never run end to end in one command.
+     - moderate
+     - It ran in a clean checkout. The top's whole run was killed for
+       memory there and repeated on the same layout.
+     - run 23
+   * - K9
+     - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
+     - minor
+     - With the row buffers at the strip's north end it is 59.2%; the
+       outline revision (section 2) did not change the floorplan.
+     - floorplan check (run 28)
+
