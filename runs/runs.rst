@@ -43,6 +43,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 20    both         flat timing            +0.055    0.000     +0.100    -           -      -
 21    both         area breakdown         -         -         -         -           -      6.757 mm2
 22    obmc         bench, 1080p width     -         -         -         -           -      -
+23    both         make signoff           +0.055    0.000     +0.100    -           6      13.832 mm2
 24    both         outline attempt 1      -         -         -         -           -      11.906 mm2
 25    both         outline attempt 2      -         -         -         -           -      11.538 mm2
 26    both         outline attempt 3      -         -         -         -           -      11.290 mm2
