@@ -15,7 +15,7 @@ frame-rate converter in IHP SG13G2. It is delivered as one hard macro,
 The macro holds its own logic, two SRAM row buffers and four copies of the
 hardened partition ``obmc_part`` (1,756.80 x 1,481.76 um, four SRAMs each)
 in a 2 x 2 grid. All 18 SRAMs are RM_IHPSG13_1P_256x64_c2_bm_bist. The
-views described here are those of run 20.
+views described here are those of run 30.
 
 Vectors and AXI enter on the west edge and pixels leave on the east edge.
 The clocks, resets, register ring and scan ports enter on the south edge
@@ -224,14 +224,15 @@ following table for balancing against the clock generator. The earliest
 and latest arrivals are the clock tree paths of the top's timing views for
 an ideal edge at the port, without derates, and include the partitions'
 own trees. The port registers' figure is the mean arrival at the registers
-of the macro's ports from the run 20 sign-off run, with the 1.05 late
+of the macro's ports from the run 30 sign-off run, with the 1.05 late
 derate.
 
 .. include:: handoff/clocks.rst
 
-Flat timing of run 20, with a ``sg13g2_buf_2`` driving ``clk`` and the late
-derate, puts the core domain's sinks between 2.793 and 3.534 ns at the slow
-corner, with the partitions' SRAM clock pins earliest.
+Flat timing of run 28, with a ``sg13g2_buf_2`` driving ``clk`` and the late
+derate, puts the core domain's sinks between 2.688 and 3.309 ns at the slow
+corner and between 1.219 and 1.505 ns at the fast corner, with partition
+0's SRAM clock pins earliest.
 
 6 Resets
 ========
@@ -277,7 +278,7 @@ TopMetal2, either by continuing each strap beyond the west and east edges
 at its own centre and width or by laying its own TopMetal2 straps over
 them. TopMetal1 and TopMetal2 are otherwise blocked over the whole
 outline. The static IR drop
-inside the macro is 0.087% on VDD and 0.072% on VSS (run 20), against
+inside the macro is 0.072% on VDD and 0.085% on VSS (run 30), against
 1.5% allowed to the top and 1.5% to each partition.
 
 8 Reserved Metal5 tracks
@@ -307,7 +308,7 @@ beside each track that it uses.
 
 Every flop of both levels is on one of ten chains, with one chain for each
 clock domain of each level. The chains are listed in the following table,
-from the scan flush of run 20. No chain inverts its data.
+from the scan flush of run 31. No chain inverts its data.
 
 =====  ========  =======  ======  ===============================
 Chain  Clock     Level    Flops   Ports
@@ -360,12 +361,13 @@ Rule                     Top                                  Partition
 =======================  ===================================  ===================================
 1 padding                0 exceptions, 26,140 padded cells    0 exceptions, 23,199 padded cells
 2 reserved tracks        0 exceptions, 1,801 tracks           0 exceptions, 883 tracks
-3 clock layers           356 exceptions, 1,676 clock nets     59 exceptions, 666 clock nets
+3 clock layers           411 exceptions, 1,587 clock nets     59 exceptions, 666 clock nets
 =======================  ===================================  ===================================
 
-Every clock-layer exception is a pin-access jog of 0.01 to 2.59 um on
-Metal2 or Metal3 where the router enters the pin of a clock net that is
-otherwise held to Metal4 and above. Both counts are open items.
+Every clock-layer exception is a pin-access jog of up to 2.4 um on Metal2
+or Metal3 where the router enters the pin of a clock net that is otherwise
+held to Metal4 and above, mostly where every Metal4 track over the pin lies
+under a supply strap. Both counts are open items.
 
 11 Open items
 =============
@@ -375,17 +377,16 @@ The items that stand open at hand-off are listed in the following table.
 ===========================  ===========================================  ===============  ======
 Item                         Figure                                       Limit            Run
 ===========================  ===========================================  ===============  ======
-Top outline                  13.832 mm2 (4,573.92 x 3,024.00 um)          7 mm2            run 18
-Partition outline            2.603 mm2 (1,756.80 x 1,481.76 um)           1.434 mm2 plan   run 12
-Top utilization at place     59.0% over every row                         62% +/- 3        run 18
-Block rate                   314 cycles a block (16-block-wide pan)       256              run 06
-Mutants caught               25 of 30                                     26               run 18
-Metal2 spacing (M2.b)        6 markers of 0.20 um at the turned row       0.21 um          run 20
-                             buffers' pins
-Clock skew, flat             0.741 ns across the core domain              0.7 ns           run 20
-Clock layers, top            356 pin-access jogs                          0                run 20
-Clock layers, partition      59 pin-access jogs                           0                run 20
+Top outline                  13.832 mm2 (4,573.92 x 3,024.00 um); best    7 mm2            run 30
+                             revision attempt 11.538 mm2
+Partition outline            2.603 mm2 (1,756.80 x 1,481.76 um)           1.434 mm2 plan   run 23
+Block rate                   292 cycles a block at the 1080p width        256              run 30
+Latency, resident window 4   26 cycles from the last vector               18               run 22
+Mutants caught               25 of 30                                     26               run 30
+Clock layers, top            411 pin-access jogs                          0                run 28
+Clock layers, partition      59 pin-access jogs                           0                run 23
 ===========================  ===========================================  ===============  ======
 
-The six Metal2 markers lie inside the macro at x 124.32 um, at the turned
-row buffers' pins.
+The sign-off command does not judge antennas across the partition's edge,
+and a strict copy of the kit's antenna deck stands in for it on both GDS
+files.

@@ -50,6 +50,8 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 27    both         strict antenna deck    -         -         -         -           -      -
 28    obmc         ECO on routed          +0.272    0.000     +0.075    6,540       0      13.832 mm2
 29    obmc_part    ECO, clock-pin trial   +0.133    0.000     +0.104    -           0      2.603 mm2
+30    obmc         sign-off (whole)       +0.272    0.000     +0.075    -           0      13.832 mm2
+31    both         make ci                +0.302    0.000     +0.099    -           0      13.832 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
