@@ -208,7 +208,7 @@ handoff: part-gds top-gds part-views top-views $(HANDOFF_SIGNOFF)
 .PHONY: integration-tables
 integration-tables: handoff
 	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF) --report $(SIGNOFF_OUT)/obmc/report.json \
-	    --run "run 20" --out doc/handoff
+	    --run "run 30" --out doc/handoff
 
 # A hand-off whose abstract has a pin on the wrong side and a Metal5 bar
 # over a reserved track, whose fast view has the slow delays, whose SPEF is

@@ -36,3 +36,18 @@ The worst setup path runs from the ``pix_ready`` input into the merger's
 block counter. Power is counted from 230.2 to 457.5 us of the wide
 workload, over block rows 2 and 3, and each partition counts with the
 81.7 mW of its own run. The levels check read the partition's run 23.
+
+The strict antenna check (``make top-antenna``) ran on this run's GDS in
+the same build, on one thread for 60 minutes, and found no gate over 200.
+
+In the same build the partition's whole run was repeated on the same
+commit, so that both levels' reports describe one build (SIGNOFF PASS, 29
+passed, 3,607 s), and ``make integration-tables`` built the hand-off views
+from both runs and read them back::
+
+    PASS  26 views, 22 read back, 0 failures
+
+The partition's GDS in that build is the one of run 20, whose structures
+carry other write dates than run 23's but the same shapes. The generated
+tables of the integration notes come from this hand-off.
+

@@ -1,19 +1,22 @@
 name,figure,value
-obmc,bench_block_cycles,314
-obmc,cell_area_um2,1.7404e+06
+obmc,bench_block_cycles,292
+obmc,bench_block_cycles_narrow,305
+obmc,bench_steady_from_ns,230184
+obmc,bench_steady_to_ns,457502
+obmc,cell_area_um2,1.72058e+06
 obmc,core_area_um2,1.36645e+07
 obmc,die_area_um2,1.38315e+07
 obmc,excepted_endpoints,8348
 obmc,exceptions,15
-obmc,hold_slack_ns,0.104191
+obmc,hold_slack_ns,0.07522
 obmc,max_delays_ns,9.65
 obmc,multicycles,11
 obmc,period_ns,6.45
-obmc,power_mw,360.719
-obmc,setup_slack_ns,0.055089
+obmc,power_mw,370.033
+obmc,setup_slack_ns,0.272062
 obmc,synth_cells,57369
 obmc,timed_endpoints,82622
-obmc,wire_length_um,5.26986e+06
+obmc,wire_length_um,5.19772e+06
 obmc_part,bench_block_cycles,237
 obmc_part,bench_block_latency,18
 obmc_part,cell_area_um2,1.33713e+06

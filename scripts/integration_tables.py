@@ -5,7 +5,7 @@
 """Usage:
 
     python3 scripts/integration_tables.py --handoff build/handoff \\
-        --report build/signoff/obmc/report.json --run "run 20" --out doc/handoff
+        --report build/signoff/obmc/report.json --run "run 30" --out doc/handoff
 
 Writes the view, pin, supply and clock tables that the integration notes
 include, each file marked as generated.
