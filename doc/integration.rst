@@ -124,7 +124,7 @@ SPEF           header, design name, net count, equal count      resistances and 
 SDC            the modes that read each file                    the commands, which the sign-off run reads
 =============  ===============================================  ====================================================
 
-The run 20 manifest reads back 22 of the 26 views, with the four
+The run 30 manifest reads back 22 of the 26 views, with the four
 constraint files named but not read.
 
 4 Pins
