@@ -34,6 +34,7 @@ help:
 	@echo "make part-eco   ECO round on the routed partition, with its gate and clock report"
 	@echo "make top-route  top clock tree, global and detailed routing on the partition views"
 	@echo "make signoff    both levels to GDS, the sign-off command at each level, and the own checks"
+	@echo "make release    both levels again under the release bars, after make signoff"
 	@echo "make handoff    GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make part-gds   partition GDS from the ECO layout, with metal fill (top-gds: the top's)"
 	@echo "make part-density  the kit's density rules on the partition GDS (top-density: the top's)"
@@ -103,19 +104,44 @@ test: ci
 # ----------------------------------------------------------------------------
 # Both levels are built to GDS where their inputs changed, with the
 # partition's three timing views, which the top's run reads. The command
-# runs on the partition and then on the top, whose levels check reads the
-# partition's run, and the project's own checks follow. Every step runs, and
-# the target fails at the end if any of them failed. Each whole run adds its
+# runs on the partition while the top is built, and on the top once the
+# partition's run has ended, since its levels check reads that run. The
+# strict antenna deck of each level runs beside that level's sign-off run,
+# on one thread, and the other own checks follow. Every step runs, and the
+# target fails at the end if any of them failed. Each whole run adds its
 # row to runs/signoff.csv.
-SIGNOFF_JOBS   ?= 8
-SIGNOFF_RECORD ?= --record
+SIGNOFF_JOBS      ?= 8
+SIGNOFF_PART_JOBS ?= 6
+SIGNOFF_RECORD    ?= --record
+SIGNOFF_PHASE      = $(MAKE) --no-print-directory -k --output-sync=target
+
+.PHONY: signoff-part signoff-top
+signoff-part:
+	$(SIGNOFF) run signoff/obmc_part.toml -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc_part
+
+signoff-top:
+	$(SIGNOFF) run signoff/obmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory part-gds part-views top-gds || failed=1; \
-	$(SIGNOFF) run signoff/obmc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc_part || failed=1; \
-	$(SIGNOFF) run signoff/obmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/obmc || failed=1; \
+	$(MAKE) --no-print-directory part-gds part-views || failed=1; \
+	$(SIGNOFF_PHASE) -j3 top-gds signoff-part part-antenna || failed=1; \
+	$(SIGNOFF_PHASE) -j2 signoff-top top-antenna || failed=1; \
 	$(MAKE) --no-print-directory -k own-checks || failed=1; \
+	exit $$failed
+
+# Release bars
+# ------------
+# After make signoff, each level again with the release bars, under which a
+# listed miss fails too. The top's levels check reads the partition's run
+# under $(SIGNOFF_OUT).
+SIGNOFF_RELEASE_OUT ?= build/release
+
+.PHONY: release
+release:
+	@failed=0; \
+	$(SIGNOFF) run signoff/obmc_part.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RELEASE_OUT)/obmc_part || failed=1; \
+	$(SIGNOFF) run signoff/obmc.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RELEASE_OUT)/obmc || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
@@ -206,9 +232,10 @@ handoff: part-gds top-gds part-views top-views $(HANDOFF_SIGNOFF)
 
 # Tables of the integration notes, from the hand-off views
 .PHONY: integration-tables
+HANDOFF_RUN ?= run 32
 integration-tables: handoff
 	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF) --report $(SIGNOFF_OUT)/obmc/report.json \
-	    --run "run 30" --out doc/handoff
+	    --run "$(HANDOFF_RUN)" --out doc/handoff
 
 # A hand-off whose abstract has a pin on the wrong side and a Metal5 bar
 # over a reserved track, whose fast view has the slow delays, whose SPEF is
