@@ -2,7 +2,7 @@
 # murphi.mk : protocol model checks with rumur
 # ===========================================================================
 
-MURPHI_DIR     ?= $(dir $(lastword $(MAKEFILE_LIST)))
+MURPHI_DIR     := $(dir $(lastword $(MAKEFILE_LIST)))
 MURPHI_BUILD   ?= build/murphi
 MURPHI_THREADS ?= 2
 MURPHI_TIMEOUT ?= 300
