@@ -296,11 +296,15 @@ it. Items that stay open stand in signoff/pending with their figures.
        areas waits for a phase-2 round trip, and its first beat leaves 26
        cycles after its last vector (design review C4).
      - serious
-     - None yet. A fix would have the top look up window 4 when the last
-       vector passes the intake and send the slot list with the vector,
-       which changes the residency protocol and needs its models again.
+     - Open in release 1.0. On branch ``c4-intake-lookup`` the top looks
+       up window 4 at the intake when the owning partition waits for the
+       block, and sends the token before the vector. The benches then
+       measure 18 cycles and pass, and the Murphi models cover the take,
+       but the change has not been through layout, and the top's mutants
+       fall to 24 of 30.
      - partition bench ``case=resident,test=resident`` (``make
-       bench-part-open``, fails, listed; run 22)
+       bench-part-open``, fails on the release, listed; runs 22, 32 and
+       34)
    * - K2
      - At the 1080p width the top measures 292 cycles a block against
        256. The 16-column bench frame hid the cause behind the merger's
@@ -333,28 +337,35 @@ it. Items that stay open stand in signoff/pending with their figures.
      - Open. Most jogs lie where every Metal4 track over a trunk pin is
        under a supply strap. Moving trunk cells clear of the straps removed
        the partition's 59, but raised its clock skew to 0.684 ns and cost
-       the top 0.093 ns of setup, so it is not taken in.
-     - rule reports of both routed levels (runs 23 and 28); the trial of
-       run 29
+       the top 0.093 ns of setup (run 29). Mirroring or shifting them by
+       the fewest sites after the tree's repair left 4 and 94 exceptions
+       with the skew unchanged, but setup margins of about 0.05 ns at both
+       levels (run 33, branch ``trunk-pins``). Neither is taken in.
+     - rule reports of both routed levels (runs 23, 28 and 32); the
+       trials of runs 29 and 33
    * - K6
      - Five top mutants survive (25 of 30 against 26).
      - minor
      - Each survivor was traced through the RTL, and none can change a
-       port. No test was added.
-     - the command's mutants check (run 22)
+       port. No test was added. The command proves 2 further mutants
+       equivalent.
+     - the command's mutants check (runs 22 and 32)
    * - K7
      - The command and the kit's antenna deck do not judge nets across the
        partition's edge.
      - serious
      - A strict copy of the kit's deck runs on both GDS files as an own
-       check, and the command's gap is listed as a tool item.
-     - ``make part-antenna``, ``make top-antenna`` (run 27)
+       check, and the command's gap is listed as a tool item, which its
+       version 1.6d still states.
+     - ``make part-antenna``, ``make top-antenna`` (runs 27 and 32)
    * - K8
      - ``make signoff`` had never run end to end in one command.
      - moderate
-     - It ran in a clean checkout. The top's whole run was killed for
-       memory there and repeated on the same layout.
-     - run 23
+     - It ran in a clean checkout (run 23), where the top's whole run was
+       killed for memory and repeated on the same layout. The target now
+       overlaps its phases, and ran whole in one command on the release
+       commit in 2 h 12 min.
+     - runs 23 and 32
    * - K9
      - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
      - minor

@@ -52,21 +52,27 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 29    obmc_part    ECO, clock-pin trial   +0.133    0.000     +0.104    -           0      2.603 mm2
 30    obmc         sign-off (whole)       +0.272    0.000     +0.075    -           0      13.832 mm2
 31    both         make ci                +0.302    0.000     +0.099    -           0      13.832 mm2
+32    both         make signoff, 1.0      +0.272    0.000     +0.075    -           0      13.832 mm2
+33    both         trunk pins, attempt 2  +0.054    0.000     +0.076    -           0      13.832 mm2
+34    both         benches, intake        -         -         -         -           -      60,466 cells
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
 router cleared. Run 05's area counts cells and SRAMs, the others the die.
 Global-route slack is the estimate on global routes after their repair; run
 05 showed it 0.3 to 1.7 ns worse than the extracted slack of the same
-netlist. Run 09's first row is the router's own timing, its second the
-sign-off command's slack check on the same database. Runs 11 and 12 give the
-router's timing on its own extraction, runs 14 and 15 the sign-off
-command's on its extraction, and run 16 the flat timing of the top with its
-four partitions. Run 11's overflow is that of the global route after its
-repair. Run 18's partition row is the sign-off command's slack check, its
-top row the router's timing on its own extraction after the ECO round. Run
-19's row is the top's sign-off slack on that ECO round (the partition
-passed in the same run), run 20's the top's after the round against the
-sign-off extraction. Run 21's area is the placed area of the standard cells
-of the top and its four partitions, SRAMs excluded, and runs 24 to 26 give
-the die that the floorplan stages derive from synthesis alone.
+netlist. Run 09's first row is the router's own timing, its second the sign-
+off command's slack check on the same database. Runs 11 and 12 give the
+router's timing on its own extraction, runs 14 and 15 the sign-off command's
+on its extraction, and run 16 the flat timing of the top with its four
+partitions. Run 11's overflow is that of the global route after its repair.
+Run 18's partition row is the sign-off command's slack check, its top row
+the router's timing on its own extraction after the ECO round. Run 19's row
+is the top's sign-off slack on that ECO round (the partition passed in the
+same run), run 20's the top's after the round against the sign-off
+extraction. Run 21's area is the placed area of the standard cells of the
+top and its four partitions, SRAMs excluded, and runs 24 to 26 give the die
+that the floorplan stages derive from synthesis alone. Run 32's row is the
+top's sign-off slack of the release (the partition passed in the same run),
+run 33's the lower of both levels' sign-off slacks with the trial step, and
+run 34's area the top's cells after synthesis with the intake lookup.
