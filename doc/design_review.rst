@@ -310,10 +310,14 @@ it. Items that stay open stand in signoff/pending with their figures.
        256. The 16-column bench frame hid the cause behind the merger's
        order (314 cycles).
      - serious
-     - None yet. Partition 3's lanes wait for filtered rows while fill
-       writes hold the bank pair, and partitions 0 to 2 follow its row of
-       61 blocks.
-     - top bench ``case=wide,test=workload`` (run 22)
+     - Open in release 1.0. Partition 3's lanes wait for filtered rows
+       while fill writes hold the bank pair, and partitions 0 to 2 follow
+       its row of 61 blocks. On branch ``block-rate-fill-queue`` the reads
+       go ahead of queued fill writes and bursts are spaced, which gives
+       271 cycles. The merger's order bounds every partition at 258 cycles
+       (15,488 lane cycles over 60 blocks), so 256 needs another block
+       order than the specified one.
+     - top bench ``case=wide,test=workload`` (runs 22, 32 and 36)
    * - K3
      - Flat clock skew of 0.741 ns at the slow corner, from a partition
        SRAM clock pin to a top register.

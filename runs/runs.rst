@@ -55,6 +55,8 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 32    both         make signoff, 1.0      +0.272    0.000     +0.075    -           0      13.832 mm2
 33    both         trunk pins, attempt 2  +0.054    0.000     +0.076    -           0      13.832 mm2
 34    both         benches, intake        -         -         -         -           -      60,466 cells
+35    both         make ci, release       +0.302    0.000     +0.099    -           0      13.832 mm2
+36    both         benches, block rate    -         -         -         -           -      48,648 cells
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -75,4 +77,5 @@ top and its four partitions, SRAMs excluded, and runs 24 to 26 give the die
 that the floorplan stages derive from synthesis alone. Run 32's row is the
 top's sign-off slack of the release (the partition passed in the same run),
 run 33's the lower of both levels' sign-off slacks with the trial step, and
-run 34's area the top's cells after synthesis with the intake lookup.
+run 34's area the top's cells after synthesis with the intake lookup. Run
+36's area is the partition's cells after synthesis with the fill queue.

@@ -94,7 +94,10 @@ and cause.
   both be met with this architecture (design review O4).
 - The block rate at the 1080p width: 292 cycles a block. Partition 3's lanes
   wait for filtered rows while fill writes hold the bank pair, and the other
-  partitions follow its row of 61 blocks through the merger's order.
+  partitions follow its row of 61 blocks through the merger's order. Putting
+  the reads ahead of the fill writes gives 271 on branch
+  `block-rate-fill-queue` (run 36), and the merger's order bounds the rate
+  at 258, so 256 needs another block order than the specified one.
 - Latency: a block whose window 4 needs resident tiles outside the phase-1
   areas waits for the phase-2 round trip (26 cycles, `make bench-part-open`,
   design review C4). A fix on branch `c4-intake-lookup` meets 18 cycles in
