@@ -344,9 +344,13 @@ it. Items that stay open stand in signoff/pending with their figures.
        the top 0.093 ns of setup (run 29). Mirroring or shifting them by
        the fewest sites after the tree's repair left 4 and 94 exceptions
        with the skew unchanged, but setup margins of about 0.05 ns at both
-       levels (run 33, branch ``trunk-pins``). Neither is taken in.
+       levels (run 33). Global routes held to the track grid, trunks routed
+       again with their vias inside the pins and the partition's clock pins
+       on Metal4 then left 1 exception at each level, and the partition's
+       whole sign-off run passed at +0.081 ns of setup (run 37, branch
+       ``trunk-pins``). None is in release 1.0.
      - rule reports of both routed levels (runs 23, 28 and 32); the
-       trials of runs 29 and 33
+       trials of runs 29, 33 and 37
    * - K6
      - Five top mutants survive (25 of 30 against 26).
      - minor

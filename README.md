@@ -76,10 +76,12 @@ SIGNOFF PASS obmc_part: 30 passed; not applicable: frozen, rebuilt, levels, faul
 SIGNOFF FAIL obmc (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, rebuilt, faults
 ```
 
-Two fixes stand on branches, outside the release, because neither has
-been through a whole sign-off. `c4-intake-lookup` meets the 18-cycle
-latency in the open case (run 34), and `trunk-pins` cuts the clock-layer
-exceptions to 4 and 94 at about 0.05 ns of setup margin (run 33).
+Three fixes stand on branches, outside the release, because none has been
+through a whole sign-off of both levels. `c4-intake-lookup` meets the
+18-cycle latency in the open case (run 34), `block-rate-fill-queue` brings
+the block rate to 271 cycles (run 36), and `trunk-pins` cuts the
+clock-layer exceptions to 1 at each level (run 37). Commits after the tag
+add run records and notes only, and the design stays that of 006d9ac.
 
 ## Open items
 
@@ -106,11 +108,14 @@ and cause.
   The five survivors change nothing at the top's ports, and the command's
   proofs of them did not finish.
 - The rule reports' clock-layer exceptions: 59 and 411 pin-access jogs under
-  the Metal4 supply straps. Two fixes were tried. Moving clock buffers clear
-  of the straps removed the partition's 59 but raised its skew to 0.684 ns
-  (run 29). Mirroring or shifting them by the fewest sites left 4 and 94,
-  at setup margins of about 0.05 ns at both levels (run 33, branch
-  `trunk-pins`).
+  the Metal4 supply straps. Three fixes were tried. Moving clock buffers
+  clear of the straps removed the partition's 59 but raised its skew to
+  0.684 ns (run 29). Mirroring or shifting them by the fewest sites left 4
+  and 94 (run 33). Adding global routes held to the track grid, trunks
+  routed again with their vias inside the pins and the partition's clock
+  pins on Metal4 left 1 at each level, with the partition's whole sign-off
+  run passing at +0.081 ns of setup and the top at +0.071 ns without a whole
+  run (run 37). Both are on branch `trunk-pins`, outside the release.
 - The sign-off command does not judge antennas across the partition's edge
   (a tool item, still stated by its version 1.6d); a strict copy of the
   kit's deck stands in and finds no gate over 200.
