@@ -10,3 +10,11 @@ proc hold_net_layers {nets layers} {
     }
     set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Global route held to the track grid. Without -keep_to_tracks the router
+# takes closer tracks on the upper layers of an overfull die, which ended
+# the partition's congestion rounds after 9 of 37 and laid clock trunks
+# between the tracks.
+proc global_route_on_tracks {args} {
+    global_route -keep_to_tracks {*}$args
+}
