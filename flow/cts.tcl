@@ -204,6 +204,15 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
+# ----------------------------------------------------------------------------
+# Trunk cells clear of the Metal4 straps
+# ----------------------------------------------------------------------------
+# After the repair, since a move ahead of it put an SRAM's clock buffer
+# under the SRAM's pin edge (run 33)
+source flow/clock_nets.tcl
+source flow/trunk_pins.tcl
+place_trunk_cells [clock_trunk_nets]
+
 global_connect
 
 estimate_parasitics -placement

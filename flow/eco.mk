@@ -34,7 +34,7 @@ $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(ROUTE_BUILD)/extraction.sha
 
 $(ROUTE_BUILD)/10_eco.sha: $(ROUTE_BUILD)/9_route.odb $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef FORCE
 	$(call content_sum,$@,$(ROUTE_BUILD)/9_route.odb $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
-	    $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(PART_SDC) flow/common.tcl flow/rules.tcl flow/eco.tcl \
+	    $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/trunk_routes.tcl flow/eco.tcl \
 	    $(ROUTE_HOOKS) $(ECO_HOOKS),$(ECO_SETTINGS))
 $(ROUTE_BUILD)/10_eco.odb: $(ROUTE_BUILD)/10_eco.sha
 	$(call route_run,10_eco,flow/eco.tcl,ECO_HOOKS=$(ECO_HOOKS) $(ECO_SETTINGS) $(ECO_SPEF))

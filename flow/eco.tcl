@@ -163,6 +163,11 @@ global_route -end_incremental -congestion_report_file $build/10_eco.congestion.r
 # ----------------------------------------------------------------------------
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $build/10_eco.drc.rpt -verbose 1
+
+# Trunk nets that the new wires made jog below Metal4 are routed again
+source flow/clock_nets.tcl
+source flow/trunk_routes.tcl
+reroute_trunk_jogs [clock_trunk_nets] Metal5 $build/10_eco.drc.rpt
 check_antennas
 
 # ----------------------------------------------------------------------------

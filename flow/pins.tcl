@@ -66,7 +66,28 @@ set middle [expr {0.48 * round($die_width / 2 / 0.48)}]
 set north_west {scan_in[1] scan_in[0] scan_en scan_mode ring_rst_n rst_n}
 set north_east {ring_clk part_id[0] part_id[1] scan_out[0] scan_out[1]}
 
-place_pin -pin_name clk -layer Metal2 -location [list $middle $die_height] -force_to_die_boundary
+# The two clock pins are on Metal4, the layer of the top's trunks, so that
+# a trunk enters without a Metal2 jog, which the clock rule's spacing made
+# at every partition (run 33). Metal4 is also the layer of the supply
+# straps, centred every 20.16 um from 10.08 um inside the core (the grid
+# stage), so a clock pin within 2 um of a strap goes to the nearest track
+# halfway between two straps.
+set strap_first [expr {[lindex [ord::get_core_area] 0] + 10.08}]
+set strap_pitch 20.16
+
+proc clock_pin_x {x} {
+    global strap_first strap_pitch
+    set phase [expr {fmod($x - $strap_first, $strap_pitch)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $strap_pitch}]
+    }
+    if {min($phase, $strap_pitch - $phase) >= 2.0} {
+        return $x
+    }
+    set between [expr {$x - $phase + $strap_pitch / 2}]
+    return [expr {0.48 * round($between / 0.48)}]
+}
+
 set offset 1
 foreach name [lreverse $north_west] {
     place_pin -pin_name $name -layer Metal2 \
@@ -75,10 +96,17 @@ foreach name [lreverse $north_west] {
 }
 set offset 1
 foreach name $north_east {
-    place_pin -pin_name $name -layer Metal2 \
-        -location [list [expr {$middle + $offset * $north_pitch}] $die_height] -force_to_die_boundary
+    set layer [expr {$name eq "ring_clk" ? "Metal4" : "Metal2"}]
+    set x [expr {$middle + $offset * $north_pitch}]
+    if {$name eq "ring_clk"} {
+        set x [clock_pin_x $x]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $die_height] -force_to_die_boundary
     incr offset
 }
+place_pin -pin_name clk -layer Metal4 -location [list [clock_pin_x $middle] $die_height] -force_to_die_boundary
+puts [format "Clock pins on Metal4: clk %.2f, ring_clk %.2f um" [clock_pin_x $middle] \
+    [clock_pin_x [expr {$middle + (1 + [lsearch $north_east ring_clk]) * $north_pitch}]]]
 
 # Every port must have been placed by one of the rules above
 foreach bterm [$block getBTerms] {

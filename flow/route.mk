@@ -38,7 +38,7 @@ part-route:  $(ROUTE_BUILD)/9_route.odb
 # The placed database is copied first, so that a placement written meanwhile
 # cannot change under the session.
 $(ROUTE_BUILD)/7_cts.sha: $(ROUTE_PLACED) FORCE
-	$(call content_sum,$@,$(ROUTE_PLACED) $(PART_SDC) flow/common.tcl flow/rules.tcl flow/cts.tcl)
+	$(call content_sum,$@,$(ROUTE_PLACED) $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/trunk_pins.tcl flow/cts.tcl)
 $(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/7_cts.sha
 	cp $(ROUTE_PLACED) $(ROUTE_BUILD)/6_place.odb
 	$(call route_run,7_cts,flow/cts.tcl,PLACED_DB=$(ROUTE_BUILD)/6_place.odb)
@@ -55,7 +55,7 @@ $(ROUTE_BUILD)/8_groute.odb: $(ROUTE_BUILD)/8_groute.sha
 # Fill and detailed route
 # ----------------------------------------------------------------------------
 $(ROUTE_BUILD)/9_route.sha: $(ROUTE_BUILD)/8_groute.odb FORCE
-	$(call content_sum,$@,$(ROUTE_BUILD)/8_groute.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_DETAIL_SETTINGS))
+	$(call content_sum,$@,$(ROUTE_BUILD)/8_groute.odb $(PART_SDC) flow/common.tcl flow/rules.tcl flow/clock_nets.tcl flow/trunk_routes.tcl flow/route.tcl $(ROUTE_HOOKS),$(ROUTE_DETAIL_SETTINGS))
 $(ROUTE_BUILD)/9_route.odb: $(ROUTE_BUILD)/9_route.sha
 	$(call route_run,9_route,flow/route.tcl,ROUTE_STAGE=detail $(ROUTE_DETAIL_SETTINGS))
 

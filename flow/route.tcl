@@ -104,7 +104,10 @@ if {$stage eq "global"} {
     if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)} {
         set overflow_option -allow_congestion
     }
-    global_route -congestion_report_file $build/8_groute.congestion.rpt -verbose {*}$overflow_option
+    # Held to the track grid: off it, the router's congestion rounds ended
+    # early (9 against 37) and trunks laid between tracks reached their
+    # pins by Metal3 jogs (run 37).
+    global_route_on_tracks -congestion_report_file $build/8_groute.congestion.rpt -verbose {*}$overflow_option
 
     estimate_parasitics -global_routing
     report_stage 8_groute_before_repair
@@ -119,7 +122,7 @@ if {$stage eq "global"} {
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.1
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/8_groute.congestion.rpt {*}$overflow_option
+    global_route_on_tracks -end_incremental -congestion_report_file $build/8_groute.congestion.rpt {*}$overflow_option
 
     # ------------------------------------------------------------------------
     # Antennas
@@ -150,6 +153,10 @@ if {$stage eq "global"} {
     set last_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
         -droute_end_iter $last_iteration -output_drc $build/9_route.drc.rpt -verbose 1
+
+    # Trunk nets that still jog below Metal4 are routed again
+    source flow/trunk_routes.tcl
+    reroute_trunk_jogs $trunk_nets Metal5 $build/9_route.drc.rpt
     check_antennas
 
     save_stage 9_route

@@ -121,7 +121,7 @@ $(TOP_BUILD)/place.sha: $(TOP_BUILD)/2_grid.odb FORCE
 	  $(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_FAST_LIBS) FORCE
-	$(call content_hash,flow/top_cts.tcl $(TOP_RULES_TCL) $(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS), \
+	$(call content_hash,flow/top_cts.tcl flow/clock_nets.tcl flow/trunk_pins.tcl $(TOP_RULES_TCL) $(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS), \
 	  $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/groute.sha: $(TOP_BUILD)/4_cts.odb FORCE
@@ -129,7 +129,7 @@ $(TOP_BUILD)/groute.sha: $(TOP_BUILD)/4_cts.odb FORCE
 	  $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS))
 
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/5_groute.odb FORCE
-	$(call content_hash,flow/top_route.tcl flow/clock_nets.tcl $(ROUTE_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/5_groute.def \
+	$(call content_hash,flow/top_route.tcl flow/clock_nets.tcl flow/trunk_routes.tcl $(ROUTE_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/5_groute.def \
 	  $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS))
 
 # Synthesis
@@ -203,7 +203,7 @@ $(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/extraction.s
 	  || { tail -20 $(TOP_BUILD)/extraction.log; exit 1; }
 
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/6_route.odb $(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef FORCE
-	$(call content_hash,flow/top_eco.tcl flow/clock_nets.tcl $(ROUTE_HOOKS) $(ECO_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/6_route.def \
+	$(call content_hash,flow/top_eco.tcl flow/clock_nets.tcl flow/trunk_routes.tcl $(ROUTE_HOOKS) $(ECO_HOOKS) $(TOP_RULES_TCL) $(TOP_BUILD)/6_route.def \
 	  $(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
 	  $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_PLACE_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
 

@@ -77,6 +77,13 @@ repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
+
+# Trunk cells clear of the Metal4 straps
+# --------------------------------------
+
+source flow/clock_nets.tcl
+source flow/trunk_pins.tcl
+place_trunk_cells [clock_trunk_nets]
 global_connect
 
 # Reports

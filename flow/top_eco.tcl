@@ -34,7 +34,8 @@ set_dont_use {
 }
 
 source flow/clock_nets.tcl
-hold_net_layers [clock_trunk_nets] $::env(CLOCK_LAYERS)
+set trunk_nets [clock_trunk_nets]
+hold_net_layers $trunk_nets $::env(CLOCK_LAYERS)
 
 proc write_reports {name} {
   set report $::env(RESULTS)/$name.timing.txt
@@ -182,6 +183,10 @@ if {$antenna_nets > 0} {
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_END_ITER) -output_drc $::env(RESULTS)/7_eco.drc.rpt -verbose 1
 }
+
+# Trunk nets that the new wires made jog below Metal4 are routed again
+source flow/trunk_routes.tcl
+reroute_trunk_jogs $trunk_nets $::env(MAX_ROUTING_LAYER) $::env(RESULTS)/7_eco.drc.rpt
 puts "Antenna violations left: [check_antennas]"
 
 write_db  $::env(RESULTS)/7_eco.odb

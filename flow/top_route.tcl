@@ -83,7 +83,7 @@ if {$stage eq "global"} {
   foreach {layer cut} $::env(LAYER_CUTS) {
     set_global_routing_layer_adjustment $layer $cut
   }
-  global_route -congestion_report_file $::env(RESULTS)/5_groute.congestion.rpt -verbose
+  global_route_on_tracks -congestion_report_file $::env(RESULTS)/5_groute.congestion.rpt -verbose
 
   estimate_parasitics -global_routing
   write_reports 5_groute_before_repair
@@ -96,7 +96,7 @@ if {$stage eq "global"} {
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin 0.1
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_groute.congestion.rpt
+  global_route_on_tracks -end_incremental -congestion_report_file $::env(RESULTS)/5_groute.congestion.rpt
 
   # Antennas
   # --------
@@ -181,6 +181,10 @@ if {$stage eq "global"} {
       -droute_end_iter $::env(ROUTE_END_ITER) -output_drc $drc_report -verbose 1
     puts "Detailed route after the diodes: [lindex [fault_nets $drc_report] 0] violations"
   }
+
+  # Trunk nets that still jog below Metal4 are routed again
+  source flow/trunk_routes.tcl
+  reroute_trunk_jogs $trunk_nets $::env(MAX_ROUTING_LAYER) $drc_report
   puts "Antenna violations left: [check_antennas]"
 
   write_db  $::env(RESULTS)/6_route.odb
