@@ -146,7 +146,8 @@ Bits       Data beat           Token beat
 129:128    destination p       destination p
 130        reference           reference
 131        0                   1
-137:132    slot                133:132 window index, 134 phase, 135 last beat
+137:132    slot                133:132 window index, 134 phase, 135 last beat,
+                               136 taken at the intake
 139:138    tile row            0
 143:140    0                   0
 =========  ==================  =============================================
@@ -158,6 +159,12 @@ two beats for each window of the request, window by window and reference 0
 first, and the last beat has bit 135 set. Phase-1 windows are numbered 0 to 2
 in request order and window 4 is number 3. Every partition passes every beat
 on.
+
+A token with bit 136 set answers no request of the partition. The top sends
+it for window 4 of the block whose last vector it holds at the intake (plan
+section 3.4), while the partition waits for exactly that vector, and the
+vector follows the token's last beat. The partition then sends no phase-2
+request for the block and releases the token's slots after window 4.
 
 3.3 Request beat
 ----------------
@@ -171,14 +178,17 @@ Bits     Field
 71:64    block row i
 79:72    block column j
 81:80    source partition
-83:82    kind: 0 phase-1 window, 1 phase-2 window, 2 release
+83:82    kind: 0 phase-1 window, 1 phase-2 window, 2 release, 3 notice
 84       last beat of the message
 85       reference of a release beat
 87:86    window index of a phase-1 beat (0 to 2)
 =======  ===========================================================
 
 A phase-1 request has one beat for each phase-1 window, a phase-2 request one
-beat, and a release two beats (reference 0, then reference 1). A partition
+beat, and a release two beats (reference 0, then reference 1). A corner block
+other than (0, 0) has no phase-1 window, and its partition sends a one-beat
+notice (bits 63:0 zero) in its place, so that the top knows which block
+waits. A notice takes no tracker and is never released. A partition
 passes the east partition's messages on whole and never interleaves the beats
 of two messages. The top accepts every beat outside reset.
 

@@ -243,14 +243,19 @@ two requests westward:
 - phase 1, once the vectors of its phase-1 windows are stored, naming those
   windows;
 - phase 2, once its last vector has arrived, naming window 4. No phase-2
-  request is sent when window 4's tile area lies inside one phase-1 window's
-  tile area for both planes and both references. The partition then reads
-  window 4 through that window's slots (the first such window in request
-  order).
+  request is sent when the top has already sent window 4's token, taken at
+  the intake (section 3.4), or when window 4's tile area lies inside one
+  phase-1 window's tile area for both planes and both references. In the
+  second case the partition reads window 4 through that window's slots (the
+  first such window in request order).
 
-A block with no phase-1 window (block (0, 0)) sends only phase 2. A partition
-counts a request from the moment it sends it until it has read all of its
-windows, and has at most two such requests.
+A block with no phase-1 window sends only phase 2. Each such corner block
+other than (0, 0) first sends a one-beat notice in place of phase 1, which
+names the block that waits and takes no tracker. A taken token takes
+precedence over containment, so a taken block reads window 4 through its own
+slots. A partition counts a request from the moment it sends it until it has
+read all of its windows, and has at most two such requests. A taken token
+counts as the block's phase-2 request.
 
 3.4 Tile tables and lookup
 --------------------------
@@ -298,6 +303,28 @@ window at a time.
 Every frame start clears the tables' valid bits and returns the allocation
 pointer to slot 0, since a tile key does not hold the plane's base address.
 
+The intake holds every smoothed vector for one cycle before it leaves on the
+chains. The fetch scheduler looks window 4 up there when all of the following
+hold for the partition that owns the block:
+
+- its last phase-1 request or notice names exactly that block, and no
+  phase-2 request has followed;
+- every token of its requests has been sent;
+- its next tracker holds no slot, that is the request two before the next
+  one has been released;
+- its lookup pipeline, its window queue and the chain's area pipeline are
+  idle, because the table treats every lookup as the intake's while it runs.
+
+The lookup is window 4's phase-2 request, computed from the held vector and
+put on the chain's area pipeline in a cycle in which the chain's ready is
+low. It only looks: a miss takes no slot and issues no burst. When every tile
+of both references hits, the slots stay held by the next tracker, the token is
+built and sent with the taken bit set, and the vector leaves the intake the
+cycle after the token's last beat enters the fill chain. When any tile
+misses, the tracker's holder bits are cleared, the request is dropped without
+a token, and the vector leaves. The partition then sends its own phase-2
+request as before. Only one intake lookup runs at a time.
+
 A partition releases a request's slots once the read path has read all of its
 windows: the phase-1 request after the phase-1 windows (or after window 4 when
 window 4 uses them), the phase-2 request after window 4. A release carries
@@ -323,11 +350,13 @@ that an older request is still filling is safe. Releases are applied in the
 order sent, and each retires exactly one request.
 
 The protocol and the lookup pipeline were model-checked before their RTL, as
-the Seaspray-OBMC Protocol Models document describes. Its four scenarios
-(S1 to S4) are bench cases. The token carries the slot
-lists of the request's windows. A partition writes every fill beat in the
-cycle after it arrives, ahead of any read, so a token acts only after every
-older beat is written.
+the Seaspray-OBMC Protocol Models document describes. Its four scenarios (S1
+to S4) are bench cases. The lookup pipeline's model also covers the intake
+lookup, and two variants of it fail as they must: one that starts before the
+next tracker is free and one that starts with lookups in flight. The token
+carries the slot lists of the request's windows. A partition writes every fill
+beat in the cycle after it arrives, ahead of any read, so a token acts only
+after every older beat is written.
 
 3.6 Tile cache and read path
 ----------------------------
@@ -378,7 +407,10 @@ wide as the vertical stage, because 11 filtered rows feed 8 output rows. The
 accumulator holds the block's 128 sums. Window 4 completes each sample, and
 the output buffer, which holds one block, puts the beats back into the order
 of section 2.7. Window 4 of the next block starts once the previous block's
-32 beats have left.
+32 beats have left. Unless window 4 reads a phase-1 window's slots, it waits
+for the phase-1 release and may start in the cycle of that release, since its
+reads never add to the phase-1 mask. It also waits until the block's last
+vector is stored, because a taken token can arrive ahead of it.
 
 A partition counts a block in BLOCKS once its last beat has left
 ``pix_out``, and shows BUSY from the frame header until its last block has
@@ -392,9 +424,12 @@ later of its last vector's arrival at ``vec_in`` and its last ready token's
 arrival at ``fill_in``, when the partition is otherwise idle and the pixel
 chain is not held. The count runs from the handshake cycle of that vector
 or of the token's last beat to the cycle in which the first beat is valid
-at ``pix_out``. With window 4 inside a phase-1 window's tile area there is
-no second token, so the count starts at the vector. The first beat holds four
-luma samples, and window 4 reads the four rows that it needs first.
+at ``pix_out``. When window 4's tiles are resident, its token is taken at the
+intake and reaches the partition ahead of the vector, and with window 4 inside
+a phase-1 window's tile area there is no second token. In both cases, and for
+corner blocks taken at the intake, the count starts at the vector. The first
+beat holds four luma samples, and window 4 reads the four rows that it needs
+first.
 
 3.9 Block rate
 --------------

@@ -29,6 +29,14 @@ A miss takes the first zero-count slot after the last allocation. A release
 may arrive in any cycle, and the count moves by the sum of the stage-3
 increment and the release.
 
+The lookup model also holds the intake lookup of plan section 3.4. It names
+up to three tiles on the next request's holder, and while it runs the table
+treats every lookup as the intake's: a hit holds the slot, and a miss takes
+no slot. If any tile missed, the last lookup clears that holder on every
+slot. Otherwise the lookup becomes the holder's request. It starts only when
+its holder holds no request and no stage is busy, and no request arrives
+while it runs.
+
 ``make -f model/murphi/murphi.mk model`` (from the repository root) builds and
 runs every configuration of section 2 with rumur. It fails on a build error,
 a time-out of 300 s, a failed check of a passing configuration, or a variant
@@ -41,19 +49,22 @@ whose counterexample is no longer found. Runs use two threads and write to
 The configurations are listed in the following table. Keys and burst IDs are
 scalarsets, so the counts are of states after symmetry reduction.
 
-========================  ===============================================  ================  ==========  =========
-Run                       Configuration                                    Result            States      Time (s)
-========================  ===============================================  ================  ==========  =========
-residency_plan            1 partition, 3 slots, 4 keys, 2 IDs, 2 beats     pass, liveness    422,893     74
-residency_block_end       as above, release at block end                   deadlock          305,969     19
-residency_two_parts       2 partitions, 2 slots, 3 keys, 1 ID, 1 beat      pass              337,759     19
-residency_shared_queue    as above, one oldest-first queue for both        deadlock          19,508      1
-lookup_plan               3 slots, 4 keys, 2 requests, 1-3 lookups         pass              287,807     11
-lookup_no_skip            free-slot search sees busy slots                 assertion         281         0
-lookup_no_stall           hit on a busy slot does not stall                assertion         4,514       0
-========================  ===============================================  ================  ==========  =========
+============================  ===============================================  ================  ==========  =========
+Run                           Configuration                                    Result            States      Time (s)
+============================  ===============================================  ================  ==========  =========
+residency_plan                1 partition, 3 slots, 4 keys, 2 IDs, 2 beats     pass, liveness    422,893     95
+residency_block_end           as above, release at block end                   deadlock          225,569     15
+residency_two_parts           2 partitions, 2 slots, 3 keys, 1 ID, 1 beat      pass              337,759     19
+residency_shared_queue        as above, one oldest-first queue for both        deadlock          13,889      1
+lookup_plan                   3 slots, 4 keys, 2 requests, 1-3 lookups         pass              315,635     30
+lookup_no_skip                free-slot search sees busy slots                 assertion         352         0
+lookup_no_stall               hit on a busy slot does not stall                assertion         46,077      2
+lookup_intake_busy_tracker    intake lookup on a holder still in use           invariant         26,508      1
+lookup_intake_busy_pipe       intake lookup with lookups in flight             assertion         2,414       0
+============================  ===============================================  ================  ==========  =========
 
-The whole target took 2 min 53 s, compilation included. The state counts of
+The whole target took 4 min 18 s, compilation included, beside a bench build
+on two other threads. The state counts of
 the counterexample runs vary from run to run, because the two threads reach
 the failing state after different amounts of search.
 
@@ -84,7 +95,11 @@ The residency model checks the following:
 The lookup model checks that no two valid slots hold one key, that every count
 equals the number of requests holding the slot, that no allocation takes a
 slot with a nonzero count or one named by stage 2 or 3, and that every lookup
-completes on a slot holding its key.
+completes on a slot holding its key. An intake lookup on a holder that a
+request still uses clears that request's holds when it misses, so the count
+falls below the number of holders (lookup_intake_busy_tracker). One that
+starts with a request's lookups in flight makes them look only, so a missed
+tile completes without a slot (lookup_intake_busy_pipe).
 
 2.2 Progress argument
 ---------------------
@@ -113,6 +128,9 @@ one-partition run also proves liveness directly.
 - Data in a reallocated slot is treated as unknown until its new beats arrive.
 - The lookup model has no burst issue or fill and keeps at most two requests.
   A request's lookups enter stage 1 one per cycle.
+- The residency model has no intake lookup. A taken token answers no
+  request and comes only while its partition has no token outstanding, so
+  the token order of finding 4 is kept, but no message-level run checks it.
 
 3 Findings and decisions
 ========================

@@ -107,6 +107,9 @@ module obmc (
     wire        vec_north_valid;
     wire        vec_north_ready;
     wire [80:0] vec_north_data;
+    wire        intake_held_valid;
+    wire [80:0] intake_held_data;
+    wire        intake_hold;
 
     obmc_intake u_intake (
         .clk          (clk),
@@ -123,7 +126,10 @@ module obmc (
         .south_data   (vec_south_data),
         .north_valid  (vec_north_valid),
         .north_ready  (vec_north_ready),
-        .north_data   (vec_north_data)
+        .north_data   (vec_north_data),
+        .send_valid   (intake_held_valid),
+        .send_data    (intake_held_data),
+        .send_stop    (intake_hold)
     );
 
     // ========================================================================
@@ -149,8 +155,10 @@ module obmc (
     wire [3:0]   token_ready;
     wire [767:0] token_words;
     wire [31:0]  token_meta;
+    wire [3:0]   token_intake;
     wire [3:0]   token_pop;
     wire [3:0]   token_done;
+    wire         taken_sent;
 
     obmc_fetch u_fetch (
         .clk                (clk),
@@ -188,8 +196,13 @@ module obmc (
         .token_ready        (token_ready),
         .token_words        (token_words),
         .token_meta         (token_meta),
+        .token_intake       (token_intake),
         .token_pop          (token_pop),
-        .token_done         (token_done)
+        .token_done         (token_done),
+        .taken_sent         (taken_sent),
+        .intake_valid       (intake_held_valid),
+        .intake_data        (intake_held_data),
+        .intake_hold        (intake_hold)
     );
 
     wire         fill_south_valid;
@@ -220,8 +233,10 @@ module obmc (
         .token_ready        (token_ready),
         .token_words        (token_words),
         .token_meta         (token_meta),
+        .token_intake       (token_intake),
         .token_pop          (token_pop),
         .token_done         (token_done),
+        .taken_sent         (taken_sent),
         .fill_south_valid   (fill_south_valid),
         .fill_south_data    (fill_south_data),
         .fill_north_valid   (fill_north_valid),

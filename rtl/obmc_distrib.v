@@ -29,8 +29,10 @@ module obmc_distrib (
     input  wire [3:0]   token_ready,
     input  wire [767:0] token_words,
     input  wire [31:0]  token_meta,
+    input  wire [3:0]   token_intake,
     output wire [3:0]   token_pop,
     output wire [3:0]   token_done,
+    output wire         taken_sent,
 
     output reg          fill_south_valid,
     output wire [143:0] fill_south_data,
@@ -222,7 +224,8 @@ module obmc_distrib (
                 default: meta = token_meta[(c * 2 + 5) * 4 +: 4];
             endcase
             token_build[c] = {
-                4'd0,
+                3'd0,
+                token_intake[part],
                 sender_ref[c] & meta[3],
                 meta[2],
                 meta[1:0],
@@ -265,6 +268,10 @@ module obmc_distrib (
 
     assign token_pop  = pop_next;
     assign token_done = done_next;
+
+    // last beat of a token taken at the intake, as it enters the fill register
+    assign taken_sent = (token_taken[0] & token_beat_south[127] & token_beat_south[128]) |
+                        (token_taken[1] & token_beat_north[127] & token_beat_north[128]);
 
     wire token_south_clk;
     wire token_north_clk;

@@ -44,8 +44,14 @@ module obmc_fetch (
     output wire [3:0]   token_ready,
     output wire [767:0] token_words,
     output wire [31:0]  token_meta,
+    output wire [3:0]   token_intake,
     input  wire [3:0]   token_pop,
-    input  wire [3:0]   token_done
+    input  wire [3:0]   token_done,
+    input  wire         taken_sent,
+
+    input  wire         intake_valid,
+    input  wire [80:0]  intake_data,
+    output wire         intake_hold
 );
 
     assign axi_arlen = 8'd3;
@@ -57,6 +63,17 @@ module obmc_fetch (
     // 81:80 partition, 83:82 kind, 84 last, 85 release reference,
     // 87:86 window index.
     localparam [1:0] KIND_RELEASE = 2'd2;
+    localparam [1:0] KIND_NOTICE  = 2'd3;
+
+    // intake lookup of window 4
+    reg         probe_active;
+    reg  [1:0]  probe_part;
+    reg  [1:0]  probe_inject;
+    reg  [87:0] probe_beat;
+    wire [3:0]  probe_match;
+    wire [3:0]  probe_abort;
+    wire        probe_start = |probe_match;
+    wire [1:0]  probe_chain = {probe_match[3] | probe_match[1], probe_match[2] | probe_match[0]};
 
     reg  [1:0]  beat_valid;
     reg  [87:0] beat_south;
@@ -71,9 +88,9 @@ module obmc_fetch (
             north_req_ready <= 1'b0;
             beat_valid      <= 2'd0;
         end else begin
-            south_req_ready <= 1'b1;
-            north_req_ready <= 1'b1;
-            beat_valid      <= req_take;
+            south_req_ready <= ~probe_chain[0];
+            north_req_ready <= ~probe_chain[1];
+            beat_valid      <= req_take | probe_inject;
         end
     end
 
@@ -82,25 +99,65 @@ module obmc_fetch (
 
     obmc_clock_gate u_gate_beat_south (
         .clk         (clk),
-        .enable      (req_take[0]),
+        .enable      (req_take[0] | probe_inject[0]),
         .test_enable (scan_en),
         .gated_clk   (beat_south_clk)
     );
 
     obmc_clock_gate u_gate_beat_north (
         .clk         (clk),
-        .enable      (req_take[1]),
+        .enable      (req_take[1] | probe_inject[1]),
         .test_enable (scan_en),
         .gated_clk   (beat_north_clk)
     );
 
     always @(posedge beat_south_clk) begin
-        beat_south <= south_req_data;
+        beat_south <= probe_inject[0] ? probe_beat : south_req_data;
     end
 
     always @(posedge beat_north_clk) begin
-        beat_north <= north_req_data;
+        beat_north <= probe_inject[1] ? probe_beat : north_req_data;
     end
+
+    // ------------------------------------------------------------------------
+    // Intake lookup
+    // ------------------------------------------------------------------------
+    // A vector held at the intake for the block that its partition waits for
+    // has window 4 looked up as a phase-2 request of that partition, on the
+    // chain's own area pipeline. The chain's ready is low for the cycle in
+    // which the request is put in its beat register.
+    wire [1:0] part_of_match = {probe_match[3] | probe_match[2], probe_match[3] | probe_match[1]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_active <= 1'b0;
+            probe_part   <= 2'd0;
+            probe_inject <= 2'd0;
+        end else begin
+            probe_inject <= probe_chain;
+            if (probe_start) begin
+                probe_active <= 1'b1;
+                probe_part   <= part_of_match;
+            end else if (taken_sent | (|probe_abort) | frame_start) begin
+                probe_active <= 1'b0;
+            end
+        end
+    end
+
+    wire probe_beat_clk;
+
+    obmc_clock_gate u_gate_probe_beat (
+        .clk         (clk),
+        .enable      (probe_start),
+        .test_enable (scan_en),
+        .gated_clk   (probe_beat_clk)
+    );
+
+    always @(posedge probe_beat_clk) begin
+        probe_beat <= {2'd0, 1'b0, 1'b1, 2'd1, part_of_match, intake_data[79:64], intake_data[63:0]};
+    end
+
+    assign intake_hold = probe_start | probe_active;
 
     // ------------------------------------------------------------------------
     // Window areas, one pipeline per chain and reference
@@ -117,12 +174,13 @@ module obmc_fetch (
     wire [3:0]  chain_out_part;
     wire [7:0]  chain_out_meta;
     wire [115:0] chain_out_area;
+    wire [1:0]   chain_busy;
 
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_chain
             wire [87:0] beat   = beat_pair[c * 88 +: 88];
-            wire        window = beat_valid[c] & (beat[83:82] != KIND_RELEASE);
+            wire        window = beat_valid[c] & ~beat[83];
 
             // window 4 travels as number 3
             wire [1:0]  window_index = beat[82] ? 2'd3 : beat[87:86];
@@ -177,6 +235,7 @@ module obmc_fetch (
             );
 
             assign chain_out_valid[c]         = stage_valid[3];
+            assign chain_busy[c]              = window | (|stage_valid);
             assign chain_out_part[c * 2 +: 2] = meta4[5:4];
             assign chain_out_meta[c * 4 +: 4] = {meta4[0], meta4[1], meta4[3:2]};
         end
@@ -221,6 +280,21 @@ module obmc_fetch (
             wire        done_tracker;
             wire        returned = burst_done & (burst_done_part == p);
 
+            reg  [2:0] queue_count;
+
+            // the lookup of the intake
+            wire       probe_here = probe_active & (probe_part == p);
+            wire       table_idle;
+            wire [1:0] tracker_free;
+            wire       probe_miss;
+            reg        probe_missed;
+            wire       probe_failed = done & probe_here & (probe_missed | probe_miss);
+            reg        drop_valid;
+            reg        drop_tracker;
+
+            assign probe_abort[p] = probe_failed;
+            assign token_intake[p] = probe_here;
+
             wire       add0 = burst_push & ~burst_tracker;
             wire       add1 = burst_push & burst_tracker;
             wire       sub0 = returned & ~burst_done_tracker;
@@ -241,7 +315,10 @@ module obmc_fetch (
                             tracker_tail <= ~tracker_tail;
                         end
                     end
-                    if (done) begin
+                    if (probe_failed) begin
+                        tracker_valid[done_tracker] <= 1'b0;
+                        tracker_tail                <= done_tracker;
+                    end else if (done) begin
                         tracker_done[done_tracker] <= 1'b1;
                     end
                     if (token_done[p]) begin
@@ -253,6 +330,51 @@ module obmc_fetch (
                     tracker_bursts1 <= tracker_bursts1 + {6'd0, add1} - {6'd0, sub1};
                 end
             end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    probe_missed <= 1'b0;
+                    drop_valid   <= 1'b0;
+                    drop_tracker <= 1'b0;
+                end else begin
+                    probe_missed <= probe_here & ~done & (probe_missed | probe_miss);
+                    drop_valid   <= probe_failed;
+                    drop_tracker <= done_tracker;
+                end
+            end
+
+            // Block that the partition waits for: the last phase-1 window or
+            // a corner's notice names it, a phase-2 window ends the wait
+            wire [87:0] chain_beat = beat_pair[CHAIN * 88 +: 88];
+            wire        own_beat   = beat_valid[CHAIN] & (chain_beat[81:80] == p);
+            wire        wait_set   = own_beat & chain_beat[84] &
+                                     ((chain_beat[83:82] == 2'd0) | (chain_beat[83:82] == KIND_NOTICE));
+            wire        wait_clear = (own_beat & (chain_beat[83:82] == 2'd1)) | frame_start;
+
+            reg        waiting;
+            reg [15:0] waiting_block;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    waiting       <= 1'b0;
+                    waiting_block <= 16'd0;
+                end else if (wait_clear) begin
+                    waiting <= 1'b0;
+                end else if (wait_set) begin
+                    waiting       <= 1'b1;
+                    waiting_block <= chain_beat[79:64];
+                end
+            end
+
+            // The lookup needs every token of the partition sent, the next
+            // tracker's slots released and the lookup pipeline idle
+            wire next_free = tracker_tail ? tracker_free[1] : tracker_free[0];
+
+            assign probe_match[p] = intake_valid & ~intake_data[80] & waiting &
+                                    (intake_data[79:64] == waiting_block) &
+                                    ~probe_active & (probe_inject == 2'd0) &
+                                    (tracker_valid == 2'd0) & next_free & table_idle &
+                                    ~chain_busy[CHAIN] & (queue_count == 3'd0);
 
             wire [6:0] head_bursts = tracker_head ? tracker_bursts1 : tracker_bursts0;
 
@@ -274,7 +396,6 @@ module obmc_fetch (
             reg  [2:0] queue_read;
             reg  [2:0] queue_lookup;
             reg  [2:0] queue_token;
-            reg  [2:0] queue_count;
             wire [377:0] queue_flat;
 
             wire take;
@@ -313,7 +434,7 @@ module obmc_fetch (
                         queue_read   <= (queue_read == 3'd5) ? 3'd0 : queue_read + 3'd1;
                         queue_lookup <= queue_read;
                     end
-                    if (token_pop[p]) begin
+                    if (token_pop[p] | probe_failed) begin
                         queue_token <= (queue_token == 3'd5) ? 3'd0 : queue_token + 3'd1;
                     end
                     queue_count <= queue_count + {2'd0, push} - {2'd0, take};
@@ -388,7 +509,13 @@ module obmc_fetch (
                 .token_area      (token_head[57:0]),
                 .token_built     (token_built),
                 .token_words     (token_words[p * 192 +: 192]),
-                .token_pop       (token_pop[p])
+                .token_pop       (token_pop[p]),
+                .probe           (probe_here),
+                .probe_miss      (probe_miss),
+                .drop_valid      (drop_valid),
+                .drop_tracker    (drop_tracker),
+                .idle            (table_idle),
+                .tracker_free    (tracker_free)
             );
 
             assign token_meta[p * 8 +: 8] = {2{token_head[61:58]}};

@@ -33,7 +33,14 @@ module obmc_fetch_table (
     input  wire [57:0]  token_area,
     output wire         token_built,
     output wire [191:0] token_words,
-    input  wire         token_pop
+    input  wire         token_pop,
+
+    input  wire         probe,
+    output wire         probe_miss,
+    input  wire         drop_valid,
+    input  wire         drop_tracker,
+    output wire         idle,
+    output wire [1:0]   tracker_free
 );
 
     // Tile key: 17 plane (1 chroma), 16:9 tile column, 8:0 tile row. The
@@ -147,8 +154,9 @@ module obmc_fetch_table (
     wire [51:0] held0_ref1;
     wire [51:0] held1_ref1;
 
-    wire        s3_touch = s3_valid;
-    wire        s3_alloc = s3_touch & ~s3_hit;
+    reg         s3_probe;
+    wire        s3_touch = s3_valid & (s3_hit | ~s3_probe);
+    wire        s3_alloc = s3_valid & ~s3_hit & ~s3_probe;
     wire        s3_ref   = s3_key[18];
 
     // ------------------------------------------------------------------------
@@ -288,9 +296,11 @@ module obmc_fetch_table (
 
     wire [51:0] alloc_onehot = search[51:0];
     wire [51:0] alloc_above  = search[103:52];
-    wire        s2_alloc     = s2_valid & ~s2_hit;
+    // A lookup of the intake only looks: a miss takes no slot and issues no
+    // burst, and the request is dropped at its end
+    wire        s2_alloc     = s2_valid & ~s2_hit & ~probe;
 
-    assign s2_go = s2_valid & (s2_hit | (any_free & burst_room));
+    assign s2_go = s2_valid & (s2_hit | probe | (any_free & burst_room));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -382,10 +392,12 @@ module obmc_fetch_table (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s3_valid       <= 1'b0;
+            s3_probe       <= 1'b0;
             previous_alloc <= {SLOTS{1'b0}};
             previous_ref   <= 1'b0;
         end else begin
             s3_valid       <= s2_go;
+            s3_probe       <= probe;
             previous_alloc <= {SLOTS{s3_alloc}} & s3_onehot;
             previous_ref   <= s3_ref;
         end
@@ -424,6 +436,7 @@ module obmc_fetch_table (
     assign burst_key       = s3_key[17:0];
     assign burst_tracker   = s3_tracker;
     assign request_done    = s3_valid & s3_request_end;
+    assign probe_miss      = s3_valid & ~s3_hit & s3_probe;
     assign request_tracker = s3_tracker;
 
     // ------------------------------------------------------------------------
@@ -489,8 +502,10 @@ module obmc_fetch_table (
                         end else if (write_key) begin
                             valid <= 1'b1;
                         end
-                        holder[0] <= (holder[0] & ~(unhold & ~table_tracker)) | (hold & ~s3_tracker);
-                        holder[1] <= (holder[1] & ~(unhold & table_tracker)) | (hold & s3_tracker);
+                        holder[0] <= ((holder[0] & ~(unhold & ~table_tracker)) | (hold & ~s3_tracker)) &
+                                     ~(drop_valid & ~drop_tracker);
+                        holder[1] <= ((holder[1] & ~(unhold & table_tracker)) | (hold & s3_tracker)) &
+                                     ~(drop_valid & drop_tracker);
                     end
                 end
 
@@ -510,6 +525,8 @@ module obmc_fetch_table (
     assign held0_ref1  = held0_flat[103:52];
     assign held1_ref0  = held1_flat[51:0];
     assign held1_ref1  = held1_flat[103:52];
+
+    assign tracker_free = {~((|held1_ref0) | (|held1_ref1)), ~((|held0_ref0) | (|held0_ref1))};
 
     // ------------------------------------------------------------------------
     // Token slot lists
@@ -592,5 +609,7 @@ module obmc_fetch_table (
     // the last entry is in the words one cycle after the step count ends
     assign token_built = build_done & ~build_valid;
     assign token_words = {word1, word0};
+
+    assign idle = ~generator_active & ~s1_valid & ~s2_valid & ~s3_valid & ~build_active;
 
 endmodule

@@ -20,7 +20,11 @@ module obmc_intake (
     output reg  [80:0] south_data,
     output reg         north_valid,
     input  wire        north_ready,
-    output reg  [80:0] north_data
+    output reg  [80:0] north_data,
+
+    output reg         send_valid,
+    output reg  [80:0] send_data,
+    input  wire        send_stop
 );
 
     // ------------------------------------------------------------------------
@@ -238,16 +242,60 @@ module obmc_intake (
     wire       south_free = ~south_valid | south_ready;
     wire       north_free = ~north_valid | north_ready;
 
-    wire       header_emit = (state == STATE_HEADER) & south_free & north_free;
+    // Every beat waits a cycle in the send register, where the fetch scheduler
+    // may keep a vector until window 4's token has left
+    reg        send_south;
+    reg        send_north;
+
+    wire       send_ready = (~send_south | south_free) & (~send_north | north_free) & ~send_stop;
+    wire       send_leave = send_valid & send_ready;
+    wire       send_free  = ~send_valid | send_leave;
+
+    wire       header_emit = (state == STATE_HEADER) & send_free;
     wire       vector_emit = ((state == STATE_WAIT) & result_ready) | (state == STATE_COPY);
-    wire       emit_ready  = (~emit_south | south_free) & (~emit_north | north_free);
-    wire       vector_sent = vector_emit & emit_ready;
+    wire       vector_sent = vector_emit & send_free;
 
     wire [80:0] header_beat = {1'b1, 16'd0, 48'd0, frame_height, frame_width};
     wire [80:0] vector_beat = {1'b0, emit_column, row, median_result};
 
-    wire       south_load = header_emit | (vector_sent & emit_south);
-    wire       north_load = header_emit | (vector_sent & emit_north);
+    wire       send_load  = header_emit | vector_sent;
+    wire       south_load = send_leave & send_south;
+    wire       north_load = send_leave & send_north;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_valid <= 1'b0;
+        end else begin
+            send_valid <= send_load | (send_valid & ~send_leave);
+        end
+    end
+
+    wire send_clk;
+
+    // Gates of banks with a reset also open while the reset is asserted, so
+    // the flops reach their reset values even without a falling reset edge.
+    obmc_clock_gate u_gate_send (
+        .clk         (clk),
+        .enable      (send_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (send_clk)
+    );
+
+    always @(posedge send_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_data  <= 81'd0;
+            send_south <= 1'b0;
+            send_north <= 1'b0;
+        end else if (header_emit) begin
+            send_data  <= header_beat;
+            send_south <= 1'b1;
+            send_north <= 1'b1;
+        end else begin
+            send_data  <= vector_beat;
+            send_south <= emit_south;
+            send_north <= emit_north;
+        end
+    end
 
     always @(*) begin
         if (state == STATE_COPY) begin
@@ -291,20 +339,16 @@ module obmc_intake (
     always @(posedge south_clk or negedge rst_n) begin
         if (!rst_n) begin
             south_data <= 81'd0;
-        end else if (header_emit) begin
-            south_data <= header_beat;
         end else begin
-            south_data <= vector_beat;
+            south_data <= send_data;
         end
     end
 
     always @(posedge north_clk or negedge rst_n) begin
         if (!rst_n) begin
             north_data <= 81'd0;
-        end else if (header_emit) begin
-            north_data <= header_beat;
         end else begin
-            north_data <= vector_beat;
+            north_data <= send_data;
         end
     end
 

@@ -129,6 +129,7 @@ module obmc_part #(
     wire         token_reference;
     wire         token_phase2;
     wire         token_last;
+    wire         token_taken;
     wire [95:0]  token_list;
 
     // requests
@@ -312,6 +313,7 @@ module obmc_part #(
         .token_reference (token_reference),
         .token_phase2    (token_phase2),
         .token_last      (token_last),
+        .token_taken     (token_taken),
         .token_list      (token_list)
     );
 
@@ -397,6 +399,7 @@ module obmc_part #(
         .token_window          (token_window),
         .token_reference       (token_reference),
         .token_last            (token_last),
+        .token_taken           (token_taken),
         .token_list            (token_list),
         .own_valid             (own_valid),
         .own_data              (own_data),

@@ -28,6 +28,7 @@ module obmc_part_fill (
     output wire         token_reference,
     output wire         token_phase2,
     output wire         token_last,
+    output wire         token_taken,
     output wire [95:0]  token_list
 );
 
@@ -71,6 +72,7 @@ module obmc_part_fill (
     assign token_reference = fill_out_data[130];
     assign token_phase2    = fill_out_data[134];
     assign token_last      = fill_out_data[135];
+    assign token_taken     = fill_out_data[136];
     assign token_list      = fill_out_data[95:0];
 
 endmodule

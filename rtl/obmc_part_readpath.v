@@ -173,16 +173,21 @@ module obmc_part_readpath #(
     wire r0_issue   = r0_valid & (r0_drain | ~bank_blocked);
     wire r0_free    = ~r0_valid | r0_issue;
     wire step_needs_credit = (step_op != OP_NONE);
-    // Window 4 waits until the phase-1 slots are released or known to be shared
-    wire phase1_settled = ~window4 | context_contained | phase1_released;
+    // Window 4 waits until the phase-1 slots are released or known to be
+    // shared. It may start in the cycle of the release, because its own reads
+    // never add to the phase-1 mask.
+    wire release_phase1;
+    wire phase1_settled = ~window4 | context_contained | phase1_released | release_phase1;
+    // A taken token can come ahead of the vector, so window 4 also waits for
+    // the sequencer's decision, which follows the vector's store
     wire window_go  = (state == P_WAIT) & window_ready & phase1_settled & (age == 2'd2) &
-                      ~(vector3_write & window4);
+                      ~(vector3_write & window4) & (~window4 | context_decided);
     wire step_load  = ((state == P_RUN) | window_go) & r0_free & (~step_needs_credit | (credit != 5'd0));
     wire pass_end   = step_load & (step == pass_steps);
 
     wire window_last_phase1 = ~window4 & (window == window_count - 2'd1);
     wire release_free       = ~release_valid | release_done;
-    wire release_phase1     = (state == P_WAIT) & window4 & context_decided & ~context_contained &
+    assign release_phase1   = (state == P_WAIT) & window4 & context_decided & ~context_contained &
                               ~phase1_released & release_free;
 
     always @(posedge clk or negedge rst_n) begin

@@ -40,6 +40,7 @@ module obmc_part_sched (
     input  wire [1:0]   token_window,
     input  wire         token_reference,
     input  wire         token_last,
+    input  wire         token_taken,
     input  wire [95:0]  token_list,
 
     // own request messages
@@ -99,6 +100,7 @@ module obmc_part_sched (
     localparam [4:0] S_DECIDE    = 5'd15;
     localparam [4:0] S_P2_SEND   = 5'd16;
     localparam [4:0] S_NEXT      = 5'd17;
+    localparam [4:0] S_NOTICE    = 5'd18;
 
     reg [4:0] state;
     reg [7:0] block_row;
@@ -259,11 +261,31 @@ module obmc_part_sched (
     reg       queue_head;
     reg [1:0] queue_count;
 
+    // A token taken at the top's intake answers no request of the queue. It
+    // comes only while the sequencer waits for that block's last vector.
     wire queue_push;
     wire queue_push_phase;
-    wire queue_pop = token_valid & token_last;
-    wire token_context = queue_context[queue_head];
-    wire token_phase2  = queue_phase[queue_head];
+    wire queue_pop     = token_valid & token_last & ~token_taken;
+    wire taken_last    = token_valid & token_last & token_taken;
+    wire token_context = token_taken ? block_context : queue_context[queue_head];
+    wire token_phase2  = token_taken | queue_phase[queue_head];
+
+    reg  block_taken;
+
+    // A taken token must come while the sequencer waits for its block's last
+    // vector, ahead of that vector
+    always @(posedge clk)
+        if (rst_n & token_valid & token_taken)
+            assert ((state == S_W4_WAIT) & ~window4_now);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            block_taken <= 1'b0;
+        else if (state == S_ALLOCATE)
+            block_taken <= 1'b0;
+        else if (taken_last)
+            block_taken <= 1'b1;
+    end
     wire queue_tail    = queue_head ^ queue_count[0];
 
     always @(posedge clk or negedge rst_n) begin
@@ -434,7 +456,8 @@ module obmc_part_sched (
         end
     endgenerate
 
-    wire       decide_contained = (state == S_DECIDE) & (contains != 3'd0);
+    // A taken block reads window 4 through its own token
+    wire       decide_contained = (state == S_DECIDE) & (contains != 3'd0) & ~block_taken;
     wire [1:0] container        = contains[0] ? 2'd0 : contains[1] ? 2'd1 : 2'd2;
 
     // ========================================================================
@@ -515,6 +538,8 @@ module obmc_part_sched (
                 else
                     ctx_phase1_ready[token_context] <= 1'b1;
             end
+            if (taken_last)
+                ctx_window4_ready[block_context] <= 1'b1;
             if (read_block_done)
                 ctx_valid[read_context] <= 1'b0;
         end
@@ -667,7 +692,13 @@ module obmc_part_sched (
                                 release_column, release_row, 12'd0,
                                 release_second ? release_mask1 : release_mask0};
 
-    wire own_load = request_load | release_start | release_next;
+    // Corner blocks other than (0, 0) have no phase-1 request, so a one-beat
+    // notice tells the top which block waits for its vector
+    wire notice_load = (state == S_NOTICE) & ~message_sent & ~own_valid &
+                       ~release_valid & ~release_second;
+    wire [87:0] notice_beat = {2'd0, 1'b0, 1'b1, 2'd3, part_id, block_column, block_row, 64'd0};
+
+    wire own_load = request_load | notice_load | release_start | release_next;
     wire own_clk;
 
     obmc_clock_gate u_gate_own (
@@ -681,7 +712,7 @@ module obmc_part_sched (
         if (!rst_n)
             own_data <= 88'd0;
         else
-            own_data <= request_load ? request_beat : release_beat;
+            own_data <= request_load ? request_beat : notice_load ? notice_beat : release_beat;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -734,7 +765,8 @@ module obmc_part_sched (
                     window_index <= 2'd0;
                     message_sent <= 1'b0;
                     if (allocate)
-                        state <= (window_count == 2'd0) ? S_W4_WAIT : S_P1_WAIT;
+                        state <= (window_count != 2'd0)     ? S_P1_WAIT :
+                                 (first_row & first_column) ? S_W4_WAIT : S_NOTICE;
                 end
                 S_P1_WAIT: begin
                     if (phase1_stored & queue_room & ~own_valid & ~release_valid & ~release_second)
@@ -775,8 +807,14 @@ module obmc_part_sched (
                 S_W4_ACCESS: state <= S_W4_DATA;
                 S_W4_DATA:   state <= S_W4_START;
                 S_W4_START:  state <= S_DECIDE;
+                S_NOTICE: begin
+                    if (notice_load)
+                        message_sent <= 1'b1;
+                    if (message_sent & ~own_valid)
+                        state <= S_W4_WAIT;
+                end
                 S_DECIDE: begin
-                    state <= (contains != 3'd0) ? S_NEXT : S_P2_SEND;
+                    state <= ((contains != 3'd0) | block_taken) ? S_NEXT : S_P2_SEND;
                 end
                 S_P2_SEND: begin
                     if (request_load)

@@ -14,6 +14,14 @@ const
   SKIP_BUSY_SLOT  : true;
   STALL_BUSY_HIT  : true;
 
+-- Intake lookup of window 4: hits only, a miss drops every hold of its
+-- tracker. It starts once the request two before (same tracker) is released
+-- and the pipeline is idle, since the table treats every lookup as the
+-- intake's while it runs.
+  INTAKE_LOOKUP     : true;
+  WAIT_TRACKER_FREE : true;
+  WAIT_PIPE_IDLE    : true;
+
 type
   Slot    : 0..SLOTS-1;
   Key     : scalarset(KEYS);
@@ -36,6 +44,8 @@ type
     alloc  : boolean;
     inc    : 0..1;
     holder : Holder;
+    look   : boolean;
+    miss   : boolean;
   end;
 
   -- request being fed into stage 1
@@ -45,6 +55,7 @@ type
     key    : array [Lookup] of Key;
     next   : 0..LOOKUPS;
     holder : Holder;
+    look   : boolean;
   end;
 
   Request : record
@@ -63,6 +74,10 @@ var
   s3         : Stage;
   feed       : Feed;
   requests   : array [Holder] of Request;
+  probing    : boolean;
+  probe      : Request;
+  probe_by   : Holder;
+  probe_miss : boolean;
 
 
 -- ---------------------------------------------------------------------------
@@ -79,14 +94,32 @@ begin
   return (s2.busy & s2.key = k) | (s3.busy & s3.key = k);
 end;
 
+-- holder bit of tracker h on slot s
+function bit_set(h : Holder; s : Slot) : boolean;
+begin
+  return (requests[h].busy & requests[h].held[s])
+         | (probing & probe_by = h & probe.held[s]);
+end;
+
 function holders_of(s : Slot) : Count;
 var n : Count;
 begin
   n := 0;
   for h : Holder do
-    if requests[h].busy & requests[h].held[s] then n := n + 1; end;
+    if bit_set(h, s) then n := n + 1; end;
   end;
   return n;
+end;
+
+procedure clear_probe();
+begin
+  undefine probe;
+  probe.busy     := false;
+  probe.complete := false;
+  probe.owed     := 0;
+  for s : Slot do probe.held[s] := false; end;
+  probe_by   := 0;
+  probe_miss := false;
 end;
 
 procedure clear_stage(var st : Stage);
@@ -117,6 +150,8 @@ begin
     undefine requests[h];
     requests[h].busy := false;
   end;
+  probing := false;
+  clear_probe();
 end;
 
 
@@ -126,7 +161,7 @@ end;
 
 ruleset h : Holder; n : Span; k0 : Key; k1 : Key; k2 : Key do
   rule "request arrives"
-    !feed.busy & !requests[h].busy
+    !feed.busy & !requests[h].busy & !probing
     & (n >= 2 | k1 = k0) & (n >= 3 | k2 = k0)
   ==> begin
     feed.busy   := true;
@@ -136,10 +171,41 @@ ruleset h : Holder; n : Span; k0 : Key; k1 : Key; k2 : Key do
     if n >= 3 then feed.key[2] := k2; end;
     feed.next   := 0;
     feed.holder := h;
+    feed.look   := false;
     requests[h].busy     := true;
     requests[h].complete := false;
     requests[h].owed     := n;
     for s : Slot do requests[h].held[s] := false; end;
+  end;
+end;
+
+
+-- ---------------------------------------------------------------------------
+-- Intake lookup on tracker h, the next one after the newest request
+-- ---------------------------------------------------------------------------
+
+ruleset h : Holder; n : Span; k0 : Key; k1 : Key; k2 : Key do
+  rule "intake lookup starts"
+    INTAKE_LOOKUP & !probing & !feed.busy
+    & (!WAIT_TRACKER_FREE | !requests[h].busy)
+    & (!WAIT_PIPE_IDLE | (!s1.busy & !s2.busy & !s3.busy))
+    & (n >= 2 | k1 = k0) & (n >= 3 | k2 = k0)
+  ==> begin
+    feed.busy   := true;
+    feed.tiles  := n;
+    feed.key[0] := k0;
+    if n >= 2 then feed.key[1] := k1; end;
+    if n >= 3 then feed.key[2] := k2; end;
+    feed.next   := 0;
+    feed.holder := h;
+    feed.look   := true;
+    probing        := true;
+    probe_by       := h;
+    probe_miss     := false;
+    probe.busy     := true;
+    probe.complete := false;
+    probe.owed     := n;
+    for s : Slot do probe.held[s] := false; end;
   end;
 end;
 
@@ -161,7 +227,7 @@ ruleset rel : Pick do
     t      : Slot;
     n1     : Stage;
     h      : Holder;
-    delta  : array [Slot] of -1..1;
+    delta  : array [Slot] of -3..2;
   begin
     for c : Slot do delta[c] := 0; end;
 
@@ -186,7 +252,15 @@ ruleset rel : Pick do
           n1 := s1;
           n1.slot  := s;
           n1.alloc := false;
-          n1.inc   := (requests[s1.holder].held[s] ? 0 : 1);
+          n1.miss  := false;
+          n1.inc   := (bit_set(s1.holder, s) ? 0 : 1);
+        elsif probing then
+          -- the table takes every lookup as the intake's while it runs
+          n1 := s1;
+          n1.slot  := 0;
+          n1.alloc := false;
+          n1.miss  := true;
+          n1.inc   := 0;
         else
           found := false;
           t := last_alloc;
@@ -205,6 +279,7 @@ ruleset rel : Pick do
             n1 := s1;
             n1.slot  := s;
             n1.alloc := true;
+            n1.miss  := false;
             n1.inc   := 1;
           else
             stall := true;
@@ -214,7 +289,39 @@ ruleset rel : Pick do
     end;
 
     -- stage 3 write, then the release, in one edge
-    if s3.busy then
+    if s3.busy & s3.look then
+      h := s3.holder;
+      if s3.miss then
+        probe_miss := true;
+      else
+        delta[s3.slot] := delta[s3.slot] + s3.inc;
+        probe.held[s3.slot] := true;
+        probe.tile[s3.slot] := s3.key;
+      end;
+      probe.owed := probe.owed - 1;
+      if probe.owed = 0 then
+        if probe_miss then
+          -- the drop clears the tracker's holder bit on every slot
+          for c : Slot do
+            if bit_set(h, c) | (s3.inc = 1 & s3.slot = c & !s3.miss) then
+              delta[c] := delta[c] - 1;
+            end;
+          end;
+        elsif requests[h].busy then
+          for c : Slot do
+            if probe.held[c] then
+              requests[h].held[c] := true;
+              requests[h].tile[c] := probe.tile[c];
+            end;
+          end;
+        else
+          requests[h] := probe;
+          requests[h].complete := true;
+        end;
+        probing := false;
+        clear_probe();
+      end;
+    elsif s3.busy then
       h := s3.holder;
       if s3.alloc then
         table[s3.slot].valid := true;
@@ -232,7 +339,8 @@ ruleset rel : Pick do
 
     if rel != HOLDERS then
       for c : Slot do
-        if requests[rel].held[c] then delta[c] := delta[c] - 1; end;
+        if bit_set(rel, c) then delta[c] := delta[c] - 1; end;
+        if probing & probe_by = rel then probe.held[c] := false; end;
       end;
       undefine requests[rel];
       requests[rel].busy := false;
@@ -243,7 +351,7 @@ ruleset rel : Pick do
       table[c].count := table[c].count + delta[c];
     end;
 
-    if s3.busy then
+    if s3.busy & !(s3.look & s3.miss) then
       assert table[s3.slot].valid & table[s3.slot].key = s3.key
         "lookup completes on a slot without its key";
     end;
@@ -259,6 +367,7 @@ ruleset rel : Pick do
         s1.busy   := true;
         s1.key    := feed.key[feed.next];
         s1.holder := feed.holder;
+        s1.look   := feed.look;
         if feed.next + 1 = feed.tiles then
           undefine feed;
           feed.busy := false;

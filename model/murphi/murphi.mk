@@ -19,7 +19,9 @@ MURPHI_RUNS := \
   residency_shared_queue;residency;PARTS=2,SLOTS=2,KEYS=3,IDS=1,ROWS=1,FILL_DEPTH=1,PAIRED_BLOCKS=false,CHECK_LIVENESS=false,SHARED_LOOKUP_QUEUE=true;deadlock \
   lookup_plan;lookup_pipe;;pass \
   lookup_no_skip;lookup_pipe;SKIP_BUSY_SLOT=false;allocation_of_a_slot_being_written \
-  lookup_no_stall;lookup_pipe;STALL_BUSY_HIT=false;lookup_completes_on_a_slot_without_its_key
+  lookup_no_stall;lookup_pipe;STALL_BUSY_HIT=false;lookup_completes_on_a_slot_without_its_key \
+  lookup_intake_busy_tracker;lookup_pipe;WAIT_TRACKER_FREE=false;use_count_equals_holding_requests \
+  lookup_intake_busy_pipe;lookup_pipe;WAIT_PIPE_IDLE=false;lookup_completes_on_a_slot_without_its_key
 
 .PHONY: model
 model:
