@@ -76,7 +76,7 @@
       "+case=collide +test=frames +stall=2 +pause=1500",
       "+case=burst +test=frames",
       "+case=error +test=error",
-      "+case=shear +test=frames +gap=200 +stall=2",
+      "+case=shear +test=frames +gap=200 +stall=2 +then=split",
       "+case=still +test=registers",
       "+case=still +test=clk_reset",
       "+case=far +test=ring_reset",

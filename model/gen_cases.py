@@ -125,6 +125,15 @@ def corner_field(geometry, pair, step, first_row, first_column):
             for r in range(geometry.vh) for c in range(geometry.vw)]
 
 
+def reference_step_field(geometry, pair, step, first_row, first_column):
+    """One motion, and from (first_row, first_column) on reference 1 moved by step."""
+    forward, (bx, by) = pair
+    sx, sy = step
+    moved = (forward, (bx + sx, by + sy))
+    return [moved if r >= first_row and c >= first_column else pair
+            for r in range(geometry.vh) for c in range(geometry.vw)]
+
+
 def row_shear_field(geometry, steps):
     return [((5, -3), (steps[min(r, len(steps) - 1)], 2))
             for r in range(geometry.vh) for c in range(geometry.vw)]
@@ -230,7 +239,15 @@ def case_list():
     resident = Case("resident", 8, 5, latency=16, seed=14)
     resident.fields = [corner_field(resident.geometry, ((4, 0), (-4, 0)), (0, -16), 2, 3)]
 
-    return [still, pan, wide, resident, rand, edges, two, collide, burst, error, shear, crowd, far, right]
+    # Reference 0 keeps one motion, so window 4's reference-0 tiles are those
+    # of the phase-1 windows, while reference 1 moves four tile rows down from
+    # (2, 3) on. Where the two motions meet, an intake lookup of window 4 hits
+    # in reference 0 and misses in reference 1.
+    split = Case("split", 8, 5, latency=16, seed=15)
+    split.fields = [reference_step_field(split.geometry, ((4, 0), (-4, 0)), (0, 64), 2, 3)]
+
+    return [still, pan, wide, resident, split, rand, edges, two, collide, burst, error, shear, crowd,
+            far, right]
 
 
 # ----------------------------------------------------------------------------

@@ -36,7 +36,7 @@ TOP_RUNS := \
     "+case=collide +test=frames +stall=2 +pause=1500" \
     "+case=burst +test=frames" \
     "+case=error +test=error" \
-    "+case=shear +test=frames +gap=200 +stall=2" \
+    "+case=shear +test=frames +gap=200 +stall=2 +then=split" \
     "+case=still +test=registers" \
     "+case=still +test=clk_reset" \
     "+case=far +test=ring_reset" \
@@ -56,9 +56,9 @@ PART_RUNS := \
     "+case=still +test=clk_reset +part=1" \
     "+case=far +test=ring_reset +part=0"
 
-# Runs of open review items, which fail on the present RTL. They stay out of
-# the design's bench list, because a failing run there would stop the
-# mutant and gate-level checks of the partition.
+# Directed run of review item C4 (window 4 resident outside the phase-1
+# areas). It stays out of the design's bench list, which holds its limit of
+# twelve runs.
 PART_OPEN_RUNS := \
     "+case=resident +test=resident +part=1 +stall=0 +latency=1"
 

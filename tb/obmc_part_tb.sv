@@ -17,6 +17,10 @@ module obmc_part_tb;
     localparam int  SLOTS          = 52;
     localparam int  IDLE_CYCLES    = 512;
     localparam int  LATENCY_LIMIT  = 18;
+    localparam int  TAKE_NONE      = 0;
+    localparam int  TAKE_MISSED    = 1;
+    localparam int  TAKE_PENDING   = 2;
+    localparam int  TAKE_SENT      = 3;
     localparam int  SWEEP_FIRST    = 7;
     localparam int  SWEEP_CYCLES   = 3;
 
@@ -173,6 +177,7 @@ module obmc_part_tb;
     longint      block_previous_done [$];
     longint      block_done_cycle [$];
     longint      block_phase1_beat [$];
+    int          block_take [$];
     int          block_sweep [$];
     int          block_sweep_beat [$];
     bit          block_paced [$];
@@ -272,6 +277,7 @@ module obmc_part_tb;
             block_previous_done.push_back(-1);
             block_done_cycle.push_back(-1);
             block_phase1_beat.push_back(-1);
+            block_take.push_back(TAKE_NONE);
             block_sweep.push_back(0);
             block_sweep_beat.push_back(0);
             block_paced.push_back(1'b0);
@@ -279,6 +285,9 @@ module obmc_part_tb;
             if (info[k][3:1] > 1) begin
                 expected_request_block.push_back(k);
                 expected_request_phase.push_back(1);
+            end else if (info[k][19:4] != 16'd0) begin
+                expected_request_block.push_back(k);
+                expected_request_phase.push_back(0);
             end
             if (info[k][0]) begin
                 expected_request_block.push_back(k);
@@ -385,6 +394,7 @@ module obmc_part_tb;
         logic [51:0]      mask1;
         longint           token_cycle;
         bit               released;
+        bit               taken;
     } request_t;
 
     typedef struct {
@@ -407,6 +417,9 @@ module obmc_part_tb;
     int          foreign_beats;
     int          tiles_fetched;
     int          lookup_wait_cycles;
+    int          waiting_block;
+    int          takes;
+    int          take_misses;
 
     // Request chain state
     int          request_expect_next;
@@ -563,8 +576,15 @@ module obmc_part_tb;
                      quiet_block < 0 && (!stress || $urandom_range(0, 3) != 0) &&
                      (vector_trigger[vector_next] < 0 ||
                       ready_for_trigger(vector_trigger[vector_next]))) begin
-            vec_in_valid <= 1'b1;
-            vec_in_data  <= vector_beats[vector_next];
+            // The top looks window 4 up as the vector reaches its intake
+            if (vector_trigger[vector_next] >= 0 && may_take(vector_trigger[vector_next]))
+                try_take(vector_trigger[vector_next]);
+            if (vector_trigger[vector_next] >= 0 && take_holds(vector_trigger[vector_next])) begin
+                vec_in_valid <= 1'b0;
+            end else begin
+                vec_in_valid <= 1'b1;
+                vec_in_data  <= vector_beats[vector_next];
+            end
         end else begin
             vec_in_valid <= 1'b0;
         end
@@ -699,6 +719,7 @@ module obmc_part_tb;
         req_out_ready       = 1'b0;
         lookup_next         = 0;
         request_expect_next = 0;
+        waiting_block       = -1;
         message_open        = 1'b0;
         message_source      = 0;
         east_seen           = 0;
@@ -770,6 +791,8 @@ module obmc_part_tb;
         request.mask1       = '0;
         request.token_cycle = -1;
         request.released    = 1'b0;
+        request.taken       = 1'b0;
+        waiting_block       = (phase == 1) ? b : -1;
         foreach (message[k]) begin
             int          window;
             logic [63:0] wanted;
@@ -786,6 +809,26 @@ module obmc_part_tb;
             request.vectors[k] = message[k][63:0];
         end
         requests.push_back(request);
+    endtask
+
+    // A corner block other than (0, 0) names itself in a one-beat notice
+    task automatic take_notice();
+        int b;
+
+        b = named_block(message[0]);
+        checks++;
+        if (message.size() != 1 || b < 0 || block_window_count[b] != 1 ||
+            (block_row[b] == 0 && block_column[b] == 0) || message[0][63:0] != 64'd0) begin
+            fail($sformatf("notice of %0d beats for no corner block: %s", message.size(), beat_text(message[0])));
+            return;
+        end
+        if (request_expect_next < expected_request_block.size() &&
+            expected_request_block[request_expect_next] == b &&
+            expected_request_phase[request_expect_next] == 0)
+            request_expect_next++;
+        else
+            fail($sformatf("notice for block (%0d,%0d) out of turn", block_row[b], block_column[b]));
+        waiting_block = b;
     endtask
 
     function automatic void block_windows_of(input int b, ref int rows[$], ref int columns[$]);
@@ -869,7 +912,7 @@ module obmc_part_tb;
                         0:       take_request(1);
                         1:       take_request(2);
                         2:       take_release();
-                        default: fail($sformatf("request kind 3: %s", beat_text(message[0])));
+                        default: take_notice();
                     endcase
                     message.delete();
                 end
@@ -971,7 +1014,7 @@ module obmc_part_tb;
     endfunction
 
     // Looks a request up in both tables. A full table leaves everything as it was and returns 0.
-    function automatic bit look_up(input int r, input longint now);
+    function automatic bit look_up(input int r, input longint now, input bit probe = 1'b0);
         int           counts [2][SLOTS];
         int           keys [2][SLOTS];
         bit           valids [2][SLOTS];
@@ -1021,6 +1064,8 @@ module obmc_part_tb;
                             for (int s = 0; s < SLOTS; s++)
                                 if (valids[reference][s] && keys[reference][s] == key)
                                     slot = s;
+                            if (slot < 0 && probe)
+                                return 1'b0;
                             if (slot < 0) begin
                                 for (int step = 1; step <= SLOTS && slot < 0; step++) begin
                                     int candidate;
@@ -1087,6 +1132,7 @@ module obmc_part_tb;
                 item.beat[133:132] = (requests[r].phase == 2) ? 2'd3 : 2'(w);
                 item.beat[134]     = (requests[r].phase == 2);
                 item.beat[135]     = (w == windows - 1 && reference == 1);
+                item.beat[136]     = probe;
                 item.request       = r;
                 item.token_last    = item.beat[135];
                 item.not_before    = now + latency;
@@ -1095,6 +1141,64 @@ module obmc_part_tb;
         end
         return 1'b1;
     endfunction
+
+    // Lookup of the top's intake: the block's last vector waits while window 4
+    // is looked up, when the partition waits for exactly that block, every
+    // token has left and the request two before is released. Only hits count.
+    function automatic bit may_take(input int b);
+        int open;
+
+        if (block_take[b] != TAKE_NONE || waiting_block != b || lookup_next != requests.size())
+            return 1'b0;
+        open = 0;
+        foreach (requests[r]) begin
+            if (requests[r].token_cycle < 0)
+                return 1'b0;
+            if (!requests[r].released)
+                open++;
+        end
+        return open <= 1;
+    endfunction
+
+    // The vector of a taken block follows the token's last beat by a cycle
+    function automatic bit take_holds(input int b);
+        return block_take[b] == TAKE_PENDING ||
+               (block_take[b] == TAKE_SENT && cycle <= block_token_cycle[b]);
+    endfunction
+
+    task automatic try_take(input int b);
+        request_t request;
+        int       rows [$];
+        int       columns [$];
+
+        block_windows_of(b, rows, columns);
+        request.block       = b;
+        request.phase       = 2;
+        request.count       = 1;
+        request.tiles       = 0;
+        request.vectors     = '0;
+        request.vectors[0]  = field[field_index(block_frame[b], rows[$], columns[$])];
+        request.mask0       = '0;
+        request.mask1       = '0;
+        request.token_cycle = -1;
+        request.released    = 1'b0;
+        request.taken       = 1'b1;
+        requests.push_back(request);
+        if (look_up(requests.size() - 1, cycle, 1'b1)) begin
+            lookup_next    = requests.size();
+            block_take[b]  = TAKE_PENDING;
+            waiting_block  = -1;
+            takes++;
+            if (request_expect_next < expected_request_block.size() &&
+                expected_request_block[request_expect_next] == b &&
+                expected_request_phase[request_expect_next] == 2)
+                request_expect_next++;
+        end else begin
+            void'(requests.pop_back());
+            block_take[b] = TAKE_MISSED;
+            take_misses++;
+        end
+    endtask
 
     always @(posedge clk) begin
         if (rst_n && lookup_next < requests.size()) begin
@@ -1115,6 +1219,9 @@ module obmc_part_tb;
         fill_in_data       = '0;
         tiles_fetched      = 0;
         lookup_wait_cycles = 0;
+        waiting_block      = -1;
+        takes              = 0;
+        take_misses        = 0;
         foreign_beats      = 0;
         clear_tables();
     end
@@ -1138,6 +1245,8 @@ module obmc_part_tb;
             fill_owner.push_back(b);
             if (item.token_last) begin
                 requests[item.request].token_cycle = cycle + 1;
+                if (requests[item.request].taken)
+                    block_take[b] = TAKE_SENT;
                 if (requests[item.request].phase == 1)
                     block_phase1_cycle[b] = cycle + 1;
                 if (requests[item.request].phase == 2 || !block_phase2[b])
@@ -1260,6 +1369,7 @@ module obmc_part_tb;
         requests.delete();
         lookup_next         = 0;
         request_expect_next = 0;
+        waiting_block       = -1;
         message.delete();
         message_open        = 1'b0;
         fill_queue.delete();
@@ -1279,6 +1389,7 @@ module obmc_part_tb;
             block_previous_done[b] = -1;
             block_done_cycle[b]    = -1;
             block_phase1_beat[b]   = -1;
+            block_take[b]          = TAKE_NONE;
         end
     endtask
 
@@ -1401,9 +1512,45 @@ module obmc_part_tb;
                 worst = int'(latency);
         end
         check(counted > 0, "no block started on an idle partition, so latency is unmeasured");
+        report_takes();
         $display("check block latency: %0d blocks measured, largest %0d cycles, limit %0d",
                  counted, worst, LATENCY_LIMIT);
         $display("FIGURE block_latency %0d", worst);
+    endtask
+
+    // Every taken token reaches the partition ahead of its vector. A corner
+    // block other than (0, 0) that started idle with its window 4 resident is
+    // taken, and its first beat leaves within the limit from the vector.
+    task automatic report_takes();
+        int corners;
+        int corner_worst;
+
+        corners      = 0;
+        corner_worst = -1;
+        foreach (block_row[b]) begin
+            longint latency;
+
+            if (block_take[b] == TAKE_SENT) begin
+                checks++;
+                if (block_vector_cycle[b] >= 0 && block_token_cycle[b] >= block_vector_cycle[b])
+                    fail($sformatf("block (%0d,%0d): taken token at cycle %0d, not ahead of the vector at %0d",
+                                   block_row[b], block_column[b], block_token_cycle[b], block_vector_cycle[b]));
+            end
+            if (block_window_count[b] != 1 || (block_row[b] == 0 && block_column[b] == 0) ||
+                block_take[b] != TAKE_SENT || block_first_cycle[b] < 0 || block_vector_cycle[b] < 0 ||
+                !started_idle(b, block_vector_cycle[b]))
+                continue;
+            latency = block_first_cycle[b] - block_vector_cycle[b];
+            corners++;
+            checks++;
+            if (latency > LATENCY_LIMIT)
+                fail($sformatf("corner block (%0d,%0d) taken: first beat %0d cycles after its vector, limit %0d",
+                               block_row[b], block_column[b], latency, LATENCY_LIMIT));
+            if (int'(latency) > corner_worst)
+                corner_worst = int'(latency);
+        end
+        $display("check takes: %0d taken, %0d missed, %0d corner blocks taken and measured, largest %0d cycles",
+                 takes, take_misses, corners, corner_worst);
     endtask
 
     // A block whose window 4 lies outside every phase-1 window's tile area

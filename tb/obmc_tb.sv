@@ -576,7 +576,11 @@ module obmc_tb;
     // ========================================================================
 
     task automatic test_frames();
+        string next_case;
+
         run_frames(settings.frames, 32'd0);
+        if ($value$plusargs("then=%s", next_case))
+            run_next_case(next_case, settings.frames);
     endtask
 
     task automatic test_workload();
