@@ -160,12 +160,17 @@ that covers it. Bench runs are named as the sign-off command names them
      - serious
      - A block whose window 4 lies inside a phase-1 window's tile area
        sends no phase-2 request and counts from its vector. Where window 4
-       needs tiles outside the phase-1 areas that happen to be resident,
-       the count still starts at the token. That case is open.
-     - partition bench ``case=pan,test=latency,part=3,stall=0`` and the
-       edge-block runs (block_latency 18, limit 18); the open case fails
-       the partition bench's ``case=resident,test=resident`` (``make
-       bench-part-open``, 26 cycles, run 22), which stays listed
+       needs resident tiles outside the phase-1 areas, the fetch scheduler
+       looks window 4 up at the intake while the partition waits for the
+       block, and the token, marked as taken, reaches the partition ahead
+       of the vector (plan section 3.4, run 38). Corner blocks other than
+       (0, 0) send a notice so that they are taken too.
+     - partition bench ``case=pan,test=latency,part=3,stall=0``, the
+       edge-block runs and ``case=resident,test=resident`` (``make
+       bench-part-open``, 18 cycles from the vector, run 38), which check
+       corner takes too; top bench ``case=shear`` followed by
+       ``case=split`` (a reference-1 miss); the partition's assertion that
+       a taken token comes ahead of its vector
    * - C5
      - The scheduler allocates any free slot, but nothing tells the
        partition which slot holds a tile.
@@ -296,15 +301,18 @@ it. Items that stay open stand in signoff/pending with their figures.
        areas waits for a phase-2 round trip, and its first beat leaves 26
        cycles after its last vector (design review C4).
      - serious
-     - Open in release 1.0. On branch ``c4-intake-lookup`` the top looks
-       up window 4 at the intake when the owning partition waits for the
-       block, and sends the token before the vector. The benches then
-       measure 18 cycles and pass, and the Murphi models cover the take,
-       but the change has not been through layout, and the top's mutants
-       fall to 24 of 30.
+     - Fixed in the RTL after release 1.0 (run 38, the change of run 34
+       written again). The top looks up window 4 at the intake when the
+       owning partition waits for the block, and sends the token before
+       the vector. The benches measure 18 cycles from the vector, corner
+       blocks included, and the lookup-pipeline model covers the take.
+       The change has not been through layout, and the top's mutants
+       stand at 24 of 30 (the lookup's miss flag without its reset).
      - partition bench ``case=resident,test=resident`` (``make
-       bench-part-open``, fails on the release, listed; runs 22, 32 and
-       34)
+       bench-part-open``, 18 cycles, run 38) and the latency runs; top
+       bench ``case=shear`` followed by ``case=split``; lookup model
+       variants ``lookup_intake_busy_tracker`` and
+       ``lookup_intake_busy_pipe``
    * - K2
      - At the 1080p width the top measures 292 cycles a block against
        256. The 16-column bench frame hid the cause behind the merger's

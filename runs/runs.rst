@@ -58,6 +58,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 35    both         make ci, release       +0.302    0.000     +0.099    -           0      13.832 mm2
 36    both         benches, block rate    -         -         -         -           -      48,648 cells
 37    both         trunk pins, attempt 3  +0.071    0.000     +0.079    -           0      13.832 mm2
+38    both         benches, intake        -         -         -         -           -      46,816 cells
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -79,5 +80,7 @@ that the floorplan stages derive from synthesis alone. Run 32's row is the
 top's sign-off slack of the release (the partition passed in the same run),
 run 33's the lower of both levels' sign-off slacks with the trial step, and
 run 34's area the top's cells after synthesis with the intake lookup. Run
-36's area is the partition's cells after synthesis with the fill queue, and
-run 37's row the lower of both levels' sign-off slacks with the third trial.
+36's area is the partition's cells after synthesis with the fill queue,
+run 37's row the lower of both levels' sign-off slacks with the third trial,
+and run 38's area the partition's cells after synthesis with the intake
+lookup written again.
