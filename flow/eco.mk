@@ -7,7 +7,11 @@
 
 ECO_HOOKS         ?= tools/eco_hooks.tcl
 ECO_SETUP_MARGIN  ?= 0.05
-ECO_HOLD_MARGIN   ?= 0.05
+
+# The SRAM data inputs need 0.4 ns of hold at the fast corner, and the new
+# wires of the round moved them by up to 0.07 ns: at 0.05 one input of bank 2
+# missed by 0.029 ns at sign-off (run 39).
+ECO_HOLD_MARGIN   ?= 0.10
 ECO_SETTINGS      := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 .PHONY: part-eco part-eco-gate part-eco-rules part-eco-clock-report

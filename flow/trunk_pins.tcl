@@ -82,7 +82,17 @@ proc trunk_pins_clear {pins x y orient width height} {
 }
 
 proc trunk_box_free {row_y left right skip} {
-    global trunk_occupied
+    global trunk_occupied trunk_rows
+    set inside 0
+    foreach extent [expr {[dict exists $trunk_rows $row_y] ? [dict get $trunk_rows $row_y] : {}}] {
+        if {$left >= [lindex $extent 0] && $right <= [lindex $extent 1]} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
     if {![dict exists $trunk_occupied $row_y]} {
         return 1
     }
@@ -98,9 +108,13 @@ proc trunk_box_free {row_y left right skip} {
 
 # Each trunk cell with a blocked trunk pin is mirrored in place or moved
 # along its row by the fewest sites, up to max_shift. Every trunk cell is
-# then fixed, and the other cells are legalized around them.
-proc place_trunk_cells {trunk_nets {max_shift 12} {clearance 0.60}} {
-    global trunk_tracks trunk_pitch trunk_track_origin trunk_zones trunk_occupied
+# then fixed, and the other cells are legalized around them. A via needs
+# 0.60 um from a strap's edge, but the clearance is 1.10 um: the first track
+# that the clock rule allows beside a strap (1.08 um from its edge) is where
+# passing trunks run, and a pin whose only clear track was that one kept a
+# Metal3 jog at each level (run 39).
+proc place_trunk_cells {trunk_nets {max_shift 12} {clearance 1.10}} {
+    global trunk_tracks trunk_pitch trunk_track_origin trunk_zones trunk_occupied trunk_rows
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set metal4 [[[ord::get_db] getTech] findLayer Metal4]
@@ -121,9 +135,13 @@ proc place_trunk_cells {trunk_nets {max_shift 12} {clearance 0.60}} {
 
     # Rows and the cells that cannot move: macros with their halos, fixed
     # cells, and every trunk cell once it is fixed
-    set core [$block getCoreArea]
-    set core_left  [$core xMin]
-    set core_right [$core xMax]
+    # Rows are cut round the macros at the top, so a cell must stay inside
+    # one row's extent
+    set trunk_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend trunk_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
     set trunk_occupied {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -183,7 +201,6 @@ proc place_trunk_cells {trunk_nets {max_shift 12} {clearance 0.60}} {
         for {set step 0} {$step <= $max_shift && $found eq ""} {incr step} {
             foreach sign [expr {$step ? {-1 1} : {1}}] {
                 set new_x [expr {$x + $sign * $step * $site_width}]
-                if {$new_x < $core_left || $new_x + $width > $core_right} continue
                 if {![trunk_box_free $y $new_x [expr {$new_x + $width}] $name]} continue
                 foreach candidate [expr {$step ? [list $flipped $orient] : [list $flipped]}] {
                     if {[trunk_pins_clear $pins $new_x $y $candidate $width $height]} {
