@@ -86,3 +86,7 @@ top's GDS. The class counts come from scratch scripts that read the routed
 DEF, not from the rule report. Trunk cells stand FIXED in the DEF after the
 step. Still untried: keeping the tracks beside each trunk pin free of other
 trunk pins, and the partitions' clock pins on Metal4.
+
+The branch ``trunk-pins`` was not kept in the repository, so its commits
+named above cannot be checked out. Run 39 writes the step again on the main
+line from this description.

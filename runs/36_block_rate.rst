@@ -76,3 +76,9 @@ longer exposes (a tile table's holder bit and window 4's late vector), and
 gained a control survivor that only reverts the bank priority. The narrow
 pan's rise comes from the burst spacing and was not traced. Not run: the
 layout of either level, gate-level simulation, equivalence and power.
+
+The branch ``block-rate-fill-queue`` was not kept in the repository, so
+commit b9f185c cannot be checked out, and the figures above are all that
+remain of the attempt. It was not written again: it leaves the goal unmet,
+costs a top mutant (24 of 30) and 1,036 partition registers, and makes the
+narrow pan slower.

@@ -76,3 +76,7 @@ exception of the table::
 Not run: the top's whole sign-off run, the top's GDS, the strict antenna deck and
 flat timing on the new layouts. The attempt is not in release 1.0, and both
 rule items stay listed with their release figures and the attempt's.
+
+The branch ``trunk-pins`` was not kept in the repository, so commits
+e8c2a6e and 1489ee0 cannot be checked out. Run 39 writes attempts 2 and 3
+again on the main line from runs 33 and 37 and takes them into the flow.
