@@ -66,7 +66,7 @@
       "+case=collide +test=frames +part=2 +full",
       "+case=collide +test=frames +part=0 +stress",
       "+case=twoframes +test=frames +part=3",
-      "+case=shear +test=frames +part=2 +pace=sweep",
+      "+case=shear +test=frames +part=2 +pace=sweep +then=split",
       "+case=burst +test=frames +part=0 +stress",
       "+case=still +test=registers +part=3",
       "+case=still +test=clk_reset +part=1",

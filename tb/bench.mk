@@ -50,7 +50,7 @@ PART_RUNS := \
     "+case=collide +test=frames +part=2 +full" \
     "+case=collide +test=frames +part=0 +stress" \
     "+case=twoframes +test=frames +part=3" \
-    "+case=shear +test=frames +part=2 +pace=sweep" \
+    "+case=shear +test=frames +part=2 +pace=sweep +then=split" \
     "+case=burst +test=frames +part=0 +stress" \
     "+case=still +test=registers +part=3" \
     "+case=still +test=clk_reset +part=1" \

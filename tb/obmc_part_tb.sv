@@ -432,6 +432,70 @@ module obmc_part_tb;
     int          releases_seen;
 
     // ========================================================================
+    // Case loading
+    // ========================================================================
+
+    // Case files, memory image, pacing and stalls of one case
+    task automatic read_case(input string name);
+        hex_word_t words [$];
+        longint    addresses [$];
+        int        sweep_count;
+
+        case_dir = {case_root, "/", name};
+        load_case();
+        void'(read_hex({case_dir, "/memory.hex"}, words, addresses));
+        foreach (words[k])
+            memory[addresses[k]] = words[k];
+        pixel_stall  = settings.pixel_stall;
+        fill_latency = settings.max_latency;
+        void'($value$plusargs("stall=%d", pixel_stall));
+        void'($value$plusargs("latency=%d", fill_latency));
+
+        sweep_count = 0;
+        foreach (block_row[b]) begin
+            if (block_window_count[b] > 2) begin
+                block_sweep_beat[b] = (sweep_count / SWEEP_CYCLES) % (block_window_count[b] - 2);
+                block_sweep[b]      = SWEEP_FIRST + sweep_count % SWEEP_CYCLES;
+                sweep_count++;
+            end
+            if (pace_mode == "all")
+                block_paced[b] = 1'b1;
+            else if (pace_mode == "first" || pace_mode == "sweep")
+                block_paced[b] = (b % blocks_per_frame() == 0);
+        end
+    endtask
+
+    task automatic clear_case();
+        field.delete();
+        block_row.delete();
+        block_column.delete();
+        block_window_count.delete();
+        block_phase2.delete();
+        block_frame.delete();
+        block_start.delete();
+        block_vector_cycle.delete();
+        block_phase1_cycle.delete();
+        block_token_cycle.delete();
+        block_first_cycle.delete();
+        block_previous_done.delete();
+        block_done_cycle.delete();
+        block_phase1_beat.delete();
+        block_take.delete();
+        block_sweep.delete();
+        block_sweep_beat.delete();
+        block_paced.delete();
+        vector_beats.delete();
+        vector_trigger.delete();
+        vector_passed.delete();
+        merged.delete();
+        merged_block.delete();
+        west_beats.delete();
+        expected_request_block.delete();
+        expected_request_phase.delete();
+        memory.delete();
+    endtask
+
+    // ========================================================================
     // Cycle count and reset assertions
     // ========================================================================
 
@@ -1485,6 +1549,9 @@ module obmc_part_tb;
         return 1'b1;
     endfunction
 
+    // Figure name of the latency report, with the name of a chained case
+    string latency_figure = "block_latency";
+
     // Latency of blocks that started on an idle partition with pix_out free
     task automatic report_latency();
         int worst;
@@ -1515,7 +1582,7 @@ module obmc_part_tb;
         report_takes();
         $display("check block latency: %0d blocks measured, largest %0d cycles, limit %0d",
                  counted, worst, LATENCY_LIMIT);
-        $display("FIGURE block_latency %0d", worst);
+        $display("FIGURE %s %0d", latency_figure, worst);
     endtask
 
     // Every taken token reaches the partition ahead of its vector. A corner
@@ -1663,6 +1730,8 @@ module obmc_part_tb;
     endtask
 
     task automatic test_frames();
+        string next_case;
+
         if (!last_of_chain) begin
             pass_east_idle();
             make_east_messages(stress ? 120 : 30);
@@ -1671,6 +1740,27 @@ module obmc_part_tb;
         final_checks();
         expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), "BLOCKS after the case");
         expect_register(part + 1, PART_STATUS, 32'd0, "STATUS after the case");
+        if ($value$plusargs("then=%s", next_case)) begin
+            report_latency();
+            run_next_case(next_case);
+        end
+    endtask
+
+    // Another case on the idle partition, with no reset between. Its frame
+    // header brings the new geometry.
+    task automatic run_next_case(input string name);
+        restart_stream();
+        clear_case();
+        read_case(name);
+        latency_figure = {"block_latency_", name};
+        $display("run: case %s follows, VW %0d, VH %0d, %0d frame(s)",
+                 name, settings.vw, settings.vh, settings.frames);
+        if (!last_of_chain)
+            make_east_messages(stress ? 120 : 30);
+        run_stream();
+        final_checks();
+        expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), {"BLOCKS after case ", name});
+        expect_register(part + 1, PART_STATUS, 32'd0, {"STATUS after case ", name});
     endtask
 
     task automatic test_registers();
@@ -1866,10 +1956,6 @@ module obmc_part_tb;
     // ========================================================================
 
     initial begin
-        hex_word_t words [$];
-        longint    addresses [$];
-        int        sweep_count;
-
         errors = 0;
         checks = 0;
         if (!$value$plusargs("case=%s", case_name))
@@ -1882,35 +1968,15 @@ module obmc_part_tb;
             part = 3;
         if (!$value$plusargs("pace=%s", pace_mode))
             pace_mode = (test_name == "latency" || test_name == "resident") ? "all" : "first";
-        case_dir      = {case_root, "/", case_name};
         part_id       = 2'(part);
         last_of_chain = (part >= 2);
         stress        = $test$plusargs("stress");
         table_full    = $test$plusargs("full");
 
-        load_case();
-        void'(read_hex({case_dir, "/memory.hex"}, words, addresses));
-        foreach (words[k])
-            memory[addresses[k]] = words[k];
-        pixel_stall  = settings.pixel_stall;
-        fill_latency = settings.max_latency;
-        fill_gap     = stress ? 1 : 0;
-        void'($value$plusargs("stall=%d", pixel_stall));
-        void'($value$plusargs("latency=%d", fill_latency));
+        read_case(case_name);
+        fill_gap = stress ? 1 : 0;
         if (!$value$plusargs("foreign=%d", foreign_rate))
             foreign_rate = 8;
-        sweep_count = 0;
-        foreach (block_row[b]) begin
-            if (block_window_count[b] > 2) begin
-                block_sweep_beat[b] = (sweep_count / SWEEP_CYCLES) % (block_window_count[b] - 2);
-                block_sweep[b]      = SWEEP_FIRST + sweep_count % SWEEP_CYCLES;
-                sweep_count++;
-            end
-            if (pace_mode == "all")
-                block_paced[b] = 1'b1;
-            else if (pace_mode == "first" || pace_mode == "sweep")
-                block_paced[b] = (b % blocks_per_frame() == 0);
-        end
         $display("run: case %s, test %s, partition %0d, VW %0d, VH %0d, %0d frame(s), clk %0.3f ns, pacing %s",
                  case_name, test_name, part, settings.vw, settings.vh, settings.frames,
                  clk_period_ns, pace_mode);
