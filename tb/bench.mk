@@ -129,3 +129,21 @@ bench-units:
 	grep -E "^S4 events|^third request" $(UNIT_DIR)/fetch_table.log; \
 	grep -qx "LOOKUP PASS" $(UNIT_DIR)/fetch_table.log || { tail -20 $(UNIT_DIR)/fetch_table.log; exit 1; }
 	@echo "bench-units: lookup pipeline scenarios passed"
+
+# ============================================================================
+# Proofs of two flags without their reset
+# ============================================================================
+# Mutants 18 of the partition and 12 of the top leave a flag out of the
+# reset. Each proof checks that a copy of the flag with no reset equals it
+# wherever the logic reads it, so that neither mutant can change an output.
+FORMAL_DIR    := $(BENCH_DIR)/formal
+FORMAL_PROOFS := readpath_flag fetch_flag
+
+.PHONY: bench-formal
+bench-formal:
+	@mkdir -p $(FORMAL_DIR)
+	@for proof in $(FORMAL_PROOFS); do \
+	    sby -f -d $(FORMAL_DIR)/$$proof tb/formal/$$proof.sby > $(FORMAL_DIR)/$$proof.log 2>&1 \
+	        || { tail -20 $(FORMAL_DIR)/$$proof.log; exit 1; }; \
+	    grep -h "summary: successful proof" $(FORMAL_DIR)/$$proof.log | sed "s/^.*summary: /$$proof: /"; \
+	done
