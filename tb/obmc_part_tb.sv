@@ -1752,6 +1752,12 @@ module obmc_part_tb;
         restart_stream();
         clear_case();
         read_case(name);
+        tiles_fetched      = 0;
+        lookup_wait_cycles = 0;
+        takes              = 0;
+        take_misses        = 0;
+        foreign_beats      = 0;
+        fill_passed_count  = 0;
         latency_figure = {"block_latency_", name};
         $display("run: case %s follows, VW %0d, VH %0d, %0d frame(s)",
                  name, settings.vw, settings.vh, settings.frames);
