@@ -307,7 +307,8 @@ it. Items that stay open stand in signoff/pending with their figures.
        the vector. The benches measure 18 cycles from the vector, corner
        blocks included, and the lookup-pipeline model covers the take.
        The change has not been through layout, and the top's mutants
-       stand at 24 of 30 (the lookup's miss flag without its reset).
+       stand at 24 of 30 (the lookup's miss flag without its reset, which
+       no test at the ports can reach, item K6).
      - partition bench ``case=resident,test=resident`` (``make
        bench-part-open``, 18 cycles, run 38) and the latency runs; top
        bench ``case=shear`` followed by ``case=split``; lookup model
@@ -360,12 +361,15 @@ it. Items that stay open stand in signoff/pending with their figures.
      - rule reports of both routed levels (runs 23, 28 and 32); the
        trials of runs 29, 33 and 37
    * - K6
-     - Five top mutants survive (25 of 30 against 26).
+     - Six top mutants survive (24 of 30 against 26).
      - minor
      - Each survivor was traced through the RTL, and none can change a
-       port. No test was added. The command proves 2 further mutants
-       equivalent.
-     - the command's mutants check (runs 22 and 32)
+       port. No test was added. The sixth, the intake lookup's miss flag
+       without its reset, is read only during a lookup and is loaded with
+       0 at the first clock edge after reset, before a lookup can start.
+       The command proves 2 further mutants equivalent.
+     - the command's mutants check (runs 22, 32, 38 and 41); ``make
+       bench-formal`` for the sixth
    * - K7
      - The command and the kit's antenna deck do not judge nets across the
        partition's edge.

@@ -922,8 +922,11 @@ fills the tables, row 1 still catches up from it, and the last row's blocks
 have only two windows, so none of them counts. The same measure on a pan 16
 blocks wide prints ``FIGURE block_cycles_narrow``. The partition bench
 prints ``FIGURE block_latency`` in every run and ``FIGURE block_cycles`` in
-its own sustained workload. Frame geometry is programmable down to 8 x 2
-blocks, so that the other bench runs stay short.
+its own sustained workload. A frames run of either bench can take a second
+case after the first without a reset (``+then=CASE``), so that a test can
+join one of the twelve runs, and the partition bench then prints that
+case's latency as ``FIGURE block_latency_CASE``. Frame geometry is
+programmable down to 8 x 2 blocks, so that the other bench runs stay short.
 
 The project's own scripts cover what the sign-off command leaves out: the
 rule report, the floorplan and scan target check, utilization, a scan shift
