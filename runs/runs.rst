@@ -59,6 +59,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 36    both         benches, block rate    -         -         -         -           -      48,648 cells
 37    both         trunk pins, attempt 3  +0.071    0.000     +0.079    -           0      13.832 mm2
 38    both         benches, intake        -         -         -         -           -      46,816 cells
+41    both         benches, mutants       -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
