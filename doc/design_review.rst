@@ -319,13 +319,13 @@ it. Items that stay open stand in signoff/pending with their figures.
        256. The 16-column bench frame hid the cause behind the merger's
        order (314 cycles).
      - serious
-     - Open in release 1.0. Partition 3's lanes wait for filtered rows
-       while fill writes hold the bank pair, and partitions 0 to 2 follow
-       its row of 61 blocks. On branch ``block-rate-fill-queue`` the reads
-       go ahead of queued fill writes and bursts are spaced, which gives
-       271 cycles. The merger's order bounds every partition at 258 cycles
-       (15,488 lane cycles over 60 blocks), so 256 needs another block
-       order than the specified one.
+     - Open. Partition 3's lanes wait for filtered rows while fill writes
+       hold the bank pair, and partitions 0 to 2 follow its row of 61
+       blocks. Reads ahead of queued fill writes, with bursts spaced, gave
+       271 cycles in a trial whose code was not kept (run 36). The
+       merger's order bounds every partition at 258 cycles (15,488 lane
+       cycles over 60 blocks), so 256 needs another block order than the
+       specified one.
      - top bench ``case=wide,test=workload`` (runs 22, 32 and 36)
    * - K3
      - Flat clock skew of 0.741 ns at the slow corner, from a partition
@@ -347,19 +347,19 @@ it. Items that stay open stand in signoff/pending with their figures.
        and Metal3 on clock nets held to Metal4 and Metal5 (59 in the
        partition, 356 at the top).
      - moderate
-     - Open. Most jogs lie where every Metal4 track over a trunk pin is
-       under a supply strap. Moving trunk cells clear of the straps removed
-       the partition's 59, but raised its clock skew to 0.684 ns and cost
-       the top 0.093 ns of setup (run 29). Mirroring or shifting them by
-       the fewest sites after the tree's repair left 4 and 94 exceptions
-       with the skew unchanged, but setup margins of about 0.05 ns at both
-       levels (run 33). Global routes held to the track grid, trunks routed
-       again with their vias inside the pins and the partition's clock pins
-       on Metal4 then left 1 exception at each level, and the partition's
-       whole sign-off run passed at +0.081 ns of setup (run 37, branch
-       ``trunk-pins``). None is in release 1.0.
-     - rule reports of both routed levels (runs 23, 28 and 32); the
-       trials of runs 29, 33 and 37
+     - Fixed in the flow after release 1.0 (runs 39 and 40). Most jogs lay
+       where every Metal4 track over a trunk pin was under a supply strap,
+       and the rest where another clock wire held the track. Trunk cells
+       are mirrored or moved by the fewest sites to a place with a clear
+       Metal4 track over each trunk pin, kept off the first clock track
+       beside a strap, and fixed. Global routes stay on the track grid,
+       trunks that still jog are routed again with their vias inside the
+       pins, and the partition's clock pins are on Metal4. Earlier trials
+       with a part of this removed the partition's 59 at a skew of
+       0.684 ns (run 29), or left 4 and 94 (run 33) and then 1 and 1
+       (run 37).
+     - rule reports of both routed levels (runs 23, 28, 32 and 40); the
+       trials of runs 29, 33, 37 and 39
    * - K6
      - Six top mutants survive (24 of 30 against 26).
      - minor

@@ -59,6 +59,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 36    both         benches, block rate    -         -         -         -           -      48,648 cells
 37    both         trunk pins, attempt 3  +0.071    0.000     +0.079    -           0      13.832 mm2
 38    both         benches, intake        -         -         -         -           -      46,816 cells
+39    both         clock-layer fix        +0.081    0.000     +0.062    -           0      13.832 mm2
 41    both         benches, mutants       -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
