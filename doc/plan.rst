@@ -763,8 +763,9 @@ owner (design review O4).
 ~~~~~~~~~~~~~~
 
 Each attempt is synthesized at both levels, and its outline is derived by
-the floorplan stages' own rules. The attempts' RTL stays off the main line,
-in the branch ``outline-attempts``. Placed cells are the floorplan's
+the floorplan stages' own rules. The attempts' RTL stood off the main
+line, in a branch that was not kept in the repository, so only the run
+records remain of it. Placed cells are the floorplan's
 figures: flops as scan flops, and padded cells with their padding. The
 attempts are listed in the following table.
 

@@ -45,3 +45,7 @@ partition and five to ten times at the top (96 s and 764 s against 20 s
 and 70 to 155 s), since its latch model wakes on every edge of each latch's
 gate and data. Gate-level simulation, mutants, layout timing and the
 two-pulse array test were not run.
+
+The branch ``outline-attempts`` was not kept in the repository, so the
+commits named in runs 24 to 26 cannot be checked out, and these records are
+what remains of the three attempts.

@@ -60,3 +60,7 @@ The fix is not taken into the flow: the skew margin of the partition
 misses of timing targets. Both rule-report items stay listed with their
 cause. Putting the partitions' clock pins on Metal4, and keeping Metal4
 straps away from the columns of trunk buffers, were not tried.
+
+The branch ``clock-pins`` was not kept in the repository, and its commits
+cannot be checked out. Runs 39 and 40 take a later form of the fix into the
+flow.

@@ -63,3 +63,7 @@ spends one more cycle at the intake, which did not change the block count.
 Not run: the layout of either level with the change, timing, and the whole
 sign-off runs. The fix stays on its branch until a release that carries it
 through layout.
+
+The branch ``c4-intake-lookup`` was not kept in the repository, so commit
+7a8c969 cannot be checked out. Run 38 writes the change again on the main
+line from this record, and run 40 carries it through layout and sign-off.
