@@ -306,8 +306,8 @@ it. Items that stay open stand in signoff/pending with their figures.
        owning partition waits for the block, and sends the token before
        the vector. The benches measure 18 cycles from the vector, corner
        blocks included, and the lookup-pipeline model covers the take.
-       The change has not been through layout, and the top's mutants
-       stand at 24 of 30 (the lookup's miss flag without its reset, which
+       Both levels signed off with it in run 40 (partition PASS, top OPEN
+       on its listed items), and the top's mutants stand at 24 of 30 (the lookup's miss flag without its reset, which
        no test at the ports can reach, item K6).
      - partition bench ``case=resident,test=resident`` (``make
        bench-part-open``, 18 cycles, run 38) and the latency runs; top
@@ -368,7 +368,7 @@ it. Items that stay open stand in signoff/pending with their figures.
        without its reset, is read only during a lookup and is loaded with
        0 at the first clock edge after reset, before a lookup can start.
        The command proves 2 further mutants equivalent.
-     - the command's mutants check (runs 22, 32, 38 and 41); ``make
+     - the command's mutants check (runs 22, 32, 38, 40 and 41); ``make
        bench-formal`` for the sixth
    * - K7
      - The command and the kit's antenna deck do not judge nets across the
@@ -384,12 +384,15 @@ it. Items that stay open stand in signoff/pending with their figures.
      - It ran in a clean checkout (run 23), where the top's whole run was
        killed for memory and repeated on the same layout. The target now
        overlaps its phases, and ran whole in one command on the release
-       commit in 2 h 12 min.
-     - runs 23 and 32
+       commit in 2 h 12 min, and again after the intake lookup and the
+       clock-layer fix (run 40).
+     - runs 23, 32 and 40
    * - K9
      - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
      - minor
-     - With the row buffers at the strip's north end it is 59.2%; the
-       outline revision (section 2) did not change the floorplan.
-     - floorplan check (run 28)
+     - With the row buffers at the strip's north end it was 59.2% (run
+       28). With the intake lookup's cells the outline grew by 10.56 um in
+       width and the top is at 58.8% (run 40), listed as open with its
+       cause not traced.
+     - floorplan check (runs 28 and 40)
 

@@ -11,11 +11,12 @@ Seaspray-OBMC Integration Notes
 
 Seaspray-OBMC is the overlapped block motion compensation unit of a 1080p
 frame-rate converter in IHP SG13G2. It is delivered as one hard macro,
-``obmc``, of 4,573.92 x 3,024.00 um (13.832 mm2), which runs at 155 MHz.
+``obmc``, of 4,584.48 x 3,024.00 um (13.863 mm2), which runs at 155 MHz.
 The macro holds its own logic, two SRAM row buffers and four copies of the
-hardened partition ``obmc_part`` (1,756.80 x 1,481.76 um, four SRAMs each)
+hardened partition ``obmc_part`` (1,747.20 x 1,481.76 um, four SRAMs each)
 in a 2 x 2 grid. All 18 SRAMs are RM_IHPSG13_1P_256x64_c2_bm_bist. The
-views described here are those of run 32, the sign-off of release 1.0.
+views described here are those of run 40, the sign-off of both levels
+with the intake lookup and the clock-layer fix.
 
 Vectors and AXI enter on the west edge and pixels leave on the east edge.
 The clocks, resets, register ring and scan ports enter on the south edge
@@ -124,7 +125,7 @@ SPEF           header, design name, net count, equal count      resistances and 
 SDC            the modes that read each file                    the commands, which the sign-off run reads
 =============  ===============================================  ====================================================
 
-The run 32 manifest reads back 22 of the 26 views, with the four
+The run 40 manifest reads back 22 of the 26 views, with the four
 constraint files named but not read.
 
 4 Pins
@@ -224,14 +225,14 @@ following table for balancing against the clock generator. The earliest
 and latest arrivals are the clock tree paths of the top's timing views for
 an ideal edge at the port, without derates, and include the partitions'
 own trees. The port registers' figure is the mean arrival at the registers
-of the macro's ports from the run 32 sign-off run, with the 1.05 late
+of the macro's ports from the run 40 sign-off run, with the 1.05 late
 derate.
 
 .. include:: handoff/clocks.rst
 
-Flat timing of run 32, with a ``sg13g2_buf_2`` driving ``clk`` and the late
-derate, puts the core domain's sinks between 2.688 and 3.309 ns at the slow
-corner and between 1.219 and 1.505 ns at the fast corner, with partition
+Flat timing of run 40, with a ``sg13g2_buf_2`` driving ``clk`` and the late
+derate, puts the core domain's sinks between 2.830 and 3.281 ns at the slow
+corner and between 1.267 and 1.483 ns at the fast corner, with partition
 0's SRAM clock pins earliest.
 
 6 Resets
@@ -278,7 +279,7 @@ TopMetal2, either by continuing each strap beyond the west and east edges
 at its own centre and width or by laying its own TopMetal2 straps over
 them. TopMetal1 and TopMetal2 are otherwise blocked over the whole
 outline. The static IR drop
-inside the macro is 0.072% on VDD and 0.085% on VSS (run 32), against
+inside the macro is 0.072% on VDD and 0.072% on VSS (run 40), against
 1.5% allowed to the top and 1.5% to each partition.
 
 8 Reserved Metal5 tracks
@@ -308,7 +309,10 @@ beside each track that it uses.
 
 Every flop of both levels is on one of ten chains, with one chain for each
 clock domain of each level. The chains are listed in the following table,
-from the scan flush of run 32. No chain inverts its data.
+from the scan flush of run 32. No chain inverts its data. The intake
+lookup added 261 flops to the top's chains since then (18,051 flops on 10
+chains at run 40's floorplan check), and run 40's own scan flush had not
+ended when these notes were written.
 
 =====  ========  =======  ======  ===============================
 Chain  Clock     Level    Flops   Ports
@@ -359,15 +363,14 @@ judged layout. Its results are listed in the following table.
 =======================  ===================================  ===================================
 Rule                     Top                                  Partition
 =======================  ===================================  ===================================
-1 padding                0 exceptions, 26,140 padded cells    0 exceptions, 23,199 padded cells
+1 padding                0 exceptions, 27,762 padded cells    0 exceptions, 22,766 padded cells
 2 reserved tracks        0 exceptions, 1,801 tracks           0 exceptions, 883 tracks
-3 clock layers           411 exceptions, 1,587 clock nets     59 exceptions, 666 clock nets
+3 clock layers           0 exceptions, 1,578 clock nets       0 exceptions, 745 clock nets
 =======================  ===================================  ===================================
 
-Every clock-layer exception is a pin-access jog of up to 2.4 um on Metal2
-or Metal3 where the router enters the pin of a clock net that is otherwise
-held to Metal4 and above, mostly where every Metal4 track over the pin lies
-under a supply strap. Both counts are open items.
+Clock nets above the last buffer level are held to Metal4 and above. The
+partition's ``clk`` and ``ring_clk`` pins are on Metal4, so the chip's
+trunk can enter them on that layer.
 
 11 Open items
 =============
@@ -377,14 +380,12 @@ The items that stand open at hand-off are listed in the following table.
 ===========================  ===========================================  ===============  ======
 Item                         Figure                                       Limit            Run
 ===========================  ===========================================  ===============  ======
-Top outline                  13.832 mm2 (4,573.92 x 3,024.00 um); best    7 mm2            run 32
+Top outline                  13.863 mm2 (4,584.48 x 3,024.00 um); best    7 mm2            run 40
                              revision attempt 11.538 mm2 (run 25)
-Partition outline            2.603 mm2 (1,756.80 x 1,481.76 um)           1.434 mm2 plan   run 32
-Block rate                   292 cycles a block at the 1080p width        256              run 32
-Latency, resident window 4   26 cycles from the last vector               18               run 32
-Mutants caught               25 of 30                                     26               run 32
-Clock layers, top            411 pin-access jogs                          0                run 32
-Clock layers, partition      59 pin-access jogs                           0                run 32
+Partition outline            2.589 mm2 (1,747.20 x 1,481.76 um)           1.434 mm2 plan   run 40
+Top utilization, placed      58.8%                                        62% +/- 3        run 40
+Block rate                   292 cycles a block at the 1080p width        256              run 40
+Mutants caught               24 of 30                                     26               run 40
 ===========================  ===========================================  ===============  ======
 
 The sign-off command does not judge antennas across the partition's edge,
