@@ -60,6 +60,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 37    both         trunk pins, attempt 3  +0.071    0.000     +0.079    -           0      13.832 mm2
 38    both         benches, intake        -         -         -         -           -      46,816 cells
 39    both         clock-layer fix        +0.081    0.000     +0.062    -           0      13.832 mm2
+40    both         make signoff           +0.059    0.000     +0.018    -           0      13.863 mm2
 41    both         benches, mutants       -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
@@ -84,5 +85,6 @@ run 33's the lower of both levels' sign-off slacks with the trial step, and
 run 34's area the top's cells after synthesis with the intake lookup. Run
 36's area is the partition's cells after synthesis with the fill queue,
 run 37's row the lower of both levels' sign-off slacks with the third trial,
-and run 38's area the partition's cells after synthesis with the intake
-lookup written again.
+run 38's area the partition's cells after synthesis with the intake
+lookup written again, and the rows of runs 39 and 40 the lower of both
+levels' sign-off slacks.
