@@ -14,10 +14,11 @@ partition `obmc_part`, with 18 SRAM macros of 256 x 64.
 ## Results
 
 The targets and the measured results are listed in the following table.
-Every figure comes from `make signoff` in a clean checkout of commit
-382e930 (run 40, [runs/40_make_signoff.rst](runs/40_make_signoff.rst)),
-which built both levels from synthesis and ran the sign-off command whole
-on each and then the own checks, in one command. Timing is at the slow
+Every figure but the last two rows comes from `make signoff` in a clean
+checkout of commit 382e930 (run 40,
+[runs/40_make_signoff.rst](runs/40_make_signoff.rst)), which built both
+levels from synthesis and ran the sign-off command whole on each and then
+the own checks, in one command. Timing is at the slow
 corner (setup) and the fast corner (hold), with 5% OCV and 0.2 ns setup
 uncertainty.
 
@@ -48,11 +49,12 @@ uncertainty.
 | Scan | every flop on a chain, flushed | 2 chains a partition, 10 at the top, all flushed without a mismatch (on run 40's layouts, in a second checkout) |
 
 The partition's hold slack of 0.018 ns is at an SRAM data input at the fast
-corner. The equivalence, reset and scan rows come from the own checks run
-in a second clean checkout whose routed DEF files equal run 40's byte for
-byte, since run 40's own were still queued behind the top's density deck. Run 41 added tests after this run (commits 5eac90c to cbffe04): the
-partition catches 29 of 30 mutants with them, and the command was not run
-whole again.
+corner. The equivalence and scan rows, and the reset simulation, come from
+the own checks run in a second clean checkout whose routed DEF files equal
+run 40's byte for byte, since run 40's own were still queued behind the
+top's density deck. Run 41 added tests after this run (commits 5eac90c to
+cbffe04): the partition catches 29 of 30 mutants with them, and the
+command was not run whole again.
 
 ## Release 1.0 and what followed
 
@@ -62,7 +64,7 @@ README gives that run's figures. The tag `v1.0` and the branches that held
 later trials were not kept in the repository. Under the release bars the
 partition passed and the top failed on its listed mutants and goals.
 
-Three changes followed, all on the main line and all in run 40:
+Three changes followed on the main line, the first two in run 40:
 
 - The intake lookup of window 4 (design review C4, run 38): the top takes
   window 4 at the intake when the owning partition waits for the block,
@@ -74,8 +76,8 @@ Three changes followed, all on the main line and all in run 40:
 - Tests for two mutant survivors and proofs of two flags without a reset
   (run 41, after run 40).
 
-`make release` has not been run since release 1.0. The top would fail its
-bars on the same listed mutants and goals.
+`make release` has not been run since release 1.0. Its bars accept no
+listed item, so the top cannot pass them with its open mutants and goals.
 
 ## Open items
 
