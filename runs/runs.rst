@@ -62,6 +62,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 39    both         clock-layer fix        +0.081    0.000     +0.062    -           0      13.832 mm2
 40    both         make signoff           +0.059    0.000     +0.018    -           0      13.863 mm2
 41    both         benches, mutants       -         -         -         -           -      -
+42    both         make ci                +0.195    0.000     +0.088    -           0      13.863 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
