@@ -11,12 +11,12 @@ with an empty build folder. The commit carries the intake lookup (run 38)
 and the clock-layer fix (run 39). The target built both levels from
 synthesis to GDS, ran the sign-off command (version 1.6d) whole on the
 partition and then on the top, both with ``--record``, and the own checks,
-in more than 3 h 35 min (its own checks had not ended when this record
-was written). Clean checkouts ran ``.ci/run`` beside it, which lengthened the top's run:
-one from 16:45, stopped after its top floorplan check failed on the
-utilization that this run found too, and one from 17:40 on commit d3bfef5,
-which lists that miss. The phases overlapped as the following
-table states.
+in 3:55:29 (12.3 GB at most in one process). It ended with exit status 2,
+whose only failure was the top's floorplan check. Clean checkouts ran
+``.ci/run`` beside it, which lengthened the top's run: one from 16:45,
+stopped after its top floorplan check failed on the utilization that this
+run found too, and one from 17:40 on commit d3bfef5, which lists that miss
+(run 42). The phases overlapped as the following table states.
 
 ================================================  ==========  ==========
 Step                                              Start       End
@@ -27,7 +27,7 @@ Partition strict antenna deck, one thread         14:52       15:29
 Top, synthesis to GDS                             14:52:29    15:36:08
 Top sign-off run                                  15:41       17:32:18
 Top strict antenna deck, one thread               15:41       17:24
-Own checks                                        17:32:18    (running)
+Own checks                                        17:32:18    18:30:15
 ================================================  ==========  ==========
 
 The verdicts were::
@@ -85,25 +85,27 @@ Flat timing, setup and hold (func)            +0.059 ns, +0.018 ns              
 Flat timing, setup and hold (shift)           +0.314 ns, +0.018 ns                       run 40
 Flat insertion and skew, slow corner          3.281 ns, 0.451 ns                         run 40
 Strict antenna deck, both levels              no marker over 220                         run 40
-Density, partition                            pass                                       run 40
-Equivalence, both levels                      synthesized and routed proved              second
-Reset X simulation, both levels               pass                                       second
-Scan flush                                    2 and 10 chains, no mismatch               second
-Open latency case (``make bench-part-open``)  18 cycles                                  second
+Density, both levels                          pass                                       run 40
+Equivalence, both levels                      synthesized and routed proved              run 40
+Reset X simulation, both levels               pass                                       run 40
+Scan flush                                    2 and 10 chains, no mismatch               run 40
+Open latency case (``make bench-part-open``)  18 cycles                                  run 40
 ============================================  =========================================  ======
 
-The rows marked second ran in a second clean checkout (commit cbffe04,
-which adds only benches, proofs and documents to 382e930), whose routed DEF files of
-both levels equal run 40's byte for byte. Run 40's own copies of them, the
-top's density deck, the script checks and the bad-input checks were still
-running when this record was written, so their results are not in it, and
-the target's exit status was not read. The floorplan check's failure makes
-the target fail in any case. The top's utilization has been listed since.
+The script checks and the bad-input checks, each of which must see its
+script fail on a bad input, passed too. The floorplan check's failure on
+the top's utilization is the target's only failure, and the utilization
+has been listed since.
 
 The sign-off command's antenna check passed both levels, as in release
 1.0, and its closing notes at version 1.6d still state that it does not
 see nets across the partition's edge, so the tool item stays listed. The
 strict copy of the kit's deck found no gate over 220 on either level.
 
-Not run: ``make release`` and ``make handoff`` on this build, ``make
-model``, and the tests of run 41, which came after this run.
+``make integration-tables`` then ran on this build: ``make handoff`` built
+all 26 views and read 22 back against the sums in the sign-off reports,
+without a failure, and the hand-off tables of the integration notes come
+from it.
+
+Not run: ``make release``, ``make model``, and the tests of run 41, which
+came after this run.

@@ -14,8 +14,8 @@ partition `obmc_part`, with 18 SRAM macros of 256 x 64.
 ## Results
 
 The targets and the measured results are listed in the following table.
-Every figure but the last two rows comes from `make signoff` in a clean
-checkout of commit 382e930 (run 40,
+Every figure comes from `make signoff` in a clean checkout of commit
+382e930 (run 40,
 [runs/40_make_signoff.rst](runs/40_make_signoff.rst)), which built both
 levels from synthesis and ran the sign-off command whole on each and then
 the own checks, in one command. Timing is at the slow
@@ -46,13 +46,10 @@ uncertainty.
 | Coverage | 90% of lines and branches | partition 100.0% / 99.64%, top 99.91% / 99.61% |
 | Mutants | 26 of 30, 14 of 20 control | partition 28 / 18, top 24 / 15 (2 more proved equivalent); partition 29 / 18 with the tests of run 41 |
 | Equivalence | proved | both levels: synthesized against RTL, routed against synthesized |
-| Scan | every flop on a chain, flushed | 2 chains a partition, 10 at the top, all flushed without a mismatch (on run 40's layouts, in a second checkout) |
+| Scan | every flop on a chain, flushed | 2 chains a partition, 10 at the top, all flushed without a mismatch |
 
 The partition's hold slack of 0.018 ns is at an SRAM data input at the fast
-corner. The equivalence and scan rows, and the reset simulation, come from
-the own checks run in a second clean checkout whose routed DEF files equal
-run 40's byte for byte, since run 40's own were still queued behind the
-top's density deck. Run 41 added tests after this run (commits 5eac90c to
+corner. Run 41 added tests after this run (commits 5eac90c to
 cbffe04): the partition catches 29 of 30 mutants with them, and the
 command was not run whole again.
 
@@ -83,9 +80,8 @@ listed item, so the top cannot pass them with its open mutants and goals.
 
 Each open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. In run 40 the own floorplan check failed on the top's
-utilization, which has been listed since, and the own checks behind the
-top's density deck had not ended when this README was written (see the
-run record).
+utilization, which has been listed since, and every other own check
+passed.
 
 - The outline: 13.863 mm2 against 7 mm2. Three revision attempts of plan
   section 5.3 missed it too (runs 24 to 26): with every store a latch array
