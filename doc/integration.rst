@@ -309,27 +309,24 @@ beside each track that it uses.
 
 Every flop of both levels is on one of ten chains, with one chain for each
 clock domain of each level. The chains are listed in the following table,
-from the scan flush of run 32. No chain inverts its data. The intake
-lookup added 261 flops to the top's chains since then (18,051 flops on 10
-chains at run 40's floorplan check), and run 40's own scan flush had not
-ended when these notes were written.
+from the scan flush of run 40. No chain inverts its data.
 
 =====  ========  =======  ======  ===============================
 Chain  Clock     Level    Flops   Ports
 =====  ========  =======  ======  ===============================
-0      clk       top      17,550  ``scan_in[0]``, ``scan_out[0]``
+0      clk       top      17,811  ``scan_in[0]``, ``scan_out[0]``
 1      ring_clk  top      240     ``scan_in[1]``, ``scan_out[1]``
-2      clk       u_part0  13,625  ``scan_in[2]``, ``scan_out[2]``
+2      clk       u_part0  13,577  ``scan_in[2]``, ``scan_out[2]``
 3      ring_clk  u_part0  128     ``scan_in[3]``, ``scan_out[3]``
-4      clk       u_part1  13,625  ``scan_in[4]``, ``scan_out[4]``
+4      clk       u_part1  13,577  ``scan_in[4]``, ``scan_out[4]``
 5      ring_clk  u_part1  128     ``scan_in[5]``, ``scan_out[5]``
-6      clk       u_part2  13,625  ``scan_in[6]``, ``scan_out[6]``
+6      clk       u_part2  13,577  ``scan_in[6]``, ``scan_out[6]``
 7      ring_clk  u_part2  128     ``scan_in[7]``, ``scan_out[7]``
-8      clk       u_part3  13,625  ``scan_in[8]``, ``scan_out[8]``
+8      clk       u_part3  13,577  ``scan_in[8]``, ``scan_out[8]``
 9      ring_clk  u_part3  128     ``scan_in[9]``, ``scan_out[9]``
 =====  ========  =======  ======  ===============================
 
-The 72,802 flops are all scan flops. No chain ends on a synchronizer's
+The 72,871 flops are all scan flops. No chain ends on a synchronizer's
 first stage.
 
 9.2 Shift
