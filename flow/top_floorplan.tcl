@@ -232,6 +232,16 @@ create_blockage -region [list $west_x [expr {$south_y + $part_height}] \
   [expr {$east_x + $part_width}] $north_y]
 create_blockage -region [list [expr {$west_x + $part_width}] $south_y $east_x $part_top]
 
+# The row channel's mouth into the east strip stays free of logic too. With
+# the merger's cells packed in front of it, the wires leaving the channel
+# crossed the merger's own nets there, and detailed routing did not converge
+# (run 43: 657 to 1,314 violations over three calls). This blockage starts
+# past the partitions' keep-out, so placement does not open it with the
+# channels, and it stays to the end.
+set east_rows [expr {$east_x + $part_width + $halo}]
+create_blockage -region [list $east_rows [expr {$south_y + $part_height}] \
+  [expr {$die_width - $core_x}] $north_y]
+
 # The merger and the pixel port hold MERGER_SPAN of the east strip about the
 # row channel, where both pixel chains arrive
 set merger_low  [expr {$north_y - $channel / 2 - $::env(MERGER_SPAN) / 2}]
