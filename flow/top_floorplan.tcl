@@ -124,6 +124,11 @@ set strip_area [expr {$padded_area / $utilization + $sram_area}]
 set east_area  [expr {($east_width - $core_x - $halo) * $row_height}]
 set west_width [snap [expr {($strip_area - $east_area) / $row_height + $core_x + $halo}] 10.0]
 set west_width [expr {max($west_width, $sram_long + 2 * $halo + 60.0)}]
+# The outline stays within ASPECT_TOLERANCE of the planned aspect. Sized
+# for 62% alone, the west strip of 950 um gave 1.4995 (run 44).
+set aspect_width [expr {($::env(ASPECT) - $::env(ASPECT_TOLERANCE)) * $die_height \
+                        - 2 * $part_width - $channel - $east_width}]
+set west_width [expr {max($west_width, [snap $aspect_width 10.0])}]
 set die_width  [snap [expr {$west_width + 2 * $part_width + $channel + $east_width}] $site_width]
 
 set area_mm2 [expr {$die_width * $die_height / 1e6}]
