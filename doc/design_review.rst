@@ -391,8 +391,12 @@ it. Items that stay open stand in signoff/pending with their figures.
      - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
      - minor
      - With the row buffers at the strip's north end it was 59.2% (run
-       28). With the intake lookup's cells the outline grew by 10.56 um in
-       width and the top is at 58.8% (run 40), listed as open with its
-       cause not traced.
-     - floorplan check (runs 28 and 40)
+       28), and 58.8% with the intake lookup's cells (run 40). The cause
+       was the east strip's empty rows, which the floorplan check counts
+       and the outline's estimate left over. The west strip is now sized
+       over every free row and kept wide enough for an outline of 1.5:1
+       at least, the row channel's mouth into the east strip is kept free
+       of logic, and the merger's cells are padded, so that the narrower
+       top routes (runs 43 and 44).
+     - floorplan check (runs 28, 40, 44 and 45)
 

@@ -63,6 +63,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 40    both         make signoff           +0.059    0.000     +0.018    -           0      13.863 mm2
 41    both         benches, mutants       -         -         -         -           -      -
 42    both         make ci                +0.195    0.000     +0.088    -           0      13.863 mm2
+43    obmc         utilization, attempt 1 -0.237    -         +0.100    2,555       1,005  13.713 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -88,4 +89,6 @@ run 34's area the top's cells after synthesis with the intake lookup. Run
 run 37's row the lower of both levels' sign-off slacks with the third trial,
 run 38's area the partition's cells after synthesis with the intake
 lookup written again, and the rows of runs 39 and 40 the lower of both
-levels' sign-off slacks.
+levels' sign-off slacks. Run 43's row is the top's global route after its
+repair, with the overflow left after incremental routing and the detailed
+router's violations when it was stopped.
