@@ -140,8 +140,8 @@ proc trunk_neighbour_nets {jogged window} {
 
 # Up to calls rounds: the jogged nets lose their wires and are routed again
 # with vias below Metal4 kept inside the pins, from the second round on with
-# the nets whose Metal4 wire lies beside their pins. Returns the jogged nets
-# that are left.
+# the nets whose Metal4 wire lies beside their pins, and ahead of them.
+# Returns the jogged nets that are left.
 proc reroute_trunk_jogs {names top_layer drc_report {calls 3} {reach 1.0} {window 1.2}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -165,9 +165,19 @@ proc reroute_trunk_jogs {names top_layer drc_report {calls 3} {reach 1.0} {windo
                 odb::dbWire_destroy $wire
             }
         }
-        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+        set settings [list -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
             -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3 \
-            -output_drc $drc_report -verbose 1
+            -output_drc $drc_report -verbose 1]
+        if {$call == 1} {
+            detailed_route {*}$settings
+        } else {
+            # From the second round the jogged nets take their tracks before
+            # their neighbours: routed together in the router's own order, a
+            # neighbour took the Metal4 track beside a trunk pin again, and
+            # the clock rule's spacing then left the trunk no way up there
+            # (run 44).
+            detailed_route_first [dict keys $jogged] {*}$settings
+        }
     }
     set jogged [trunk_jog_nets $names $reach]
     puts "Trunk nets with jogs below Metal4 after $calls rounds: [dict size $jogged]"
