@@ -188,3 +188,42 @@ proc reroute_trunk_jogs {names top_layer drc_report {calls 3} {reach 1.0} {windo
     }
     return [dict keys $jogged]
 }
+
+# Cells mirrored in place for jogs that the rounds left: for each jog, the
+# cell whose pin lies nearest to one of its ends. Mirrored, the cell's pin
+# comes to another Metal4 track, and its nets are routed again with the
+# ECO's changed nets. Returns the names of the mirrored cells.
+proc mirror_jogged_trunk_cells {names {reach 1.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set jogged [trunk_jog_nets $names [expr {round($reach * $dbu)}]]
+    set cells {}
+    dict for {name jogs} $jogged {
+        set net [$block findNet $name]
+        foreach jog $jogs {
+            lassign $jog x1 y1 x2 y2
+            set nearest ""
+            set distance ""
+            foreach iterm [$net getITerms] {
+                set box [$iterm getBBox]
+                foreach {x y} [list $x1 $y1 $x2 $y2] {
+                    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+                    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+                    if {$distance eq "" || $dx + $dy < $distance} {
+                        set distance [expr {$dx + $dy}]
+                        set nearest $iterm
+                    }
+                }
+            }
+            if {$nearest eq ""} continue
+            set inst [$nearest getInst]
+            if {[dict exists $cells [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            $inst setLocation $x $y
+            dict set cells [$inst getName] $name
+            puts "Trunk cell mirrored for a jog of $name: [$inst getName]"
+        }
+    }
+    return [dict keys $cells]
+}
