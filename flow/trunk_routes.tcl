@@ -219,8 +219,11 @@ proc mirror_jogged_trunk_cells {names {reach 1.0}} {
             set inst [$nearest getInst]
             if {[dict exists $cells [$inst getName]]} continue
             lassign [$inst getLocation] x y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
             $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
             $inst setLocation $x $y
+            $inst setPlacementStatus $status
             dict set cells [$inst getName] $name
             puts "Trunk cell mirrored for a jog of $name: [$inst getName]"
         }
