@@ -64,6 +64,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 41    both         benches, mutants       -         -         -         -           -      -
 42    both         make ci                +0.195    0.000     +0.088    -           0      13.863 mm2
 43    obmc         utilization, attempt 1 -0.237    -         +0.100    2,555       1,005  13.713 mm2
+44    obmc         utilization, attempt 2 +0.201    0.000     +0.094    2,009       0      13.743 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -91,4 +92,6 @@ run 38's area the partition's cells after synthesis with the intake
 lookup written again, and the rows of runs 39 and 40 the lower of both
 levels' sign-off slacks. Run 43's row is the top's global route after its
 repair, with the overflow left after incremental routing and the detailed
-router's violations when it was stopped.
+router's violations when it was stopped. Run 44's row is the
+top's last build, with the router's timing after the ECO round and the
+overflow of its global route.
