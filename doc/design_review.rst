@@ -385,18 +385,20 @@ it. Items that stay open stand in signoff/pending with their figures.
        killed for memory and repeated on the same layout. The target now
        overlaps its phases, and ran whole in one command on the release
        commit in 2 h 12 min, and again after the intake lookup and the
-       clock-layer fix (run 40).
-     - runs 23, 32 and 40
+       clock-layer fix (run 40), and on the utilization trial (run 45).
+     - runs 23, 32, 40 and 45
    * - K9
      - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
      - minor
      - With the row buffers at the strip's north end it was 59.2% (run
        28), and 58.8% with the intake lookup's cells (run 40). The cause
-       was the east strip's empty rows, which the floorplan check counts
-       and the outline's estimate left over. The west strip is now sized
-       over every free row and kept wide enough for an outline of 1.5:1
-       at least, the row channel's mouth into the east strip is kept free
-       of logic, and the merger's cells are padded, so that the narrower
-       top routes (runs 43 and 44).
-     - floorplan check (runs 28, 40, 44 and 45)
+       is the east strip's empty rows, which the floorplan check counts
+       and the outline's estimate leaves over. A trial sized the west strip
+       over every free row, kept the outline at 1.5:1, kept the row
+       channel's mouth into the east strip free of logic and padded the
+       merger's cells: placement started at 61.3% and the top routed with
+       no router or rule exception (runs 43 and 44), but flat timing missed
+       hold by 0.049 ns at the top's input ports (run 45). The trial was
+       taken back, and the item stays listed with its cause.
+     - floorplan check (runs 28, 40, 44 and 45); flat timing (run 45)
 

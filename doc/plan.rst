@@ -560,24 +560,19 @@ Placed about the middle of the strip, the pair cut off the strip's
 north-south wires. The east strip, 60 um wide,
 holds the merger and the pixel port, whose pins lie in the 1,200 um of the
 east edge about the row channel, where both pixel chains arrive. The west
-strip is sized so that the top's cells fill 62% of every free row, the
-east strip's included, as the floorplan check counts them. The merger uses
-about a tenth of the east strip's rows, so the west strip runs at about
-64%. Sized for the merger's share alone, the outline left the east strip's
-empty rows over, and placement started at 58.8% (run 40). Where 62% gives
-an outline of less than 1.5:1, the west strip is widened to reach it: at
-950 um the outline was 1.4995:1, and at 960 um it is 1.50:1 with
-placement starting at 61.3% (run 44). When the west strip was first sized
-as if the east strip's rows served all of the top's cells, before cells
-went back to their strips after global placement, the placer spread the
-fetch scheduler into the east strip and split the merger across the die
-(run 11). Logic is kept out of the channels during global placement,
-which are then opened for repeaters. The row channel's mouth into the
-east strip stays free of logic throughout, and the merger's cells take
-two sites of padding each side: with the narrower west strip, global
-placement packed the merger in front of the mouth, the channel's wires
-met the merger's own nets there, and detailed routing did not converge
-(run 43).
+strip is sized for the top's cells at 62% utilization, less the merger's
+share, which the east strip takes. Counted over every row of the top,
+including the east strip's empty ones, utilization at placement is 59.2%
+(run 28), and 58.8% with the intake lookup's cells (run 40). A trial that
+sized the west strip over every free row, kept the outline at 1.5:1, kept
+the row channel's mouth into the east strip free of logic and padded the
+merger's cells started placement at 61.3% and routed clean, but missed
+flat hold at the top's input ports by 0.049 ns (runs 43 to 45), and was
+taken back.
+When the west strip was sized as if the east strip's rows served all of
+the top's cells, the placer spread the fetch scheduler into the east strip
+and split the merger across the die (run 11). Logic is kept out of the
+channels during global placement, which are then opened for repeaters.
 
 Synthesis keeps the merger as a module of its own. A placement region that
 held the merger to the east strip was tried and dropped, since global

@@ -59,4 +59,6 @@ clean in its first call. The setup miss at global route lay at the intake's
 south row-buffer clock gate, in the west strip, and was not traced further.
 
 The utilization figure met the target, and the layout did not route. The
-change stays, with the fixes of run 44 on top of it.
+change stayed, with the fixes of run 44 on top of it, until run 45 found a
+flat hold miss on the resulting layout; it was then taken back with them
+(commit af1d0bf).

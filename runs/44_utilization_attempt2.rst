@@ -76,4 +76,7 @@ The mouth corner is the window of 160 x 240 um at the channel's east end
 that held 483 of 2,455 entries in run 43. The global route's setup estimate after repair was -4.377 ns in the
 second build, on a scan path whose estimated wire between two tile tables
 took 6.7 ns; detailed routing and extraction gave +0.068 ns on the same
-netlist. Commit 043219f is the one that run 45 signs off.
+netlist. Commit 043219f is the one that run 45 signs off. After run 45
+found flat hold missed by 0.049 ns on this layout, the changes of runs 43
+and 44 were taken back (commits af1d0bf and 168d59e); they remain in the
+history at the commits named above.

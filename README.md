@@ -50,8 +50,11 @@ uncertainty.
 
 The partition's hold slack of 0.018 ns is at an SRAM data input at the fast
 corner. Run 41 added tests after this run (commits 5eac90c to
-cbffe04): the partition catches 29 of 30 mutants with them, and the
-command was not run whole again.
+cbffe04). `make signoff` ran whole again in a clean checkout of a trial
+of the top's floorplan (run 45, commit 043219f, since taken back): its
+partition is the same as run 40's to the byte, and passed with the same
+figures and with 29 of 30 mutants (18 of 20 control) under the tests of
+run 41. The flow at the README's commit is that of commit 382e930.
 
 ## Release 1.0 and what followed
 
@@ -61,7 +64,9 @@ README gives that run's figures. The tag `v1.0` and the branches that held
 later trials were not kept in the repository. Under the release bars the
 partition passed and the top failed on its listed mutants and goals.
 
-Three changes followed on the main line, the first two in run 40:
+Three changes followed on the main line, the first two in run 40. A
+fourth was tried and taken back, and the protocol models were checked
+again:
 
 - The intake lookup of window 4 (design review C4, run 38): the top takes
   window 4 at the intake when the owning partition waits for the block,
@@ -72,6 +77,17 @@ Three changes followed on the main line, the first two in run 40:
   rule reports fall from 59 and 411 exceptions to 0 at each level.
 - Tests for two mutant survivors and proofs of two flags without a reset
   (run 41, after run 40).
+- A trial of the top's floorplan for its utilization (runs 43 to 45,
+  commits 7f8d2f1 to 043219f): the west strip sized over every free row,
+  the outline kept at 1.5:1, the row channel's mouth into the east strip
+  kept free of logic, the merger's cells padded, and a trunk buffer that
+  a jog reaches mirrored before the ECO round. Placement started at 61.3%,
+  the die was 13.743 mm2, and the top routed with no router or rule
+  exception, but flat timing missed hold by 0.049 ns at the fast corner on
+  the top's input ports, so the trial was taken back (commits af1d0bf and
+  168d59e) and the flow is again that of run 40.
+- `make model` on the present protocol models: every configuration as
+  expected (run 46).
 
 `make release` has not been run since release 1.0. Its bars accept no
 listed item, so the top cannot pass them with its open mutants and goals.
@@ -100,12 +116,15 @@ passed.
   of them did not finish, and the project's own proof shows one of them
   (the intake lookup's miss flag without its reset) equivalent (run 41).
 - The sign-off command does not judge antennas across the partition's edge
-  (a tool item, still stated by its version 1.6d and tried again in run
-  40); a strict copy of the kit's deck stands in and finds no gate over 220.
-- Top utilization at placement: 58.8% against 62% +/- 3. The outline grew
-  with the intake lookup's cells, and the gap between the floorplan's
-  estimate and the placed cells was not traced. The floorplan check fails
-  on it in run 40 and lists it as open since.
+  (a tool item, still stated by its version 1.6d and tried again in runs
+  40 and 45); a strict copy of the kit's deck stands in and finds no gate over 220.
+- Top utilization at placement: 58.8% against 62% +/- 3. The floorplan
+  sizes the west strip for the top's cells less the merger's share, while
+  the check counts the east strip's rows in full, of which the merger uses
+  a tenth. The trial that sized it over every free row (runs 43 to 45) met
+  61.3% but missed flat hold by 0.049 ns at the top's input ports, whose
+  clock insertion grew by 0.31 ns, and was taken back; a hold repair of
+  those ports against the flat clock was not tried.
 
 **RTL freeze.** The RTL was frozen at commit a20c831 and changed after
 that for design review C4 (commit c3d3587). The outline that 62% starting
