@@ -65,6 +65,8 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 42    both         make ci                +0.195    0.000     +0.088    -           0      13.863 mm2
 43    obmc         utilization, attempt 1 -0.237    -         +0.100    2,555       1,005  13.713 mm2
 44    obmc         utilization, attempt 2 +0.201    0.000     +0.094    2,009       0      13.743 mm2
+45    both         make signoff           +0.058    0.000     +0.018    -           0      13.743 mm2
+46    both         protocol models        -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -94,4 +96,6 @@ levels' sign-off slacks. Run 43's row is the top's global route after its
 repair, with the overflow left after incremental routing and the detailed
 router's violations when it was stopped. Run 44's row is the
 top's last build, with the router's timing after the ECO round and the
-overflow of its global route.
+overflow of its global route. Run 45's row is the
+lower of both levels' sign-off slacks, on the trial layout of runs 43 and
+44, whose flat hold was -0.049 ns and which was taken back.

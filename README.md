@@ -50,11 +50,12 @@ uncertainty.
 
 The partition's hold slack of 0.018 ns is at an SRAM data input at the fast
 corner. Run 41 added tests after this run (commits 5eac90c to
-cbffe04). `make signoff` ran whole again in a clean checkout of a trial
-of the top's floorplan (run 45, commit 043219f, since taken back): its
-partition is the same as run 40's to the byte, and passed with the same
-figures and with 29 of 30 mutants (18 of 20 control) under the tests of
-run 41. The flow at the README's commit is that of commit 382e930.
+cbffe04). `make signoff` ran again in a clean checkout of a trial of the
+top's floorplan (run 45, commit 043219f, since taken back), where the
+sign-off command ran whole on both levels and the own checks did not end
+before the session did: its partition is the same as run 40's to the
+byte, and passed with the same figures and with 29 of 30 mutants (18 of
+20 control) under the tests of run 41. The flow at the README's commit is that of commit 382e930.
 
 ## Release 1.0 and what followed
 
