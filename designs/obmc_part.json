@@ -59,7 +59,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=pan +test=workload +part=3 +stall=0 +latency=1",
+      "+case=wide +test=workload +part=3 +stall=0 +latency=1 +watchdog_us=2000",
       "+case=pan +test=latency +part=3 +stall=0",
       "+case=edges +test=latency +part=3 +stall=0",
       "+case=edges +test=latency +part=0 +stall=0",

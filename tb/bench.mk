@@ -43,7 +43,7 @@ TOP_RUNS := \
     "+case=wide +test=workload"
 
 PART_RUNS := \
-    "+case=pan +test=workload +part=3 +stall=0 +latency=1" \
+    "+case=wide +test=workload +part=3 +stall=0 +latency=1 +watchdog_us=2000" \
     "+case=pan +test=latency +part=3 +stall=0" \
     "+case=edges +test=latency +part=3 +stall=0" \
     "+case=edges +test=latency +part=0 +stall=0" \

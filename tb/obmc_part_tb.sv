@@ -1482,7 +1482,7 @@ module obmc_part_tb;
 
     task automatic run_stream();
         vector_enable = 1'b1;
-        wait_output(merged.size(), 250.0);
+        wait_output(merged.size(), (merged.size() > 4000) ? 0.06 * merged.size() : 250.0);
         repeat (300) @(posedge clk);
     endtask
 
@@ -1696,7 +1696,7 @@ module obmc_part_tb;
                  count, settings.vh - 1, longest, block_row[longest_block], block_column[longest_block],
                  block_window_count[longest_block]);
         $display("FIGURE block_cycles %0d",
-                 int'((block_first_cycle[finish] - block_first_cycle[first]) / count));
+                 int'((block_first_cycle[finish] - block_first_cycle[first] + count - 1) / count));
     endtask
 
     // ========================================================================

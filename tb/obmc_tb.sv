@@ -551,7 +551,8 @@ module obmc_tb;
                 $display("partition %0d row %0d: %0d blocks, %0d cycles, %0.1f cycles a block", p, row,
                          own_blocks, row_start[p][row + 1] - row_start[p][row],
                          real'(row_start[p][row + 1] - row_start[p][row]) / own_blocks);
-            value = int'((row_start[p][settings.vh] - row_start[p][STEADY_ROW]) /
+            value = int'((row_start[p][settings.vh] - row_start[p][STEADY_ROW] +
+                          own_blocks * (settings.vh - STEADY_ROW) - 1) /
                          (own_blocks * (settings.vh - STEADY_ROW)));
             $display("partition %0d: %0d blocks of rows %0d to %0d, %0d cycles a block, %0.1f for the lanes",
                      p, own_blocks * (settings.vh - STEADY_ROW), STEADY_ROW, settings.vh - 1, value,
