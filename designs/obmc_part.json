@@ -64,7 +64,7 @@
       "+case=edges +test=latency +part=3 +stall=0",
       "+case=edges +test=latency +part=0 +stall=0",
       "+case=collide +test=frames +part=2 +full",
-      "+case=collide +test=frames +part=0 +stress",
+      "+case=collide +test=frames +part=0 +stress +hold_last",
       "+case=twoframes +test=frames +part=3",
       "+case=shear +test=frames +part=2 +pace=sweep +then=split",
       "+case=burst +test=frames +part=0 +stress",

@@ -232,9 +232,10 @@ last block of a row, as row ``VH`` does in every partition. A partition
 stores the pairs of its 61 columns for three rows in words 210 to 255 of its
 four banks (entry n = (row mod 3) * 61 + c - pS + 1, bank n mod 4, word
 210 + n/4, so P0's local column 0 is unused). It accepts a vector of row r
-(r of 3 or more) only once block row r-2 has been read, and a frame header
-only once its previous frame has closed, so ``vec_ready`` follows the
-partitions' progress.
+(r of 3 or more) only once block row r-2 has been read. It accepts a frame
+header only once the last beat of its previous frame has left ``pix_out``
+and the last release of that frame has been sent, so ``vec_ready`` follows
+the partitions' progress.
 
 Partition p works through its blocks in raster order: rows 0 to ``VH``,
 columns pS to pS+S-1, and for P3 also column ``VW``. For each block it sends

@@ -147,6 +147,8 @@ module obmc_part #(
     wire         read_context;
     wire [1:0]   read_window;
     wire         read_block_done;
+    wire         phase1_done;
+    wire         frame_drained;
     wire         context_valid;
     wire [7:0]   context_row;
     wire [7:0]   context_column;
@@ -329,6 +331,7 @@ module obmc_part #(
         .vec_out_ready  (vec_out_ready),
         .vec_out_data   (vec_out_data),
         .frame_open     (frame_open),
+        .frame_drained  (frame_drained),
         .rows_done      (rows_done),
         .frame_start    (frame_start),
         .frame_ready    (frame_ready),
@@ -413,6 +416,7 @@ module obmc_part #(
         .read_context          (read_context),
         .read_window           (read_window),
         .read_block_done       (read_block_done),
+        .phase1_done           (phase1_done),
         .context_valid         (context_valid),
         .context_row           (context_row),
         .context_column        (context_column),
@@ -428,7 +432,8 @@ module obmc_part #(
         .vector3_data          (vector3_data),
         .current_list          (current_list),
         .rows_done             (rows_done),
-        .requests_done         (requests_done)
+        .requests_done         (requests_done),
+        .frame_drained         (frame_drained)
     );
 
     obmc_part_readpath #(
@@ -443,6 +448,7 @@ module obmc_part #(
         .read_context          (read_context),
         .read_window           (read_window),
         .read_block_done       (read_block_done),
+        .phase1_done           (phase1_done),
         .context_valid         (context_valid),
         .context_row           (context_row),
         .context_column        (context_column),

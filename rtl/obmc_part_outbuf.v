@@ -14,7 +14,7 @@ module obmc_part_outbuf (
     input  wire        frame_start,
     input  wire [7:0]  vector_rows,
     input  wire [5:0]  stripe,
-    output reg         frame_open,
+    output wire        frame_open,
     output reg  [15:0] blocks_done,
     output wire        block_sent,
 
@@ -70,7 +70,16 @@ module obmc_part_outbuf (
         .out_data  (west_data)
     );
 
-    wire can_load    = frame_open & (~pix_out_valid | pix_out_ready);
+    // Loading stops at the frame's last beat, and the frame stays open
+    // until that beat has left
+    reg  load_open;
+    reg  tail_block;
+    reg  tail_frame;
+    wire tail_leaves = pix_out_valid & pix_out_ready & tail_block;
+
+    assign frame_open = load_open | tail_frame;
+
+    wire can_load    = load_open & (~pix_out_valid | pix_out_ready);
     wire own_turn    = ~from_west;
     wire own_bypass  = own_turn & beat_valid & (beat_index == beat) & ~entry_valid[beat];
     wire own_ready   = own_turn & (entry_valid[beat] | own_bypass);
@@ -155,13 +164,13 @@ module obmc_part_outbuf (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_open  <= 1'b0;
+            load_open   <= 1'b0;
             from_west   <= 1'b0;
             in_extra    <= 1'b0;
             block_index <= 6'd0;
             beat        <= 5'd0;
         end else if (frame_start) begin
-            frame_open  <= 1'b1;
+            load_open   <= 1'b1;
             from_west   <= merge;
             in_extra    <= 1'b0;
             block_index <= 6'd0;
@@ -177,7 +186,7 @@ module obmc_part_outbuf (
                         block_index <= 6'd0;
                         from_west   <= merge;
                         if (block_row == vector_rows)
-                            frame_open <= 1'b0;
+                            load_open <= 1'b0;
                     end else if (block_index == stripe - 6'd1) begin
                         in_extra <= 1'b1;
                     end else begin
@@ -186,6 +195,22 @@ module obmc_part_outbuf (
                     end
                 end
             end
+        end
+    end
+
+    // Own block's last beat in the output register
+    wire own_end = take & block_end & ~from_west;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_block <= 1'b0;
+            tail_frame <= 1'b0;
+        end else if (own_end) begin
+            tail_block <= 1'b1;
+            tail_frame <= row_end & (block_row == vector_rows);
+        end else if (tail_leaves) begin
+            tail_block <= 1'b0;
+            tail_frame <= 1'b0;
         end
     end
 
@@ -209,8 +234,8 @@ module obmc_part_outbuf (
             block_row <= block_row + 8'd1;
     end
 
-    // Finished blocks, kept until the next frame
-    wire block_count = frame_start | (take & block_end & ~from_west);
+    // Finished blocks, counted as their last beat leaves
+    wire block_count = frame_start | tail_leaves;
     wire count_clk;
 
     obmc_clock_gate u_gate_count (

@@ -20,6 +20,7 @@ module obmc_part_readpath #(
     output reg           read_context,
     output wire [1:0]    read_window,
     output wire          read_block_done,
+    output wire          phase1_done,
     input  wire          context_valid,
     input  wire [7:0]    context_row,
     input  wire [7:0]    context_column,
@@ -259,6 +260,7 @@ module obmc_part_readpath #(
 
     assign read_window     = window;
     assign read_block_done = (state == P_NEXT) & window4 & release_free;
+    assign phase1_done     = release_phase1;
 
     // ========================================================================
     // Window parameters, one unit per reference

@@ -60,6 +60,7 @@ module obmc_part_sched (
     input  wire         read_context,
     input  wire [1:0]   read_window,
     input  wire         read_block_done,
+    input  wire         phase1_done,
     output wire         context_valid,
     output wire [7:0]   context_row,
     output wire [7:0]   context_column,
@@ -75,7 +76,8 @@ module obmc_part_sched (
     output wire [63:0]  vector3_data,
     output wire [191:0] current_list,
     output reg  [7:0]   rows_done,
-    output wire         requests_done
+    output wire         requests_done,
+    output wire         frame_drained
 );
 
     // ========================================================================
@@ -306,6 +308,25 @@ module obmc_part_sched (
     end
 
     wire queue_room = (queue_count != 2'd2);
+
+    // ========================================================================
+    // Open requests: sent or taken, windows not yet read
+    // ========================================================================
+
+    // Every read ends in exactly one release, so each release load closes
+    // one request. A request starts only while at most one other is open.
+    reg  [1:0] requests_open;
+    wire       request_opens  = queue_push | taken_last;
+    wire [1:0] request_closes = {1'b0, phase1_done} + {1'b0, read_block_done};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            requests_open <= 2'd0;
+        else
+            requests_open <= requests_open + {1'b0, request_opens} - request_closes;
+    end
+
+    wire request_room = (requests_open < 2'd2);
 
     // ========================================================================
     // Tile-range units for containment
@@ -686,7 +707,7 @@ module obmc_part_sched (
                                   block_column, block_row, request_vector};
 
     wire request_load = ((state == S_P1_DATA) | ((state == S_P2_SEND) & ~message_sent &
-                        ~own_valid & ~release_valid & ~release_second & queue_room));
+                        ~own_valid & ~release_valid & ~release_second & queue_room & request_room));
 
     wire [87:0] release_beat = {2'd0, release_second, release_second, 2'd2, part_id,
                                 release_column, release_row, 12'd0,
@@ -769,7 +790,8 @@ module obmc_part_sched (
                                  (first_row & first_column) ? S_W4_WAIT : S_NOTICE;
                 end
                 S_P1_WAIT: begin
-                    if (phase1_stored & queue_room & ~own_valid & ~release_valid & ~release_second)
+                    if (phase1_stored & queue_room & request_room & ~own_valid & ~release_valid &
+                        ~release_second)
                         state <= S_P1_READ;
                 end
                 S_P1_READ: begin
@@ -836,6 +858,11 @@ module obmc_part_sched (
     end
 
     assign requests_done = (state == S_IDLE);
+
+    // The next header waits for the last reads and releases, so that a late
+    // row count can't free the new frame's vector rows
+    assign frame_drained = (state == S_IDLE) & ~ctx_valid[0] & ~ctx_valid[1] &
+                           ~release_valid & ~release_second;
 
     // Block position
     wire position_start = (state == S_IDLE) & frame_start;

@@ -20,6 +20,7 @@ module obmc_part_vecin (
 
     // frame control
     input  wire        frame_open,
+    input  wire        frame_drained,
     input  wire [7:0]  rows_done,
     output wire        frame_start,
     output reg         frame_ready,
@@ -91,7 +92,7 @@ module obmc_part_vecin (
     // Nothing is taken while the derived geometry settles
     reg  geometry_update;
     wire settled     = ~geometry_update & ~frame_ready;
-    wire take_header = head_valid & is_header & ~frame_open & out_free & settled;
+    wire take_header = head_valid & is_header & ~frame_open & frame_drained & out_free & settled;
     wire take_pass   = head_valid & ~is_header & beyond & out_free & settled;
     wire take_own    = head_valid & ~is_header & own & ~write_valid & (trigger_only | row_free) & settled;
     wire take_drop   = head_valid & ~is_header & below_store & settled;

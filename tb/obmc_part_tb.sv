@@ -23,6 +23,8 @@ module obmc_part_tb;
     localparam int  TAKE_SENT      = 3;
     localparam int  SWEEP_FIRST    = 7;
     localparam int  SWEEP_CYCLES   = 3;
+    localparam int  PIXEL_HOLD     = 4000;
+    localparam int  WINDOW_READ    = 40;
 
     real  clk_period_ns = 6.45;
     logic clk           = 1'b0;
@@ -140,6 +142,10 @@ module obmc_part_tb;
     bit           stress;
     bit           table_full;
     bit           request_hold;
+    bit           hold_last;
+    int           pixel_hold_left;
+    int           held_block;
+    event         pixel_hold_start;
     bit           east_idle;
     bit           last_of_chain;
     int           errors;
@@ -766,13 +772,62 @@ module obmc_part_tb;
         end
         // The paced block gets a free pixel chain from its last vector on, so
         // that its latency counts
-        if (quiet_block >= 0 || trigger_due())
+        if (pixel_hold_left > 0) begin
+            pix_out_ready <= 1'b0;
+            pixel_hold_left--;
+        end else if (hold_last && last_beat_due()) begin
+            pix_out_ready   <= 1'b0;
+            pixel_hold_left  = PIXEL_HOLD;
+            held_block       = merged_block[merged_index];
+            -> pixel_hold_start;
+        end else if (quiet_block >= 0 || trigger_due())
             pix_out_ready <= 1'b1;
         else case (pixel_stall)
             0:       pix_out_ready <= 1'b1;
             1:       pix_out_ready <= 1'($urandom_range(0, 1));
             default: pix_out_ready <= ((cycle % 1600) < 1000);
         endcase
+    end
+
+    // ========================================================================
+    // Last beat held
+    // ========================================================================
+
+    // With +hold_last the last beat of the first and of the last own block of
+    // each frame is held on pix_out while BLOCKS and STATUS are read
+    initial begin
+        pixel_hold_left = 0;
+        held_block      = -1;
+    end
+
+    function automatic bit last_beat_due();
+        int b;
+        int index;
+
+        if (merged_index >= merged.size() || merged_block[merged_index] < 0)
+            return 1'b0;
+        b     = merged_block[merged_index];
+        index = b % blocks_per_frame();
+        return b != held_block && merged_index == block_start[b] + 31 &&
+               (index == 0 || index == blocks_per_frame() - 1);
+    endfunction
+
+    always begin
+        int b;
+
+        @(pixel_hold_start);
+        b = held_block;
+        repeat (100) @(posedge clk);
+        checks++;
+        if (!pix_out_valid || pix_out_ready || merged_index != block_start[b] + 31)
+            fail($sformatf("block (%0d,%0d): its last beat is not on offer in the hold",
+                           block_row[b], block_column[b]));
+        expect_register(part + 1, PART_BLOCKS, 32'(b % blocks_per_frame()),
+                        $sformatf("BLOCKS with the last beat of block (%0d,%0d) held",
+                                  block_row[b], block_column[b]));
+        expect_register(part + 1, PART_STATUS, 32'd1,
+                        $sformatf("STATUS with the last beat of block (%0d,%0d) held",
+                                  block_row[b], block_column[b]));
     end
 
     // ========================================================================
@@ -794,6 +849,27 @@ module obmc_part_tb;
         return $sformatf("kind %0d block (%0d,%0d) source %0d last %0d window %0d data %016h",
                          beat[83:82], beat[71:64], beat[79:72], beat[81:80], beat[84],
                          beat[87:86], beat[63:0]);
+    endfunction
+
+    // A request is certainly unread until its release has left, and until its
+    // token has come and the reads of it and of every earlier request could
+    // have ended, at WINDOW_READ cycles a window at the least
+    function automatic int unread_requests();
+        longint earliest;
+        int     unread;
+
+        earliest = 0;
+        unread   = 0;
+        foreach (requests[r]) begin
+            if (requests[r].token_cycle < 0)
+                earliest = -1;
+            else if (earliest >= 0)
+                earliest = ((requests[r].token_cycle > earliest) ? requests[r].token_cycle : earliest) +
+                           WINDOW_READ * requests[r].count;
+            if (!requests[r].released && (earliest < 0 || cycle < earliest))
+                unread++;
+        end
+        return unread;
     endfunction
 
     // Own block of the current frame that a request beat names, or -1
@@ -936,6 +1012,7 @@ module obmc_part_tb;
                            block_row[requests[found].block], block_column[requests[found].block],
                            requests[found].phase, mask0, mask1, requests[found].mask0, requests[found].mask1));
         requests[found].released = 1'b1;
+
         for (int s = 0; s < SLOTS; s++) begin
             if (requests[found].mask0[s])
                 slot_count[0][s]--;
@@ -965,6 +1042,12 @@ module obmc_part_tb;
                                    beat_text(east_expected[east_seen]), beat_text(beat)));
                 east_seen++;
             end else begin
+                if (beat[83:82] <= 2'd1 && message.size() == 0) begin
+                    checks++;
+                    if (unread_requests() >= 2)
+                        fail($sformatf("request sent with %0d earlier requests unread: %s",
+                                       unread_requests(), beat_text(beat)));
+                end
                 if (beat[83:82] == 2'd0) begin
                     b = named_block(beat);
                     if (b >= 0 && block_phase1_beat[b] < 0 && int'(message.size()) == block_sweep_beat[b])
@@ -1978,6 +2061,7 @@ module obmc_part_tb;
         last_of_chain = (part >= 2);
         stress        = $test$plusargs("stress");
         table_full    = $test$plusargs("full");
+        hold_last     = $test$plusargs("hold_last");
 
         read_case(case_name);
         fill_gap = stress ? 1 : 0;
