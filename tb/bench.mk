@@ -147,3 +147,42 @@ bench-formal:
 	        || { tail -20 $(FORMAL_DIR)/$$proof.log; exit 1; }; \
 	    grep -h "summary: successful proof" $(FORMAL_DIR)/$$proof.log | sed "s/^.*summary: /$$proof: /"; \
 	done
+
+# ============================================================================
+# Block rate over more workloads
+# ============================================================================
+# Pans and still frames written by model/rate_cases.py into the build folder.
+# The top runs every workload; the partition runs partition 3 of the frames
+# at the 1080p width and partition 0 of those 64 blocks wide.
+RATE_DIR := $(BENCH_DIR)/rate
+
+.PHONY: bench-rate
+bench-rate: $(BENCH_DIR)/top/obj/bench $(BENCH_DIR)/part/obj/bench
+	@mkdir -p $(RATE_DIR)
+	python3 model/rate_cases.py --out $(RATE_DIR)/cases > $(RATE_DIR)/workloads.txt
+	@cat $(RATE_DIR)/workloads.txt
+	@failed=0; \
+	for folder in $(RATE_DIR)/cases/*; do \
+	    name=$$(basename $$folder); \
+	    case $$name in \
+	        wide_*) runs="top:+test=workload part:+test=workload+part=3" ;; \
+	        mid_*)  runs="top:+test=narrow part:+test=workload+part=0" ;; \
+	        *)      runs="top:+test=narrow" ;; \
+	    esac; \
+	    for run in $$runs; do \
+	        level=$${run%%:*}; \
+	        options=$$(echo $${run#*:} | tr '+' ' ' | sed 's/ \([a-z]\)/ +\1/g'); \
+	        log=$(RATE_DIR)/$$level.$$name.log; \
+	        $(BENCH_DIR)/$$level/obj/bench +case=$$name $$options +stall=0 +latency=1 +watchdog_us=3000 \
+	            +case_root=$(RATE_DIR)/cases +verilator+seed+1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	        figure=$$(grep '^FIGURE block_cycles' $$log | head -1 | cut -d' ' -f2-); \
+	        if [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $$log || [ -z "$$figure" ]; then \
+	            printf 'FAIL %-5s %-17s\n' $$level $$name; failed=$$((failed + 1)); \
+	        else \
+	            printf 'PASS %-5s %-17s %s\n' $$level $$name "$$figure"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "bench-rate: $$failed failed"; \
+	test $$failed -eq 0
