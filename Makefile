@@ -43,6 +43,7 @@ help:
 	@echo "make logic-checks  equivalence, reset X simulation and scan flush of both levels"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make bench-rate  block rate of both levels over more workloads (outside CI)"
 	@echo "make pictures   reduced layout pictures for doc/images"
 	@echo "make area-breakdown  placed area by unit of both levels, with unit boundaries kept"
 
