@@ -315,9 +315,10 @@ it. Items that stay open stand in signoff/pending with their figures.
        variants ``lookup_intake_busy_tracker`` and
        ``lookup_intake_busy_pipe``
    * - K2
-     - At the 1080p width the top measures 292 cycles a block against
-       256. The 16-column bench frame hid the cause behind the merger's
-       order (314 cycles).
+     - At the 1080p width the top measures 283 to 295 cycles a block
+       against 256, and partition 3 alone 280 to 291. Frames 16 blocks
+       wide give 304 to 314, since the merger's order adds a quarter
+       there.
      - serious
      - Open. Partition 3's lanes wait for filtered rows while fill writes
        hold the bank pair, and partitions 0 to 2 follow its row of 61
@@ -326,7 +327,8 @@ it. Items that stay open stand in signoff/pending with their figures.
        merger's order bounds every partition at 258 cycles (15,488 lane
        cycles over 60 blocks), so 256 needs another block order than the
        specified one.
-     - top bench ``case=wide,test=workload`` (runs 22, 32 and 36)
+     - top and partition benches ``case=wide,test=workload`` and ``make
+       bench-rate`` (run 47)
    * - K3
      - Flat clock skew of 0.741 ns at the slow corner, from a partition
        SRAM clock pin to a top register.

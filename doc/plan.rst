@@ -474,12 +474,30 @@ partition starts window 4 of a block only once its previous block has left,
 so partitions 0 to 2 run at the row time of partition 3, whose row holds the
 extra block of column ``VW``. They take about (S+1)/S of partition 3's block
 time, which costs 1/60 at the 1080p width but a quarter in a frame 16 blocks
-wide. Block rates are therefore stated at the 1080p width. There the top
-bench measures 292 cycles a block for partitions 0 to 2 and 286 for
-partition 3 (run 22), where the lanes need 254 to 256 cycles and the R
+wide. Block rates are therefore stated at the 1080p width.
+
+The measured block rates are listed in the following table. Each workload
+is a uniform pan or a still frame, and the rate counts the cycles from the
+first block of the steady rows to the first block of row ``VH``, rounded
+up. The workload run is ``case=wide,test=workload`` of each bench, and the
+other workloads are those of ``make bench-rate`` (run 47).
+
+=========================  ===========================  ==================
+Level                      Workload                     Cycles a block
+=========================  ===========================  ==================
+Top                        workload run, 240 x 4 pan    293
+Top                        five pans, 240 x 4           283 to 295
+Top                        pans and still, 16 wide      304 to 314
+Partition 3 alone          workload run, 240 x 4 pan    291
+Partition 3 alone          five pans, 240 x 4           280 to 290
+Partition 0 alone          two pans, 64 x 4             263 to 275
+=========================  ===========================  ==================
+
+The lanes need 254 to 256 cycles a block at the 1080p width, and the R
 channel is 58% busy. Partition 3's lanes wait for filtered rows, mostly
-while fill writes hold the bank pair, which have priority over reads. The
-rate misses the specification's 256 cycles, and the item is open.
+while fill writes hold the bank pair, which have priority over reads, and
+the merger's order bounds every partition at 258 cycles. The rate misses
+the specification's 256 cycles, and the item is open.
 
 Four lanes were chosen, as the only even value whose modelled block time in
 the sustained workload meets 256 cycles with a cell count nearest the plan's
