@@ -36,7 +36,8 @@ over the register ring as follows:
 2. Write the four base addresses of the tiled reference planes.
 3. Write 1 to CONTROL.START.
 4. Stream the frame's VW x VH vector pairs in raster order on the vector
-   port, as ``vec_ready`` allows.
+   port, as ``vec_ready`` allows. ``vec_ready`` is low from the frame's last
+   vector until the next frame starts.
 
 The unit then reads tiles over AXI and emits the (VW+1) x (VH+1) output
 blocks on the pixel port. BUSY clears after the last pixel beat, and
