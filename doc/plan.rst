@@ -516,7 +516,8 @@ clk         ``clk``       6.45 ns    40 ns      all but the ring nodes
 ring_clk    ``ring_clk``  40 ns      40 ns      ring node of each level
 ==========  ============  =========  =========  ============================
 
-The clocks are asynchronous. Setup uncertainty is 0.2 ns and hold
+The clocks are asynchronous, and ``clk`` must be at least as fast as
+``ring_clk``. Setup uncertainty is 0.2 ns and hold
 uncertainty 0.05 ns, with 5% OCV. Every crossing goes through ``obmc_sync``
 as a two-flop synchronizer or a handshake whose data is held and qualified
 by one, and is bounded by 6.45 ns.
