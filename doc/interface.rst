@@ -158,7 +158,13 @@ list of one window for one reference, entry e in bits 6e+5 to 6e. A token has
 two beats for each window of the request, window by window and reference 0
 first, and the last beat has bit 135 set. Phase-1 windows are numbered 0 to 2
 in request order and window 4 is number 3. Every partition passes every beat
-on.
+on, unchanged, one cycle after it arrives.
+
+A partition needs the first beat of a ready token to reach ``fill_in`` at
+least 3 cycles after the last beat of its request has left ``req_out``.
+Sooner, it stalls for good or applies the token to an older request. The top
+always takes longer, at least 35 cycles, because it looks every tile up in a
+three-stage pipeline and then reads the slot lists back.
 
 A token with bit 136 set answers no request of the partition. The top sends
 it for window 4 of the block whose last vector it holds at the intake (plan
@@ -214,7 +220,8 @@ is ignored. The bytes are listed in the following table.
 =====  ==============================================================
 Byte   Content
 =====  ==============================================================
-0      bit 7 read, bits 6:4 node (0 top, 1 to 4 partitions 0 to 3, 7 all)
+0      bit 7 read, bits 6:4 node (0 top, 1 to 4 partitions 0 to 3, 7 all),
+       bits 3:0 are ignored and passed on
 1      register address
 2-5    data, least significant byte first
 =====  ==============================================================
@@ -224,6 +231,7 @@ A node that a write names updates the register once byte 5 has passed.
 A node that a read names replaces bytes 2 to 5 with the register's value. A
 read of node 7 is passed unchanged. An address that a node does not have
 reads 0 and ignores writes.
+Bits that the register tables do not name read 0 and ignore writes.
 
 4.2 Top registers
 -----------------
@@ -238,9 +246,9 @@ Addr     Name            Access  Default               Function
 0x08     STATUS          RO/W1C  0                     bit 0 BUSY, bit 1 AXI_ERROR, bit 2 START pending
 0x0C     GEOMETRY        RW      0x00A0_87F0           7:0 VW, 15:8 VH, 23:16 STRIDE
 0x10     REF0_LUMA       RW      0                     base address, bits 5:0 read 0
-0x14     REF0_CHROMA     RW      0                     base address
-0x18     REF1_LUMA       RW      0                     base address
-0x1C     REF1_CHROMA     RW      0                     base address
+0x14     REF0_CHROMA     RW      0                     base address, bits 5:0 read 0
+0x18     REF1_LUMA       RW      0                     base address, bits 5:0 read 0
+0x1C     REF1_CHROMA     RW      0                     base address, bits 5:0 read 0
 0x20     FRAMES          RO      0                     frames completed since clk reset, 16 bits
 =======  ==============  ======  ====================  ===========================================
 
@@ -252,6 +260,13 @@ clears and BUSY is set until the frame's last pixel beat has left. Writes to
 held for the crossing. Writing 1 to bit 1 of STATUS clears AXI_ERROR. CONTROL
 reads as START pending in bit 0.
 
+A ring read sees FRAMES counted up within 12 ``ring_clk`` cycles of the last
+pixel beat, and BUSY clear within 5 unless a START is pending. It sees START
+pending clear within 5 ``ring_clk`` cycles of the clk domain taking the
+START. Each bound runs from the ``clk`` edge that takes the beat or the START
+to the ``ring_clk`` edge that takes the read's address byte, with ``clk`` at
+least as fast as ``ring_clk`` (plan section 4).
+
 4.3 Partition registers
 -----------------------
 
@@ -261,7 +276,7 @@ Each partition node has the registers in the following table.
 Addr     Name        Access  Default   Function
 =======  ==========  ======  ========  ==================================================================
 0x00     PART_ID     RO      p         the ``part_id`` strap
-0x04     BLOCKS      RO      0         blocks finished in the frame, 16 bits, kept until the next frame starts
+0x04     BLOCKS      RO      0         own blocks finished in the frame, 16 bits, kept until the next frame starts
 0x08     STATUS      RO      0         bit 0 BUSY: the partition has a frame open
 0x0C     SCRATCH     RW      0         free for software
 =======  ==========  ======  ========  ==================================================================
