@@ -196,7 +196,9 @@ other than (0, 0) has no phase-1 window, and its partition sends a one-beat
 notice (bits 63:0 zero) in its place, so that the top knows which block
 waits. A notice takes no tracker and is never released. A partition
 passes the east partition's messages on whole and never interleaves the beats
-of two messages. The top accepts every beat outside reset.
+of two messages. The top accepts every beat outside reset, except in the
+cycle after it starts an intake lookup of window 4 for a partition on that
+chain, when its ready is low for one cycle.
 
 3.4 Pixel beat
 --------------
