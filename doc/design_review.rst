@@ -85,7 +85,7 @@ that covers it. Bench runs are named as the sign-off command names them
        through a short buffer, at most 8 bursts are outstanding for each
        partition, and a token acts only after every older beat is written.
      - top bench ``case=burst,test=frames``, partition bench
-       ``case=burst,test=frames,part=0,stress``
+       ``case=burst,test=frames,part=0,stress,then=collide,tail_hold``
    * - R8
      - Two facing SRAM pairs side by side need 1,569 um in a 1,420 um
        partition, and a 30 um capture channel cannot carry 280 wires.

@@ -51,7 +51,7 @@ PART_RUNS := \
     "+case=collide +test=frames +part=0 +stress +hold_last" \
     "+case=twoframes +test=frames +part=3" \
     "+case=shear +test=frames +part=2 +pace=sweep +then=split" \
-    "+case=burst +test=frames +part=0 +stress" \
+    "+case=burst +test=frames +part=0 +stress +then=collide +tail_hold" \
     "+case=still +test=registers +part=3" \
     "+case=still +test=clk_reset +part=1" \
     "+case=far +test=ring_reset +part=0"

@@ -25,6 +25,7 @@ module obmc_part_tb;
     localparam int  SWEEP_CYCLES   = 3;
     localparam int  PIXEL_HOLD     = 4000;
     localparam int  WINDOW_READ    = 40;
+    localparam int  TAIL_HOLD      = 3000;
 
     real  clk_period_ns = 6.45;
     logic clk           = 1'b0;
@@ -146,6 +147,9 @@ module obmc_part_tb;
     int           pixel_hold_left;
     int           held_block;
     event         pixel_hold_start;
+    bit           tail_hold;
+    int           tail_block;
+    event         tail_hold_start;
     bit           east_idle;
     bit           last_of_chain;
     int           errors;
@@ -392,6 +396,8 @@ module obmc_part_tb;
 
     typedef struct {
         int               block;
+        int               row;
+        int               column;
         int               phase;
         int               count;
         int               tiles;
@@ -468,6 +474,8 @@ module obmc_part_tb;
                 block_paced[b] = 1'b1;
             else if (pace_mode == "first" || pace_mode == "sweep")
                 block_paced[b] = (b % blocks_per_frame() == 0);
+            else if (pace_mode == "last")
+                block_paced[b] = (b % blocks_per_frame() == blocks_per_frame() - 1);
         end
     endtask
 
@@ -616,6 +624,36 @@ module obmc_part_tb;
     bit vector_enable;
     int vector_next;
     int vector_gap_left;
+    int vector_frame;
+    int pacing_reported;
+
+    // A stored vector of row r (r of 3 or more) overwrites row r-3, so it may
+    // be taken only once block row r-2 has been read, which needs the last
+    // token of each of that row's blocks. The input buffer holds one beat, so
+    // a beat taken at vec_in shows that the one ahead of it has left the buffer.
+    function automatic void check_row_pacing(input int k);
+        logic [80:0] beat;
+        int          row;
+        int          column;
+
+        beat   = vector_beats[k];
+        row    = int'(beat[71:64]);
+        column = int'(beat[79:72]);
+        if (beat[80] || row < 3 || row >= settings.vh || column < first_needed_column(part) ||
+            column > last_needed_column(part) || (part == 3 && column == settings.vw))
+            return;
+        checks++;
+        foreach (block_row[b]) begin
+            if (block_frame[b] == vector_frame && block_row[b] == row - 2 &&
+                (block_token_cycle[b] < 0 || block_token_cycle[b] >= cycle)) begin
+                if (pacing_reported != vector_frame * 256 + row)
+                    fail($sformatf("vector (%0d,%0d) of frame %0d taken before block (%0d,%0d) has its last token",
+                                   row, column, vector_frame, block_row[b], block_column[b]));
+                pacing_reported = vector_frame * 256 + row;
+                return;
+            end
+        end
+    endfunction
 
     initial begin
         vec_in_valid    = 1'b0;
@@ -623,6 +661,8 @@ module obmc_part_tb;
         vector_enable   = 1'b0;
         vector_next     = 0;
         vector_gap_left = 0;
+        vector_frame    = -1;
+        pacing_reported = -1;
         quiet_block     = -1;
         merged_index    = 0;
         own_done_cycle  = 0;
@@ -630,6 +670,10 @@ module obmc_part_tb;
 
     always @(posedge clk) begin
         if (vec_in_valid && vec_in_ready) begin
+            if (vector_next > 0)
+                check_row_pacing(vector_next - 1);
+            if (vector_beats[vector_next][80])
+                vector_frame++;
             if (vector_trigger[vector_next] >= 0) begin
                 block_vector_cycle[vector_trigger[vector_next]] = cycle;
                 if (block_paced[vector_trigger[vector_next]])
@@ -831,6 +875,25 @@ module obmc_part_tb;
     end
 
     // ========================================================================
+    // Tail hold
+    // ========================================================================
+
+    // With +tail_hold req_out_ready stays low for TAIL_HOLD cycles from the
+    // phase-1 request of the frame's last block on, and an east message is
+    // offered meanwhile. Its beat takes the output register, so the block's
+    // phase-1 release still waits when the frame's last pixel beat leaves.
+    initial
+        tail_block = -1;
+
+    always begin
+        @(tail_hold_start);
+        make_east_messages(1);
+        request_hold = 1'b1;
+        repeat (TAIL_HOLD) @(posedge clk);
+        request_hold = 1'b0;
+    end
+
+    // ========================================================================
     // Request chain monitor
     // ========================================================================
 
@@ -923,6 +986,8 @@ module obmc_part_tb;
             return;
         end
         request.block       = b;
+        request.row         = block_row[b];
+        request.column      = block_column[b];
         request.phase       = phase;
         request.count       = count;
         request.tiles       = 0;
@@ -949,6 +1014,10 @@ module obmc_part_tb;
             request.vectors[k] = message[k][63:0];
         end
         requests.push_back(request);
+        if (phase == 1 && b == tail_block) begin
+            tail_block = -1;
+            -> tail_hold_start;
+        end
     endtask
 
     // A corner block other than (0, 0) names itself in a one-beat notice
@@ -994,8 +1063,8 @@ module obmc_part_tb;
         found = -1;
         foreach (requests[r])
             if (found < 0 && !requests[r].released &&
-                block_row[requests[r].block] == int'(message[0][71:64]) &&
-                block_column[requests[r].block] == int'(message[0][79:72]))
+                requests[r].row == int'(message[0][71:64]) &&
+                requests[r].column == int'(message[0][79:72]))
                 found = r;
         if (found < 0) begin
             fail($sformatf("release with no open request: %s", beat_text(message[0])));
@@ -1004,12 +1073,12 @@ module obmc_part_tb;
         checks++;
         if (requests[found].token_cycle < 0 || requests[found].token_cycle >= cycle)
             fail($sformatf("release of block (%0d,%0d) phase %0d ahead of its token",
-                           block_row[requests[found].block], block_column[requests[found].block],
+                           requests[found].row, requests[found].column,
                            requests[found].phase));
         checks++;
         if (mask0 !== requests[found].mask0 || mask1 !== requests[found].mask1)
             fail($sformatf("release of block (%0d,%0d) phase %0d: masks %013h %013h, expected %013h %013h",
-                           block_row[requests[found].block], block_column[requests[found].block],
+                           requests[found].row, requests[found].column,
                            requests[found].phase, mask0, mask1, requests[found].mask0, requests[found].mask1));
         requests[found].released = 1'b1;
 
@@ -1320,6 +1389,8 @@ module obmc_part_tb;
 
         block_windows_of(b, rows, columns);
         request.block       = b;
+        request.row         = block_row[b];
+        request.column      = block_column[b];
         request.phase       = 2;
         request.count       = 1;
         request.tiles       = 0;
@@ -1506,6 +1577,8 @@ module obmc_part_tb;
         vector_enable       = 1'b0;
         vector_next         = 0;
         vector_gap_left     = 0;
+        vector_frame        = -1;
+        pacing_reported     = -1;
         vector_passed_index = 0;
         west_next           = 0;
         merged_index        = 0;
@@ -1819,6 +1892,13 @@ module obmc_part_tb;
             pass_east_idle();
             make_east_messages(stress ? 120 : 30);
         end
+        if (tail_hold) begin
+            if (last_of_chain || !$value$plusargs("then=%s", next_case))
+                fail("+tail_hold needs +then and an east partition");
+            else
+                run_tail(next_case);
+            return;
+        end
         run_stream();
         final_checks();
         expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), "BLOCKS after the case");
@@ -1846,6 +1926,77 @@ module obmc_part_tb;
                  name, settings.vw, settings.vh, settings.frames);
         if (!last_of_chain)
             make_east_messages(stress ? 120 : 30);
+        run_stream();
+        final_checks();
+        expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), {"BLOCKS after case ", name});
+        expect_register(part + 1, PART_STATUS, 32'd0, {"STATUS after case ", name});
+    endtask
+
+    // The next case follows at once behind the tail hold, while a release of
+    // the frame still waits on req_out. Its vectors come as fast as vec_in
+    // takes them, so only its last block is paced. Requests, slots and east
+    // beats of the first case stay open and are checked at the end.
+    task automatic run_tail(input string name);
+        int open;
+        int blocks;
+
+        foreach (block_row[b])
+            if (block_window_count[b] > 1)
+                tail_block = b;
+        vector_enable = 1'b1;
+        wait_output(merged.size(), 250.0);
+        open = 0;
+        foreach (requests[r])
+            if (!requests[r].released)
+                open++;
+        check(tail_block < 0, "the tail hold never started");
+        check(request_hold && open > 0, "no release waits in the tail hold as the last pixel beat leaves");
+        check(request_expect_next == expected_request_block.size(),
+              $sformatf("%0d requests, %0d expected", request_expect_next, expected_request_block.size()));
+        check(vector_passed_index == vector_passed.size(),
+              $sformatf("vec_out passed %0d beats, %0d expected", vector_passed_index, vector_passed.size()));
+        check(west_next == west_beats.size(),
+              $sformatf("pix_in took %0d of %0d west beats", west_next, west_beats.size()));
+        check(fill_queue.size() == 0, "fill beats left undelivered");
+        $display("check tail hold: %0d releases wait behind an east beat at the last pixel beat", open);
+        blocks = blocks_per_frame();
+        repeat (100) @(posedge clk);
+        expect_register(part + 1, PART_BLOCKS, 32'(blocks), "BLOCKS at the end of the tail hold");
+        expect_register(part + 1, PART_STATUS, 32'd0, "STATUS at the end of the tail hold");
+        report_latency();
+
+        // Streams restart on the new case, the request chain carries on
+        vector_next         = 0;
+        vector_gap_left     = 0;
+        vector_frame        = -1;
+        pacing_reported     = -1;
+        vector_passed_index = 0;
+        west_next           = 0;
+        merged_index        = 0;
+        own_done_cycle      = cycle;
+        quiet_block         = -1;
+        last_beat_cycle     = 0;
+        request_expect_next = 0;
+        waiting_block       = -1;
+        ready_low.delete();
+        fill_cycles.delete();
+        fill_owner.delete();
+        for (int r = 0; r < 2; r++)
+            for (int s = 0; s < SLOTS; s++)
+                slot_valid[r][s] = 1'b0;
+        clear_case();
+        pace_mode = "last";
+        read_case(name);
+        tiles_fetched      = 0;
+        lookup_wait_cycles = 0;
+        takes              = 0;
+        take_misses        = 0;
+        foreign_beats      = 0;
+        fill_passed_count  = 0;
+        latency_figure     = {"block_latency_", name};
+        $display("run: case %s follows the tail hold, VW %0d, VH %0d, %0d frame(s)",
+                 name, settings.vw, settings.vh, settings.frames);
+        make_east_messages(stress ? 120 : 30);
         run_stream();
         final_checks();
         expect_register(part + 1, PART_BLOCKS, 32'(blocks_per_frame()), {"BLOCKS after case ", name});
@@ -2062,6 +2213,7 @@ module obmc_part_tb;
         stress        = $test$plusargs("stress");
         table_full    = $test$plusargs("full");
         hold_last     = $test$plusargs("hold_last");
+        tail_hold     = $test$plusargs("tail_hold");
 
         read_case(case_name);
         fill_gap = stress ? 1 : 0;
