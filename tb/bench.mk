@@ -112,6 +112,36 @@ bench-part-open: $(BENCH_DIR)/part/obj/bench
 	$(call run_bench,part,$(PART_OPEN_RUNS))
 
 # ============================================================================
+# Partition bench at two lanes
+# ============================================================================
+# The sign-off bench may not set the design's parameters, so this build
+# compiles a copy of the partition top whose LANES default is 2.
+LANES2_DIR  := $(BENCH_DIR)/part_lanes2
+LANES2_TOP  := $(LANES2_DIR)/obmc_part.v
+LANES2_RTL  := $(filter-out rtl/obmc_part.v,$(RTL_FILES)) $(LANES2_TOP)
+
+LANES2_RUNS := \
+    "+case=pan +test=workload +part=3 +stall=0 +latency=1" \
+    "+case=pan +test=latency +part=3 +stall=0" \
+    "+case=edges +test=latency +part=3 +stall=0" \
+    "+case=edges +test=latency +part=0 +stall=0" \
+    "+case=edges +test=latency +part=1 +stall=0"
+
+$(LANES2_TOP): rtl/obmc_part.v
+	mkdir -p $(LANES2_DIR)
+	sed 's/^\(    parameter LANES *= *\)4,$$/\12,/' $< > $@
+	grep -q "^    parameter LANES = 2,$$" $@ || { rm -f $@; echo "bench-part-lanes2: LANES default not found in $<"; exit 1; }
+
+$(LANES2_DIR)/obj/bench: $(PART_BENCH) $(LANES2_RTL) $(BENCH_CELLS)
+	verilator $(VERILATOR_FLAGS) --top-module obmc_part_tb --Mdir $(LANES2_DIR)/obj -o bench \
+	    $(SRAM_MODELS) $(BENCH_CELLS) $(LANES2_RTL) $(PART_BENCH) > $(LANES2_DIR)/build.log 2>&1 \
+	    || (tail -20 $(LANES2_DIR)/build.log; exit 1)
+
+.PHONY: bench-part-lanes2
+bench-part-lanes2: $(LANES2_DIR)/obj/bench
+	$(call run_bench,part_lanes2,$(LANES2_RUNS))
+
+# ============================================================================
 # Unit bench of the lookup pipeline
 # ============================================================================
 # Forces protocol scenarios S3 and S4 on one table, which the top bench can't

@@ -1735,6 +1735,8 @@ module obmc_part_tb;
                 worst = int'(latency);
         end
         check(counted > 0, "no block started on an idle partition, so latency is unmeasured");
+        check(worst <= LATENCY_LIMIT, $sformatf("first beat %0d cycles after the later of vector and token, limit %0d",
+                                                worst, LATENCY_LIMIT));
         report_takes();
         $display("check block latency: %0d blocks measured, largest %0d cycles, limit %0d",
                  counted, worst, LATENCY_LIMIT);
