@@ -387,7 +387,11 @@ Fill writes take priority at the banks, then the read path, then the vector
 store. The read path runs ahead of the lanes through a buffer of 10 half
 rows shared by both references, and a half row may overtake queued half
 rows bound for other lanes, so that a pass change leaves no gap. The output
-beat leaves a register through multiplexers only.
+beat leaves a register through multiplexers only, at four lanes and more.
+At two lanes the first beat's four luma samples take four cycles of the
+vertical stage instead of two. V1 and V2 then form one stage, and the beat
+is taken from the B1 sum ahead of its register, which keeps the latency of
+section 3.8.
 
 Every chain input of the partition (``vec_in``, ``req_in``, ``pix_in``) and
 ``part_id`` pass a register before any logic. The vector and request

@@ -245,7 +245,9 @@ module obmc_part_lanes #(
                 end
             end
 
-            obmc_part_vlane u_vertical0 (
+            obmc_part_vlane #(
+                .STAGED (SIDE > 1)
+            ) u_vertical0 (
                 .clk            (clk),
                 .scan_en        (scan_en),
                 .load           (lane_active[lane]),
@@ -258,7 +260,9 @@ module obmc_part_lanes #(
                 .result         (prediction0[10*lane +: 10])
             );
 
-            obmc_part_vlane u_vertical1 (
+            obmc_part_vlane #(
+                .STAGED (SIDE > 1)
+            ) u_vertical1 (
                 .clk            (clk),
                 .scan_en        (scan_en),
                 .load           (lane_active[lane]),
@@ -288,7 +292,7 @@ module obmc_part_lanes #(
 
     obmc_clock_gate u_gate_v2 (
         .clk         (clk),
-        .enable      (|v1_valid),
+        .enable      (|stage_valid),
         .test_enable (scan_en),
         .gated_clk   (v2_clk)
     );
@@ -310,18 +314,51 @@ module obmc_part_lanes #(
         v1_last     <= pass_last;
     end
 
+    // At two lanes the V1 register is left out, so that the first beat's
+    // four columns, issued one a cycle, still meet the latency
+    wire [SIDE-1:0]   stage_valid;
+    wire [3*SIDE-1:0] stage_column;
+    wire [7*SIDE-1:0] stage_weight_x;
+    wire [6:0]        stage_weight_y;
+    wire [2:0]        stage_row;
+    wire              stage_plane;
+    wire              stage_first;
+    wire              stage_last;
+
+    generate
+        if (SIDE > 1) begin : g_v1
+            assign stage_valid    = v1_valid;
+            assign stage_column   = v1_column;
+            assign stage_weight_x = v1_weight_x;
+            assign stage_weight_y = v1_weight_y;
+            assign stage_row      = v1_row;
+            assign stage_plane    = v1_plane;
+            assign stage_first    = v1_first;
+            assign stage_last     = v1_last;
+        end else begin : g_issue
+            assign stage_valid    = lane_active;
+            assign stage_column   = lane_column;
+            assign stage_weight_x = lane_weight_x;
+            assign stage_weight_y = row_weight;
+            assign stage_row      = vertical_row;
+            assign stage_plane    = pass_plane;
+            assign stage_first    = pass_first;
+            assign stage_last     = pass_last;
+        end
+    endgenerate
+
     integer weight_lane;
     always @(posedge v2_clk) begin
         for (weight_lane = 0; weight_lane < SIDE; weight_lane = weight_lane + 1)
             prediction_sum[11*weight_lane +: 11] <= {1'b0, prediction0[10*weight_lane +: 10]} +
                                                     {1'b0, prediction1[10*weight_lane +: 10]};
-        v2_column <= v1_column;
-        v2_row    <= v1_row;
-        v2_plane  <= v1_plane;
-        v2_first  <= v1_first;
-        v2_last   <= v1_last;
+        v2_column <= stage_column;
+        v2_row    <= stage_row;
+        v2_plane  <= stage_plane;
+        v2_first  <= stage_first;
+        v2_last   <= stage_last;
         for (weight_lane = 0; weight_lane < SIDE; weight_lane = weight_lane + 1)
-            v2_weight[13*weight_lane +: 13] <= v1_weight_x[7*weight_lane +: 7] * v1_weight_y;
+            v2_weight[13*weight_lane +: 13] <= stage_weight_x[7*weight_lane +: 7] * stage_weight_y;
     end
 
     // B1 tags; the weighted sum itself accumulates in the rings below
@@ -339,10 +376,33 @@ module obmc_part_lanes #(
             b1_valid <= {SIDE{1'b0}};
         end else begin
             v1_valid <= lane_active;
-            v2_valid <= v1_valid;
+            v2_valid <= stage_valid;
             b1_valid <= v2_valid;
         end
     end
+
+    // Tags of the sums that form the beat
+    wire [SIDE-1:0]   finish_valid;
+    wire [3*SIDE-1:0] finish_column;
+    wire [2:0]        finish_row;
+    wire              finish_plane;
+    wire              finish_last;
+
+    generate
+        if (SIDE > 1) begin : g_b1
+            assign finish_valid  = b1_valid;
+            assign finish_column = b1_column;
+            assign finish_row    = b1_row;
+            assign finish_plane  = b1_plane;
+            assign finish_last   = b1_last;
+        end else begin : g_v2
+            assign finish_valid  = v2_valid;
+            assign finish_column = v2_column;
+            assign finish_row    = v2_row;
+            assign finish_plane  = v2_plane;
+            assign finish_last   = v2_last;
+        end
+    endgenerate
 
     // ========================================================================
     // B1: multiply and accumulate into rings, one per lane
@@ -350,7 +410,8 @@ module obmc_part_lanes #(
 
     // Each lane visits its own columns in the same order in every window,
     // so its sums circulate in a plain shift register. The newest sum is
-    // the B1 register, so the output beat needs no adder after it.
+    // the B1 register, so the output beat needs no adder after it, except
+    // at two lanes.
     generate
         for (lane = 0; lane < SIDE; lane = lane + 1) begin : g_ring
             localparam COLUMNS = (8 - lane + SIDE - 1) / SIDE;
@@ -358,10 +419,16 @@ module obmc_part_lanes #(
 
             reg  [22:0] ring [0:LENGTH-2];
             reg  [22:0] newest;
-            wire [22:0] base = v2_first ? 23'd4096 : ring[0];
+            wire [22:0] base  = v2_first ? 23'd4096 : ring[0];
+            wire [22:0] total = base + v2_weight[13*lane +: 13] * prediction_sum[11*lane +: 11];
             wire        ring_clk;
 
-            assign sums[23*lane +: 23] = newest;
+            // At two lanes the beat takes the sum ahead of its register
+            if (SIDE > 1) begin : g_registered
+                assign sums[23*lane +: 23] = newest;
+            end else begin : g_direct
+                assign sums[23*lane +: 23] = total;
+            end
 
             obmc_clock_gate u_gate_ring (
                 .clk         (clk),
@@ -375,7 +442,7 @@ module obmc_part_lanes #(
                 for (position = 0; position < LENGTH - 2; position = position + 1)
                     ring[position] <= ring[position + 1];
                 ring[LENGTH-2] <= newest;
-                newest         <= base + v2_weight[13*lane +: 13] * prediction_sum[11*lane +: 11];
+                newest         <= total;
             end
         end
     endgenerate
@@ -398,14 +465,14 @@ module obmc_part_lanes #(
                 sample = assembly[10*column +: 10];
                 hit    = 1'b0;
                 for (source = 0; source < SIDE; source = source + 1) begin
-                    if (b1_valid[source] && b1_column[3*source +: 3] == column) begin
+                    if (finish_valid[source] && finish_column[3*source +: 3] == column) begin
                         sample = sums[23*source+13 +: 10];
                         hit    = 1'b1;
                     end
                 end
             end
             assign row_samples[10*column +: 10] = sample;
-            assign produced[column] = hit & b1_last;
+            assign produced[column] = hit & finish_last;
 
             wire sample_clk;
 
@@ -426,7 +493,7 @@ module obmc_part_lanes #(
     wire beat_high = produced[7];
 
     assign beat_valid = beat_low | beat_high;
-    assign beat_index = {b1_row, b1_plane, beat_high};
+    assign beat_index = {finish_row, finish_plane, beat_high};
     assign beat_data  = beat_high ? row_samples[79:40] : row_samples[39:0];
 
 endmodule

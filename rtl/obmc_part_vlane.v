@@ -4,7 +4,9 @@
 
 `default_nettype none
 
-module obmc_part_vlane (
+module obmc_part_vlane #(
+    parameter STAGED = 1
+) (
     input  wire               clk,
     input  wire               scan_en,
     input  wire               load,
@@ -78,7 +80,22 @@ module obmc_part_vlane (
     // V2: difference, rounding and clip to 10 bits, summed by the caller
     // ========================================================================
 
-    wire signed [21:0] sum     = inner_reg - outer_reg + 22'sd128;
+    // Unstaged, V1 and V2 form one stage and the caller's V2 register
+    // follows the clip
+    wire signed [20:0] inner_value;
+    wire signed [17:0] outer_value;
+
+    generate
+        if (STAGED) begin : g_staged
+            assign inner_value = inner_reg;
+            assign outer_value = outer_reg;
+        end else begin : g_direct
+            assign inner_value = inner_term;
+            assign outer_value = outer_term;
+        end
+    endgenerate
+
+    wire signed [21:0] sum     = inner_value - outer_value + 22'sd128;
     wire signed [13:0] shifted = sum[21:8];
     assign result = shifted[13] ? 10'd0 :
                     (shifted > 14'sd1023) ? 10'd1023 :
