@@ -297,9 +297,10 @@ was pending when the reset came is taken).
 While ``ring_rst_n`` is low, or its synchronizer has not released,
 ``ring_out_valid`` is low and ring bytes are dropped. A ring reset returns
 every ring register to its default, and clears AXI_ERROR. A frame in progress
-finishes with the configuration it copied at its start. A START request that
-the clk domain has already taken still runs. While the clk domain is in
-reset, BUSY, AXI_ERROR and FRAMES read 0.
+finishes with the configuration it copied at its start. A START that the clk
+domain has not yet taken is dropped, and one that it has taken still runs with
+the settings written for it. While the clk domain is in reset, BUSY,
+AXI_ERROR and FRAMES read 0.
 
 6 Requests that meet
 ====================

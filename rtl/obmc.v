@@ -82,6 +82,7 @@ module obmc (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
+        .scan_mode        (scan_mode),
         .ring_in_valid    (ring_in_valid),
         .ring_in_data     (ring_in_data),
         .ring_out_valid   (top_ring_valid),

@@ -8,6 +8,7 @@ module obmc_ring (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire        scan_mode,
 
     input  wire        ring_in_valid,
     input  wire [7:0]  ring_in_data,
@@ -400,16 +401,31 @@ module obmc_ring (
     wire error_clear_sync;
     wire frames_ack_sync;
 
+    // The ring reset also clears the clk side of the START and AXI_ERROR
+    // crossings. It must drop a START request at the same moment as it
+    // clears the settings, or a take in the next two clk edges would copy
+    // the defaults.
+    wire ring_clear_n;
+
+    obmc_reset_sync u_reset_sync_ring_clear (
+        .clk          (clk),
+        .reset_n      (ring_rst_n),
+        .scan_mode    (scan_mode),
+        .sync_reset_n (ring_clear_n)
+    );
+
+    wire crossing_rst_n = rst_n & ring_clear_n;
+
     obmc_sync u_sync_start_request (
         .clk     (clk),
-        .clear_n (rst_n),
+        .clear_n (crossing_rst_n),
         .d       (start_pending),
         .q       (start_request_sync)
     );
 
     obmc_sync u_sync_error_clear (
         .clk     (clk),
-        .clear_n (rst_n),
+        .clear_n (crossing_rst_n),
         .d       (error_clear_toggle),
         .q       (error_clear_sync)
     );
@@ -519,8 +535,8 @@ module obmc_ring (
     end
 
     // sticky AXI error
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge crossing_rst_n) begin
+        if (!crossing_rst_n) begin
             axi_error        <= 1'b0;
             error_clear_seen <= 1'b0;
         end else begin

@@ -91,7 +91,7 @@ lib  = { slow = "build/obmc_part/obmc_part_slow.lib", typical = "build/obmc_part
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain they clear, the ring reset also in the clk side of the START and AXI_ERROR crossings"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -107,7 +107,7 @@ reason = "the clk domain's alive flag rises in the first cycle after the clk res
 scheme = "qualified"
 from = ["u_ring.geometry", "u_ring.ref0_luma", "u_ring.ref0_chroma", "u_ring.ref1_luma", "u_ring.ref1_chroma"]
 to = ["u_ring.frame_width", "u_ring.frame_height", "u_ring.frame_stride", "u_ring.ref0_luma_base", "u_ring.ref0_chroma_base", "u_ring.ref1_luma_base", "u_ring.ref1_chroma_base"]
-reason = "the frame settings are written in the ring domain while no frame start is pending, and the clk side copies them only on the synchronized start request"
+reason = "the frame settings are written in the ring domain while no frame start is pending, and the clk side copies them only on the synchronized start request. A ring reset clears that synchronizer in the same moment as the settings, so no copy is taken after the reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -259,17 +259,19 @@ module obmc_tb;
     int     pixel_index;
     int     pixel_errors;
     int     pixel_stall;
+    int     pixel_hold_at;
     bit     pixel_quiet;
     longint block_start [$];
     real    block_start_ns [$];
     int     block_start_r_beats [$];
 
     initial begin
-        pix_ready    = 1'b0;
-        pixel_index  = 0;
-        pixel_errors = 0;
-        pixel_stall  = 0;
-        pixel_quiet  = 1'b0;
+        pix_ready     = 1'b0;
+        pixel_index   = 0;
+        pixel_errors  = 0;
+        pixel_stall   = 0;
+        pixel_hold_at = -1;
+        pixel_quiet   = 1'b0;
     end
 
     function automatic void report_pixel(input int index, input logic [39:0] seen);
@@ -306,11 +308,15 @@ module obmc_tb;
             end
             pixel_index++;
         end
-        case (pixel_stall)
-            0:       pix_ready <= 1'b1;
-            1:       pix_ready <= 1'($urandom_range(0, 1));
-            default: pix_ready <= ((cycle % 1600) < 1000);
-        endcase
+        // A hold keeps the beat of that index on offer
+        if (pixel_index == pixel_hold_at)
+            pix_ready <= 1'b0;
+        else
+            case (pixel_stall)
+                0:       pix_ready <= 1'b1;
+                1:       pix_ready <= 1'($urandom_range(0, 1));
+                default: pix_ready <= ((cycle % 1600) < 1000);
+            endcase
     end
 
     // ========================================================================
@@ -593,6 +599,14 @@ module obmc_tb;
         run_frames(settings.frames, 32'd2);
         check(u_memory.error_bursts > 0, "the SLVERR tile was never read");
         expect_register(0, TOP_STATUS, 32'd2, "AXI_ERROR sticky");
+
+        // A ring reset clears AXI_ERROR with no clear written before it
+        ring_reset_assert();
+        ring_reset_release();
+        repeat (3) @(posedge ring_clk);
+        expect_register(0, TOP_STATUS, 32'd0, "AXI_ERROR after a ring reset");
+        run_next_case(case_name, settings.frames, 32'd2);
+        expect_register(0, TOP_STATUS, 32'd2, "AXI_ERROR set again");
         u_ring.write_register(0, TOP_STATUS, 32'd1);
         expect_register(0, TOP_STATUS, 32'd2, "AXI_ERROR after writing 0 to it");
         u_ring.write_register(0, TOP_STATUS, 32'd2);
@@ -780,6 +794,7 @@ module obmc_tb;
         logic [31:0] geometry;
         logic [31:0] scratch;
         bit          taken;
+        int          frames_done;
 
         program_unit();
         u_ring.write_register(1, PART_SCRATCH, 32'h0000_1234);
@@ -841,9 +856,80 @@ module obmc_tb;
         finish_frames(1, 32'd0);
         $display("check frame across ring reset: %0d beats, %0d mismatches", pixel_index, pixel_errors);
 
+        // A START pending at a frame's end, before and after the clk domain takes it
+        frames_done = 1;
+        start_at_frame_end(4.7, 1'b0, frames_done);
+        start_at_frame_end(30.0, 1'b1, frames_done);
+
         // Reference 1 at the far right end of the vector range, programmed
         // after the ring reset
-        run_next_case("right", 1);
+        run_next_case("right", frames_done);
+    endtask
+
+    // A ring reset lands delay_ns after the last pixel beat of frame A, close
+    // to the clk edge that takes the pending START of frame B. B must run with
+    // its own settings or not at all, and must run when must_run is set.
+    task automatic start_at_frame_end(input real delay_ns, input bit must_run, inout int frames_done);
+        int    frame_vectors;
+        int    first_beat;
+        int    first_vector;
+        int    last_beat;
+        real   last_beat_ns;
+        bit    ran;
+        bit    dropped;
+        string outcome;
+
+        frame_vectors = settings.vw * settings.vh;
+        first_beat    = pixel_index;
+        first_vector  = vector_next;
+        repeat (2) begin
+            for (int k = 0; k < frame_vectors; k++)
+                vectors.push_back(vectors[k]);
+            for (int k = 0; k < frame_beats; k++)
+                expected.push_back(expected[k]);
+        end
+        last_beat     = first_beat + frame_beats - 1;
+        pixel_hold_at = last_beat;
+        program_unit();
+        start_frames(1);
+        while (!(pixel_index == last_beat && pix_valid))
+            @(posedge clk);
+
+        program_unit();
+        u_ring.write_register(0, TOP_CONTROL, 32'd1);
+        expect_register(0, TOP_STATUS, 32'd5, "STATUS with START pending at the held last beat");
+
+        pixel_hold_at = -1;
+        wait (pixel_index == last_beat + 1);
+        last_beat_ns = $realtime;
+        #(delay_ns);
+        ring_rst_n = 1'b0;
+        repeat (2) @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.53);
+        ring_rst_n = 1'b1;
+        repeat (3) @(posedge ring_clk);
+
+        wait_status(32'h5, 32'h0, 50.0, "unit idle after a ring reset at a frame's end");
+        ran     = (pixel_index == first_beat + 2 * frame_beats);
+        dropped = (pixel_index == first_beat + frame_beats && vector_next == first_vector + frame_vectors);
+        checks++;
+        if (!ran && !dropped)
+            fail($sformatf("frame B neither ran nor was dropped: %0d of %0d vectors taken, %0d pixel beats",
+                           vector_next - first_vector - frame_vectors, frame_vectors,
+                           pixel_index - first_beat - frame_beats));
+        else if (!ran && must_run)
+            fail($sformatf("frame B dropped with the ring reset %0.1f ns after the last beat of A", delay_ns));
+        frames_done += ran ? 2 : 1;
+        expect_register(0, TOP_FRAMES, 32'(frames_done), "FRAMES after a ring reset at a frame's end");
+        outcome = ran ? "ran" : dropped ? "dropped" : "stuck";
+        $display("check START at a frame's end: last beat at %0.2f ns, ring reset %0.1f ns later, frame B %s",
+                 last_beat_ns, delay_ns, outcome);
+        if (!ran) begin
+            for (int k = 0; k < frame_vectors; k++)
+                void'(vectors.pop_back());
+            for (int k = 0; k < frame_beats; k++)
+                void'(expected.pop_back());
+        end
     endtask
 
     // ========================================================================
@@ -907,7 +993,8 @@ module obmc_tb;
     endtask
 
     // Runs the frames of a second case after the test, on the unit as the test left it
-    task automatic run_next_case(input string name, input int frames_before);
+    task automatic run_next_case(input string name, input int frames_before,
+                                 input logic [31:0] error_bit = 32'd0);
         wait_status(32'h5, 32'h0, 50.0, {"unit idle ahead of case ", name});
         restart_vectors(0);
         load_case(name);
@@ -916,7 +1003,7 @@ module obmc_tb;
         block_start.delete();
         block_start_ns.delete();
         block_start_r_beats.delete();
-        run_frames(settings.frames, 32'd0, frames_before);
+        run_frames(settings.frames, error_bit, frames_before);
     endtask
 
     task automatic finish_run();
