@@ -299,7 +299,9 @@ While ``ring_rst_n`` is low, or its synchronizer has not released,
 every ring register to its default, and clears AXI_ERROR. A frame in progress
 finishes with the configuration it copied at its start. A START that the clk
 domain has not yet taken is dropped, and one that it has taken still runs with
-the settings written for it. While the clk domain is in reset, BUSY,
+the settings written for it. An AXI error response that arrives while the
+ring reset is asserted, or before its clk-side synchronizer has released, is
+not recorded in AXI_ERROR. While the clk domain is in reset, BUSY,
 AXI_ERROR and FRAMES read 0.
 
 6 Requests that meet

@@ -402,9 +402,7 @@ module obmc_ring (
     wire frames_ack_sync;
 
     // The ring reset also clears the clk side of the START and AXI_ERROR
-    // crossings. It must drop a START request at the same moment as it
-    // clears the settings, or a take in the next two clk edges would copy
-    // the defaults.
+    // crossings, so that no START is taken on the default settings
     wire ring_clear_n;
 
     obmc_reset_sync u_reset_sync_ring_clear (
@@ -478,8 +476,36 @@ module obmc_ring (
     reg  error_clear_seen;
     reg  [15:0] frames_count;
 
-    wire take_start = start_request_sync & ~start_ack & ~frame_active;
+    reg  [2:0] start_taking;
+    reg  start_copied;
+    wire start_confirmed;
+
+    wire take_start = start_request_sync & ~start_ack & ~frame_active & ~|start_taking;
     wire error_clear_pulse = error_clear_sync ^ error_clear_seen;
+
+    // Settings copied at the take; the frame starts three edges later only
+    // if no ring reset came in between. A ring reset at the copying edge can
+    // leave a mix of old and default settings, and that copy is never used.
+    always @(posedge clk or negedge crossing_rst_n) begin
+        if (!crossing_rst_n)
+            start_copied <= 1'b0;
+        else
+            start_copied <= take_start;
+    end
+
+    obmc_sync u_sync_start_copied (
+        .clk     (clk),
+        .clear_n (rst_n),
+        .d       (start_copied),
+        .q       (start_confirmed)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            start_taking <= 3'd0;
+        else
+            start_taking <= {start_taking[1:0], take_start};
+    end
 
     // START handshake and frame state
     always @(posedge clk or negedge rst_n) begin
@@ -490,13 +516,13 @@ module obmc_ring (
             alive        <= 1'b0;
         end else begin
             alive       <= 1'b1;
-            frame_start <= take_start;
-            if (take_start) begin
+            frame_start <= start_confirmed;
+            if (start_confirmed) begin
                 start_ack <= 1'b1;
             end else if (!start_request_sync) begin
                 start_ack <= 1'b0;
             end
-            if (take_start) begin
+            if (start_confirmed) begin
                 frame_active <= 1'b1;
             end else if (frame_done) begin
                 frame_active <= 1'b0;

@@ -859,6 +859,8 @@ module obmc_tb;
         // A START pending at a frame's end, before and after the clk domain takes it
         frames_done = 1;
         start_at_frame_end(4.7, 1'b0, frames_done);
+        start_at_frame_end(2.0 * clk_period_ns, 1'b0, frames_done);
+        start_at_frame_end(3.0 * clk_period_ns - 0.1, 1'b0, frames_done);
         start_at_frame_end(30.0, 1'b1, frames_done);
 
         // Reference 1 at the far right end of the vector range, programmed
