@@ -107,7 +107,7 @@ reason = "the clk domain's alive flag rises in the first cycle after the clk res
 scheme = "qualified"
 from = ["u_ring.geometry", "u_ring.ref0_luma", "u_ring.ref0_chroma", "u_ring.ref1_luma", "u_ring.ref1_chroma"]
 to = ["u_ring.frame_width", "u_ring.frame_height", "u_ring.frame_stride", "u_ring.ref0_luma_base", "u_ring.ref0_chroma_base", "u_ring.ref1_luma_base", "u_ring.ref1_chroma_base"]
-reason = "the frame settings are written in the ring domain while no frame start is pending, and the clk side copies them only on the synchronized start request. A ring reset clears that synchronizer in the same moment as the settings, so no copy is taken after the reset"
+reason = "the frame settings are written in the ring domain while no frame start is pending, and the clk side copies them only on the synchronized start request. A ring reset clears that synchronizer with the settings, and a frame starts only if no ring reset came in the three clk edges after its copy, so a copy that a ring reset could disturb is never used"
 
 [[crossing]]
 scheme = "qualified"
