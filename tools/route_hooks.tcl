@@ -18,3 +18,10 @@ proc hold_net_layers {nets layers} {
 proc global_route_on_tracks {args} {
     global_route -keep_to_tracks {*}$args
 }
+
+# Detailed route in which the given nets are routed first and give way
+# last, so that a net that must reach its pins on given layers gets its
+# tracks before the nets around it take them.
+proc detailed_route_first {nets args} {
+    detailed_route -first_nets $nets {*}$args
+}
