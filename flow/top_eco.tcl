@@ -102,6 +102,18 @@ if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
   eco_repair_hold $::env(ECO_HOLD_MARGIN)
 }
 
+# Trunk cells of jogged trunk nets
+# --------------------------------
+
+# A trunk net that still jogs below Metal4 in the routed database has the
+# cell whose pin the jog reaches mirrored in place, so that the pin comes to
+# another Metal4 track (run 44: the one jog left had a signal wire on the
+# track beside its pin in every round of the trunk reroute). The cell then
+# counts as changed, and its nets are routed again.
+source flow/trunk_routes.tcl
+set mirrored [mirror_jogged_trunk_cells $trunk_nets]
+puts "Trunk cells mirrored for jogs of the routed database: [llength $mirrored]"
+
 # Legalization of new and resized cells
 # -------------------------------------
 
@@ -185,7 +197,6 @@ if {$antenna_nets > 0} {
 }
 
 # Trunk nets that the new wires made jog below Metal4 are routed again
-source flow/trunk_routes.tcl
 reroute_trunk_jogs $trunk_nets $::env(MAX_ROUTING_LAYER) $::env(RESULTS)/7_eco.drc.rpt
 puts "Antenna violations left: [check_antennas]"
 

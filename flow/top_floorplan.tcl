@@ -111,21 +111,31 @@ set sram_short  [um [$sram_master getHeight]]
 set core_x [expr {10 * $site_width}]
 set core_y [expr {9 * $period}]
 
-# Both strips hold the top's cells at the target utilization, beside the
+# The top's cells fill every free row at the target utilization, beside the
 # row buffers with their keep-outs. The east strip has a fixed width and
-# holds the merger alone, so only the merger's share of it counts.
+# holds the merger alone, but its rows count in full, as the floorplan check
+# counts them: sized for the merger's share only, the outline left the east
+# strip's empty rows over and placement started at 58.8% (run 40). The west
+# strip then runs denser than the target by the east strip's empty rows.
 set die_height [snap [expr {2 * $edge + 2 * $part_height + $channel}] $period]
 set row_height [expr {$die_height - 2 * $core_y}]
 set sram_area  [expr {2 * ($sram_short + 2 * $halo + $pin_channel) * ($sram_long + 2 * $halo)}]
 set strip_area [expr {$padded_area / $utilization + $sram_area}]
-set east_area  [expr {min(($east_width - $core_x - $halo) * $row_height, $merger_area / $utilization)}]
+set east_area  [expr {($east_width - $core_x - $halo) * $row_height}]
 set west_width [snap [expr {($strip_area - $east_area) / $row_height + $core_x + $halo}] 10.0]
 set west_width [expr {max($west_width, $sram_long + 2 * $halo + 60.0)}]
+# The outline stays within ASPECT_TOLERANCE of the planned aspect. Sized
+# for 62% alone, the west strip of 950 um gave 1.4995 (run 44).
+set aspect_width [expr {($::env(ASPECT) - $::env(ASPECT_TOLERANCE)) * $die_height \
+                        - 2 * $part_width - $channel - $east_width}]
+set west_width [expr {max($west_width, [snap $aspect_width 10.0])}]
 set die_width  [snap [expr {$west_width + 2 * $part_width + $channel + $east_width}] $site_width]
 
 set area_mm2 [expr {$die_width * $die_height / 1e6}]
 puts [format "outline: %.2f x %.2f um, %.3f mm2, aspect %.2f, cells %.0f um2 (padded %.0f), west strip %.1f um" \
         $die_width $die_height $area_mm2 [expr {$die_width / $die_height}] $cell_area $padded_area $west_width]
+puts [format "east strip: merger %.0f um2 padded, %.1f%% of its %.0f um2 of rows" \
+        $merger_area [expr {100 * $merger_area / $east_area}] $east_area]
 # An outline over the limit is built all the same, so that the later stages
 # give their figures, and the flag file marks the miss. The floorplan check
 # fails on it.
@@ -226,6 +236,16 @@ set part_top [expr {$north_y + $part_height}]
 create_blockage -region [list $west_x [expr {$south_y + $part_height}] \
   [expr {$east_x + $part_width}] $north_y]
 create_blockage -region [list [expr {$west_x + $part_width}] $south_y $east_x $part_top]
+
+# The row channel's mouth into the east strip stays free of logic too. With
+# the merger's cells packed in front of it, the wires leaving the channel
+# crossed the merger's own nets there, and detailed routing did not converge
+# (run 43: 657 to 1,314 violations over three calls). This blockage starts
+# past the partitions' keep-out, so placement does not open it with the
+# channels, and it stays to the end.
+set east_rows [expr {$east_x + $part_width + $halo}]
+create_blockage -region [list $east_rows [expr {$south_y + $part_height}] \
+  [expr {$die_width - $core_x}] $north_y]
 
 # The merger and the pixel port hold MERGER_SPAN of the east strip about the
 # row channel, where both pixel chains arrive

@@ -101,6 +101,11 @@ puts "Capture registers placed at the row buffer pins: [llength $captures]"
 # Global placement and chains
 # ---------------------------
 
+# The merger's cells take two sites of padding each side. Without it,
+# global placement packed them into about 400 um of the east strip, and
+# their nets were the most congested at the row channel's mouth (run 43).
+set_placement_padding -instances [get_cells u_merge/*] -left 2 -right 2
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The east strip belongs to the merger and the west strip to the rest.

@@ -140,8 +140,8 @@ proc trunk_neighbour_nets {jogged window} {
 
 # Up to calls rounds: the jogged nets lose their wires and are routed again
 # with vias below Metal4 kept inside the pins, from the second round on with
-# the nets whose Metal4 wire lies beside their pins. Returns the jogged nets
-# that are left.
+# the nets whose Metal4 wire lies beside their pins, and ahead of them.
+# Returns the jogged nets that are left.
 proc reroute_trunk_jogs {names top_layer drc_report {calls 3} {reach 1.0} {window 1.2}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -165,9 +165,19 @@ proc reroute_trunk_jogs {names top_layer drc_report {calls 3} {reach 1.0} {windo
                 odb::dbWire_destroy $wire
             }
         }
-        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+        set settings [list -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
             -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3 \
-            -output_drc $drc_report -verbose 1
+            -output_drc $drc_report -verbose 1]
+        if {$call == 1} {
+            detailed_route {*}$settings
+        } else {
+            # From the second round the jogged nets take their tracks before
+            # their neighbours: routed together in the router's own order, a
+            # neighbour took the Metal4 track beside a trunk pin again, and
+            # the clock rule's spacing then left the trunk no way up there
+            # (run 44).
+            detailed_route_first [dict keys $jogged] {*}$settings
+        }
     }
     set jogged [trunk_jog_nets $names $reach]
     puts "Trunk nets with jogs below Metal4 after $calls rounds: [dict size $jogged]"
@@ -177,4 +187,46 @@ proc reroute_trunk_jogs {names top_layer drc_report {calls 3} {reach 1.0} {windo
         }
     }
     return [dict keys $jogged]
+}
+
+# Cells mirrored in place for jogs that the rounds left: for each jog, the
+# cell whose pin lies nearest to one of its ends. Mirrored, the cell's pin
+# comes to another Metal4 track, and its nets are routed again with the
+# ECO's changed nets. Returns the names of the mirrored cells.
+proc mirror_jogged_trunk_cells {names {reach 1.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set jogged [trunk_jog_nets $names [expr {round($reach * $dbu)}]]
+    set cells {}
+    dict for {name jogs} $jogged {
+        set net [$block findNet $name]
+        foreach jog $jogs {
+            lassign $jog x1 y1 x2 y2
+            set nearest ""
+            set distance ""
+            foreach iterm [$net getITerms] {
+                set box [$iterm getBBox]
+                foreach {x y} [list $x1 $y1 $x2 $y2] {
+                    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+                    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+                    if {$distance eq "" || $dx + $dy < $distance} {
+                        set distance [expr {$dx + $dy}]
+                        set nearest $iterm
+                    }
+                }
+            }
+            if {$nearest eq ""} continue
+            set inst [$nearest getInst]
+            if {[dict exists $cells [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            $inst setLocation $x $y
+            $inst setPlacementStatus $status
+            dict set cells [$inst getName] $name
+            puts "Trunk cell mirrored for a jog of $name: [$inst getName]"
+        }
+    }
+    return [dict keys $cells]
 }
