@@ -190,7 +190,8 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/route.sha
 # +0.110 ns, where sign-off then read -0.068 ns (run 19).
 TOP_ECO_SETTINGS = \
   ECO_SETUP_MARGIN=0.05 \
-  ECO_HOLD_MARGIN=0.05
+  ECO_HOLD_MARGIN=0.05 \
+  ECO_PORT_HOLD_MARGIN=0.15
 
 TOP_ECO_EXTRACTION := $(TOP_BUILD)/signoff_6_route
 TOP_ECO_SPEF       := ECO_SPEF_SLOW=$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \

@@ -102,6 +102,19 @@ if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
   eco_repair_hold $::env(ECO_HOLD_MARGIN)
 }
 
+# Input ports of clk get ECO_PORT_HOLD_MARGIN more. Their budgets refer to
+# the register nearest the mean clock arrival, and flat timing takes that
+# mean over every partition register too, which moved the reference 0.09 ns
+# earlier than the partition views give it (run 45).
+set clk_inputs [get_ports {
+  vec_valid vec_data[*] axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast pix_ready
+}]
+set clk_reference [at_mean_arrival clk]
+set_input_delay {*}$clk_reference -min [expr {-$::env(ECO_PORT_HOLD_MARGIN)}] $clk_inputs
+eco_repair_hold $::env(ECO_HOLD_MARGIN)
+set_input_delay {*}$clk_reference -min 0.0 $clk_inputs
+puts [format "Hold after the port repair: %.3f ns" [worst_slack -min]]
+
 # Trunk cells of jogged trunk nets
 # --------------------------------
 
