@@ -112,34 +112,40 @@ bench-part-open: $(BENCH_DIR)/part/obj/bench
 	$(call run_bench,part,$(PART_OPEN_RUNS))
 
 # ============================================================================
-# Partition bench at two lanes
+# Partition bench at two and six lanes
 # ============================================================================
-# The sign-off bench may not set the design's parameters, so this build
-# compiles a copy of the partition top whose LANES default is 2.
-LANES2_DIR  := $(BENCH_DIR)/part_lanes2
-LANES2_TOP  := $(LANES2_DIR)/obmc_part.v
-LANES2_RTL  := $(filter-out rtl/obmc_part.v,$(RTL_FILES)) $(LANES2_TOP)
+# The sign-off bench may not set the design's parameters, so each of these
+# builds compiles a copy of the partition top with another LANES default.
+LANE_COUNTS := 2 6
 
-LANES2_RUNS := \
+LANE_RUNS := \
     "+case=pan +test=workload +part=3 +stall=0 +latency=1" \
     "+case=pan +test=latency +part=3 +stall=0" \
     "+case=edges +test=latency +part=3 +stall=0" \
     "+case=edges +test=latency +part=0 +stall=0" \
     "+case=edges +test=latency +part=1 +stall=0"
 
-$(LANES2_TOP): rtl/obmc_part.v
-	mkdir -p $(LANES2_DIR)
-	sed 's/^\(    parameter LANES *= *\)4,$$/\12,/' $< > $@
-	grep -q "^    parameter LANES = 2,$$" $@ || { rm -f $@; echo "bench-part-lanes2: LANES default not found in $<"; exit 1; }
+define lane_bench
+LANES$(1)_DIR := $$(BENCH_DIR)/part_lanes$(1)
+LANES$(1)_TOP := $$(LANES$(1)_DIR)/obmc_part.v
+LANES$(1)_RTL := $$(filter-out rtl/obmc_part.v,$$(RTL_FILES)) $$(LANES$(1)_TOP)
 
-$(LANES2_DIR)/obj/bench: $(PART_BENCH) $(LANES2_RTL) $(BENCH_CELLS)
-	verilator $(VERILATOR_FLAGS) --top-module obmc_part_tb --Mdir $(LANES2_DIR)/obj -o bench \
-	    $(SRAM_MODELS) $(BENCH_CELLS) $(LANES2_RTL) $(PART_BENCH) > $(LANES2_DIR)/build.log 2>&1 \
-	    || (tail -20 $(LANES2_DIR)/build.log; exit 1)
+$$(LANES$(1)_TOP): rtl/obmc_part.v
+	mkdir -p $$(LANES$(1)_DIR)
+	sed 's/^\(    parameter LANES *= *\)4,$$$$/\1$(1),/' $$< > $$@
+	grep -q "^    parameter LANES = $(1),$$$$" $$@ || { rm -f $$@; echo "bench-part-lanes$(1): LANES default not found in $$<"; exit 1; }
 
-.PHONY: bench-part-lanes2
-bench-part-lanes2: $(LANES2_DIR)/obj/bench
-	$(call run_bench,part_lanes2,$(LANES2_RUNS))
+$$(LANES$(1)_DIR)/obj/bench: $$(PART_BENCH) $$(LANES$(1)_RTL) $$(BENCH_CELLS)
+	verilator $$(VERILATOR_FLAGS) --top-module obmc_part_tb --Mdir $$(LANES$(1)_DIR)/obj -o bench \
+	    $$(SRAM_MODELS) $$(BENCH_CELLS) $$(LANES$(1)_RTL) $$(PART_BENCH) > $$(LANES$(1)_DIR)/build.log 2>&1 \
+	    || (tail -20 $$(LANES$(1)_DIR)/build.log; exit 1)
+
+.PHONY: bench-part-lanes$(1)
+bench-part-lanes$(1): $$(LANES$(1)_DIR)/obj/bench
+	$$(call run_bench,part_lanes$(1),$$(LANE_RUNS))
+endef
+
+$(foreach lanes,$(LANE_COUNTS),$(eval $(call lane_bench,$(lanes))))
 
 # ============================================================================
 # Unit bench of the lookup pipeline
