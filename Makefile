@@ -94,7 +94,7 @@ flow-checks: part-flow-checks top-flow-checks
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-selftest check-scripts route-gate-bad part-clock-report-bad flat-timing-bad gds-scripts-bad handoff-bad antenna-bad bench-units bench-part-lanes2 \
+ci: model-selftest check-scripts route-gate-bad part-clock-report-bad flat-timing-bad gds-scripts-bad handoff-bad antenna-bad bench-units bench-part-lanes2 bench-part-lanes6 \
     function flow flow-checks early floorplan-check part-eco-gate part-eco-clock-report top-route-gate logic-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 

@@ -30,8 +30,9 @@ module obmc_part_lanes #(
     output wire [39:0]  beat_data
 );
 
-    localparam SIDE   = LANES / 2;
-    localparam CYCLES = (8 + SIDE - 1) / SIDE;
+    localparam SIDE     = LANES / 2;
+    localparam CYCLES   = (8 + SIDE - 1) / SIDE;
+    localparam STRADDLE = (4 % SIDE != 0);
 
     // ========================================================================
     // Vertical stage control
@@ -63,7 +64,8 @@ module obmc_part_lanes #(
 
     // Window 4 writes the output buffer, which must have sent the last block
     wire       block_start = pass_last & ~pass_plane & (vertical_row == 3'd0) & (vertical_cycle == 3'd0);
-    wire       issue       = (~touch_low | low_ready) & (~touch_high | high_ready) &
+    wire       low_sent;
+    wire       issue       = (~touch_low | low_sent | low_ready) & (~touch_high | high_ready) &
                              (~block_start | (blocks_pending == 2'd0));
     wire       row_end     = (vertical_cycle == CYCLES - 1);
 
@@ -128,8 +130,37 @@ module obmc_part_lanes #(
         end
     end
 
+    // At three lanes a reference the cycle of columns 3 to 5 spans both
+    // halves. Column 3 is issued alone once the low halves are ready, and
+    // columns 4 and 5 follow with the high halves, so that the first beat
+    // does not wait for them.
+    wire low_early;
+
+    generate
+        if (STRADDLE) begin : g_straddle
+            reg low_done;
+
+            assign low_early = touch_low & touch_high & ~low_done & low_ready & ~high_ready;
+            assign low_sent  = low_done;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    low_done <= 1'b0;
+                else if (issue)
+                    low_done <= 1'b0;
+                else if (low_early)
+                    low_done <= 1'b1;
+            end
+        end else begin : g_aligned
+            assign low_early = 1'b0;
+            assign low_sent  = 1'b0;
+        end
+    endgenerate
+
+    wire v1_load = issue | low_early;
+
     // Column 3 ends the low half of a row, column 7 the high half
-    assign free_valid = issue & (has_third | has_seventh);
+    assign free_valid = low_early | (issue & ((has_third & ~low_sent) | has_seventh));
     assign free_set   = vertical_set;
     assign free_slot  = vertical_row[1:0];
     assign free_all   = (vertical_row == 3'd7);
@@ -207,8 +238,10 @@ module obmc_part_lanes #(
     genvar step;
     generate
         for (lane = 0; lane < SIDE; lane = lane + 1) begin : g_lane
-            wire [4:0] column = first_column + lane;
-            assign lane_active[lane]          = issue & (column < 5'd8);
+            wire [4:0] column     = first_column + lane;
+            wire       column_low = (column < 5'd4);
+            assign lane_active[lane]          = (column < 5'd8) &
+                                                ((issue & ~(low_sent & column_low)) | (low_early & column_low));
             assign lane_column[3*lane +: 3]   = column[2:0];
             assign lane_weight_x[7*lane +: 7] = axis_weight(pass_wx,
                                                             pass_plane ? {column[2:1], 1'b0} : column[2:0]);
@@ -285,7 +318,7 @@ module obmc_part_lanes #(
 
     obmc_clock_gate u_gate_v1 (
         .clk         (clk),
-        .enable      (issue),
+        .enable      (v1_load),
         .test_enable (scan_en),
         .gated_clk   (v1_clk)
     );
