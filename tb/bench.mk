@@ -188,12 +188,13 @@ bench-formal:
 # Block rate over more workloads
 # ============================================================================
 # Pans and still frames written by model/rate_cases.py into the build folder.
-# The top runs every workload; the partition runs partition 3 of the frames
-# at the 1080p width and partition 0 of those 64 blocks wide.
+# The top runs every workload; the partition, at four and at two lanes, runs
+# partition 3 of the frames at the 1080p width and partition 0 of those 64
+# blocks wide.
 RATE_DIR := $(BENCH_DIR)/rate
 
 .PHONY: bench-rate
-bench-rate: $(BENCH_DIR)/top/obj/bench $(BENCH_DIR)/part/obj/bench
+bench-rate: $(BENCH_DIR)/top/obj/bench $(BENCH_DIR)/part/obj/bench $(BENCH_DIR)/part_lanes2/obj/bench
 	@mkdir -p $(RATE_DIR)
 	python3 model/rate_cases.py --out $(RATE_DIR)/cases > $(RATE_DIR)/workloads.txt
 	@cat $(RATE_DIR)/workloads.txt
@@ -201,8 +202,8 @@ bench-rate: $(BENCH_DIR)/top/obj/bench $(BENCH_DIR)/part/obj/bench
 	for folder in $(RATE_DIR)/cases/*; do \
 	    name=$$(basename $$folder); \
 	    case $$name in \
-	        wide_*) runs="top:+test=workload part:+test=workload+part=3" ;; \
-	        mid_*)  runs="top:+test=narrow part:+test=workload+part=0" ;; \
+	        wide_*) runs="top:+test=workload part:+test=workload+part=3 part_lanes2:+test=workload+part=3" ;; \
+	        mid_*)  runs="top:+test=narrow part:+test=workload+part=0 part_lanes2:+test=workload+part=0" ;; \
 	        *)      runs="top:+test=narrow" ;; \
 	    esac; \
 	    for run in $$runs; do \
@@ -214,9 +215,9 @@ bench-rate: $(BENCH_DIR)/top/obj/bench $(BENCH_DIR)/part/obj/bench
 	        verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
 	        figure=$$(grep '^FIGURE block_cycles' $$log | head -1 | cut -d' ' -f2-); \
 	        if [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $$log || [ -z "$$figure" ]; then \
-	            printf 'FAIL %-5s %-17s\n' $$level $$name; failed=$$((failed + 1)); \
+	            printf 'FAIL %-11s %-17s\n' $$level $$name; failed=$$((failed + 1)); \
 	        else \
-	            printf 'PASS %-5s %-17s %s\n' $$level $$name "$$figure"; \
+	            printf 'PASS %-11s %-17s %s\n' $$level $$name "$$figure"; \
 	        fi; \
 	    done; \
 	done; \
