@@ -441,13 +441,15 @@ first.
 
 With all four windows distinct, a block needs 1,024 final samples, so the
 lanes need ``1024/LANES`` cycles (256 at four lanes). A block with fewer
-distinct windows takes proportionally less. The block rate is the slowest of
-three limits: the lanes, the busier bank pair, and the partition's share of
-the R channel when all four partitions run together.
+distinct windows takes proportionally less. In the reference model the block
+rate is the slowest of three limits: the lanes, the busier bank pair, and
+the partition's share of the R channel when all four partitions run
+together. Waits for filtered rows add to the lanes' time at every lane count,
+so the measured rates below lie above these limits.
 
-The reference model counts each block at the 1080p stripe width. Its means
-over the workloads are listed in the following table (mean over the
-selected blocks, 12 x 4 tiles).
+The reference model counts each block at the 1080p stripe width. Its limits
+for each workload are listed in the following table (mean over the selected
+blocks, 12 x 4 tiles). They are limits of the model, not measured rates.
 
 ==========================  ========  ========  =====================  ========
 Per block                   Pan       Still     Four distinct vectors  Collide
@@ -495,6 +497,7 @@ Top                        pans and still, 16 wide      304 to 314
 Partition 3 alone          workload run, 240 x 4 pan    291
 Partition 3 alone          five pans, 240 x 4           280 to 290
 Partition 0 alone          two pans, 64 x 4             263 to 275
+Partition alone, 2 lanes   the same seven pans          495 to 514
 =========================  ===========================  ==================
 
 The lanes need 254 to 256 cycles a block at the 1080p width, and the R
@@ -506,6 +509,8 @@ the specification's 256 cycles, and the item is open.
 Four lanes were chosen, as the only even value whose modelled block time in
 the sustained workload meets 256 cycles with a cell count nearest the plan's
 27,500 (two lanes need 512 cycles). The synthesis record gives the counts.
+Two lanes still carry 720p60: each partition then needs 216,000 blocks a
+second, which at 514 cycles a block takes 111 MHz of the 155 MHz clock.
 
 4 Clocks, resets and modes
 ==========================
