@@ -94,6 +94,12 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain they clear, the ring reset also in the clk side of the START and AXI_ERROR crossings"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_ring.u_sync.stage2"]
+modes = ["func"]
+reason = "the ring domain's synchronized reset also clears the clk side of the START and AXI_ERROR crossings; it is asserted asynchronously there and released through a two-flop synchronizer on clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.axi_error", "u_ring.error_clear_toggle", "u_ring.frame_active", "u_ring.frames_ack", "u_ring.frames_request", "u_ring.start_ack", "u_ring.start_pending"]
 reason = "the ring node's request, acknowledge and status flags each pass through a two-flop synchronizer into the other domain"
