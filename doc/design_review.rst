@@ -392,15 +392,12 @@ it. Items that stay open stand in signoff/pending with their figures.
    * - K9
      - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
      - minor
-     - With the row buffers at the strip's north end it was 59.2% (run
-       28), and 58.8% with the intake lookup's cells (run 40). The cause
-       is the east strip's empty rows, which the floorplan check counts
-       and the outline's estimate leaves over. A trial sized the west strip
-       over every free row, kept the outline at 1.5:1, kept the row
-       channel's mouth into the east strip free of logic and padded the
-       merger's cells: placement started at 61.3% and the top routed with
-       no router or rule exception (runs 43 and 44), but flat timing missed
-       hold by 0.049 ns at the top's input ports (run 45). The trial was
-       taken back, and the item stays listed with its cause.
-     - floorplan check (runs 28, 40, 44 and 45); flat timing (run 45)
+     - Closed. The cause was the east strip's empty rows, which the
+       floorplan check counts and the outline's estimate left over. The
+       floorplan sizes the west strip over every free row at 1.5:1, keeps
+       the row channel's mouth into the east strip free of logic and pads
+       the merger's cells, and the top's ECO round repairs hold at the clk
+       input ports with 0.15 ns more margin, which flat timing needs there.
+       Placement starts at 61.2%.
+     - floorplan check and flat timing (runs 48 and 49)
 
