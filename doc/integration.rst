@@ -11,7 +11,7 @@ Seaspray-OBMC Integration Notes
 
 Seaspray-OBMC is the overlapped block motion compensation unit of a 1080p
 frame-rate converter in IHP SG13G2. It is delivered as one hard macro,
-``obmc``, of 4,584.48 x 3,024.00 um (13.863 mm2), which runs at 155 MHz.
+``obmc``, of 4,544.64 x 3,024.00 um (13.743 mm2), which runs at 155 MHz.
 The macro holds its own logic, two SRAM row buffers and four copies of the
 hardened partition ``obmc_part`` (1,747.20 x 1,481.76 um, four SRAMs each)
 in a 2 x 2 grid. All 18 SRAMs are RM_IHPSG13_1P_256x64_c2_bm_bist. The
@@ -378,12 +378,14 @@ The items that stand open at hand-off are listed in the following table.
 ===========================  ===========================================  ===============  ======
 Item                         Figure                                       Limit            Run
 ===========================  ===========================================  ===============  ======
-Top outline                  13.863 mm2 (4,584.48 x 3,024.00 um); best    7 mm2            run 40
+Top outline                  13.743 mm2 (4,544.64 x 3,024.00 um); best    7 mm2            run 51
                              revision attempt 11.538 mm2 (run 25)
-Partition outline            2.589 mm2 (1,747.20 x 1,481.76 um)           1.434 mm2 plan   run 40
-Top utilization, placed      58.8%                                        62% +/- 3        run 40
-Block rate                   292 cycles a block at the 1080p width        256              run 40
-Mutants caught               24 of 30                                     26               run 40
+Partition outline            2.589 mm2 (1,747.20 x 1,481.76 um)           1.434 mm2 plan   run 51
+Block rate, top              293 cycles a block at the 1080p width        256              run 51
+Block rate, partition alone  291 cycles a block, partition 3 at 1080p     256              run 51
+Mutants caught, top          25 of 30                                     26               run 51
+Flat clock skew, slow        0.798 ns                                     0.7 ns           run 51
+Rule report, routed top      1 clock-layer exception (0.12 um of Metal3)  0                run 51
 ===========================  ===========================================  ===============  ======
 
 The sign-off command does not judge antennas across the partition's edge,

@@ -531,6 +531,12 @@ uncertainty 0.05 ns, with 5% OCV. Every crossing goes through ``obmc_sync``
 as a two-flop synchronizer or a handshake whose data is held and qualified
 by one, and is bounded by 6.45 ns.
 
+The clk port budgets refer to the register nearest the mean clock arrival.
+Flat timing takes that mean over every partition register as well, which
+puts it about 0.09 ns earlier than the partition views give it at the top,
+so the top's ECO round repairs hold at the clk input ports with 0.15 ns
+more margin than elsewhere.
+
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Both are
 active low, asserted asynchronously and released through ``obmc_reset_sync``
 inside each level. ``scan_mode`` bypasses the reset synchronizers.
@@ -589,15 +595,13 @@ Placed about the middle of the strip, the pair cut off the strip's
 north-south wires. The east strip, 60 um wide,
 holds the merger and the pixel port, whose pins lie in the 1,200 um of the
 east edge about the row channel, where both pixel chains arrive. The west
-strip is sized for the top's cells at 62% utilization, less the merger's
-share, which the east strip takes. Counted over every row of the top,
-including the east strip's empty ones, utilization at placement is 59.2%
-(run 28), and 58.8% with the intake lookup's cells (run 40). A trial that
-sized the west strip over every free row, kept the outline at 1.5:1, kept
-the row channel's mouth into the east strip free of logic and padded the
-merger's cells started placement at 61.3% and routed clean, but missed
-flat hold at the top's input ports by 0.049 ns (runs 43 to 45), and was
-taken back.
+strip is sized so that the top's cells fill 62% of every free row of the
+top, the east strip's rows included, of which the merger takes about a
+tenth, and the outline is kept at 1.5:1 at the least. Utilization at
+placement is then 61.2% (run 51). The row channel's mouth into the east
+strip is kept free of logic during placement, and the merger's cells are
+padded by two sites, so that global placement spreads them along the strip
+and the mouth does not congest (run 44).
 When the west strip was sized as if the east strip's rows served all of
 the top's cells, the placer spread the fetch scheduler into the east strip
 and split the merger across the die (run 11). Logic is kept out of the
