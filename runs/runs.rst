@@ -67,6 +67,11 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 44    obmc         utilization, attempt 2 +0.201    0.000     +0.094    2,009       0      13.743 mm2
 45    both         make signoff           +0.058    0.000     +0.018    -           0      13.743 mm2
 46    both         protocol models        -         -         -         -           -      -
+47    both         benches, block rate    -         -         -         -           -      -
+48    obmc         port hold repair       +0.040    0.000     +0.107    -           0      13.743 mm2
+49    both         make signoff           +0.082    0.000     +0.104    -           0      13.743 mm2
+50    both         SRAM clock taps        -0.277    -         +0.107    -           0      13.743 mm2
+51    both         make signoff           +0.082    0.000     +0.104    -           0      13.743 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -98,4 +103,7 @@ router's violations when it was stopped. Run 44's row is the
 top's last build, with the router's timing after the ECO round and the
 overflow of its global route. Run 45's row is the
 lower of both levels' sign-off slacks, on the trial layout of runs 43 and
-44, whose flat hold was -0.049 ns and which was taken back.
+44, whose flat hold was -0.049 ns and which was taken back. Run 48's row is the top's
+sign-off slack on the first of its two builds, runs 49 and 51 give the lower
+of both levels' sign-off slacks, and run 50's row is the top's sign-off
+slack with the SRAM clock taps, which were taken back.
