@@ -387,8 +387,9 @@ it. Items that stay open stand in signoff/pending with their figures.
        killed for memory and repeated on the same layout. The target now
        overlaps its phases, and ran whole in one command on the release
        commit in 2 h 12 min, and again after the intake lookup and the
-       clock-layer fix (run 40), and on the utilization trial (run 45).
-     - runs 23, 32, 40 and 45
+       clock-layer fix (run 40), on the utilization trial (run 45), and
+       on the mended RTL in 1 h 37 min (runs 49 and 51).
+     - runs 23, 32, 40, 45, 49 and 51
    * - K9
      - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
      - minor
