@@ -233,7 +233,7 @@ handoff: part-gds top-gds part-views top-views $(HANDOFF_SIGNOFF)
 
 # Tables of the integration notes, from the hand-off views
 .PHONY: integration-tables
-HANDOFF_RUN ?= run 40
+HANDOFF_RUN ?= run 51
 integration-tables: handoff
 	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF) --report $(SIGNOFF_OUT)/obmc/report.json \
 	    --run "$(HANDOFF_RUN)" --out doc/handoff
