@@ -42,14 +42,15 @@ uncertainty.
 | Antennas across the partition edge | ratio at most 200 (220 may stand) | strict copy of the kit's deck: no gate over 220 on either level |
 | Static IR drop | 1.5% a level | partition 0.100%, top 0.083% (each with ideal supplies at its pins) |
 | Power | | partition 93.2 mW on partition 3 of the 1080p-width workload; top 416.3 mW with its partitions (`case=wide,test=workload`) |
-| Benches | every run passes | all 16 bench items at each level, and the two-lane, six-lane and lookup unit benches |
+| Benches | every run passes | all 16 bench items at each level; the two-lane, six-lane and lookup unit benches pass in `make ci` |
 | Coverage | 90% of lines and branches | partition 100.0% / 99.82%, top 99.78% / 99.51% |
 | Mutants | 26 of 30, 14 of 20 control | partition 28 / 19, top 25 / 14 (1 more proved equivalent, listed) |
 | Equivalence | proved | both levels: synthesized against RTL, routed against synthesized |
 | Scan | every flop on a chain, flushed | 2 chains a partition, 10 at the top, all flushed without a mismatch |
 
-`make release` has not been run since release 1.0 (commit e489c19). Its
-bars accept no listed item.
+`make signoff` returns 2, on the top's routed rule report. `.ci/run`
+passed on commit abedc56 (20 targets in 41 min). `make release` has not
+been run since release 1.0 (commit e489c19). Its bars accept no listed item.
 
 ## Open items
 
