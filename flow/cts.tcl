@@ -19,10 +19,12 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# SRAM clock window below the mean register arrival, in ns. The SRAMs may
-# arrive up to 0.3 ns early; the taps keep 0.05 ns from either end.
-set sram_early_limit 0.25
-set sram_late_limit  0.05
+# SRAM clock window below the mean register arrival, in ns. Routed, an SRAM's
+# clock arrived about 0.18 ns a millimetre of tap earlier than the placement
+# estimate, so each tap is judged on the estimate less that amount.
+set sram_early_limit 0.22
+set sram_late_limit  0.07
+set sram_wire_bias   0.18
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -98,10 +100,13 @@ proc tree_nets {root} {
 set mean [mean_clock_arrival clk slow]
 puts [format "Mean register clock arrival (slow): %.3f ns" $mean]
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from a tree
-# net of strong drive above the leaves. A tap straight onto a leaf net loaded
-# its buffer with the long wire and the SRAM pin, which gave the pin a slew of
-# 0.9 ns and delayed the clock gates on the same net by 0.5 ns.
+# Each SRAM gets a buffer of its own, fed from a tree net of strong drive
+# above the leaves. A tap straight onto a leaf net loaded its buffer with the
+# long wire and the SRAM pin, which gave the pin a slew of 0.9 ns and delayed
+# the clock gates on the same net by 0.5 ns. The buffer stands beside the
+# tap's driver and drives the long wire itself: placed beside the SRAM, it
+# left that wire on the tree net and delayed the net's other loads by up to
+# 0.35 ns.
 set sram_buffer  sg13g2_buf_8
 set tap_drivers  {sg13g2_buf_8 sg13g2_buf_16}
 
@@ -171,12 +176,19 @@ foreach {iterm old_name} $sram_clocks {
     set tapped 0
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 39] {
         lassign $entry distance net driver arrival
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        $buffer setLocation $driver_x $driver_y
         $input connect $net
         estimate_parasitics -placement
         set at_pin [late_arrival $sram_pin slow]
-        if {$at_pin ne "" && $at_pin >= $mean - $sram_early_limit && $at_pin <= $mean - $sram_late_limit} {
-            puts [format "SRAM clock %s buffered from %s, tap %.0f um, arrives %.3f ns (mean %+.3f)" \
-                $sram_pin [$net getName] $distance $at_pin [expr {$at_pin - $mean}]]
+        if {$at_pin eq ""} {
+            $input disconnect
+            continue
+        }
+        set routed [expr {$at_pin - $sram_wire_bias * $distance / 1000.0}]
+        if {$routed >= $mean - $sram_early_limit && $routed <= $mean - $sram_late_limit} {
+            puts [format "SRAM clock %s buffered from %s, tap %.0f um, arrives %.3f ns, %.3f ns routed (mean %+.3f)" \
+                $sram_pin [$net getName] $distance $at_pin $routed [expr {$routed - $mean}]]
             set tapped 1
             set candidates [lsearch -all -inline -not -index 0 $candidates $net]
             break
@@ -185,6 +197,7 @@ foreach {iterm old_name} $sram_clocks {
     }
     if {!$tapped} {
         # Nothing in the window: fed from the root so the pin is still clocked
+        $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $buffer_y
         $input connect [$block findNet $old_name]
         puts "Warning: no tree net within the window for $sram_pin, fed from $old_name"
         incr sram_faults
