@@ -5,15 +5,28 @@
 # The rule report allows wire below Metal4 on a trunk net only within 1 um
 # of one of its pins, as a way into the pin.
 
+# Each shape of each pin on the net, as {x1 y1 x2 y2}. The rule report
+# measures from the pins' shapes, and an L-shaped output pin's bounding box
+# reaches up to 0.5 um past them.
 proc trunk_pin_boxes {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set inst [$iterm getInst]
+        set transform [$inst getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set box [$geometry getBox]
+                $transform apply $box
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
     }
     foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
     }
     return $boxes
 }
