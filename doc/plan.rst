@@ -234,8 +234,9 @@ four banks (entry n = (row mod 3) * 61 + c - pS + 1, bank n mod 4, word
 210 + n/4, so P0's local column 0 is unused). It accepts a vector of row r
 (r of 3 or more) only once block row r-2 has been read. It accepts a frame
 header only once the last beat of its previous frame has left ``pix_out``
-and the last release of that frame has been sent, so ``vec_ready`` follows
-the partitions' progress.
+and the last release of that frame is on its way out on ``req_out``, where it
+may still wait for ``req_out_ready``, so ``vec_ready`` follows the
+partitions' progress.
 
 Partition p works through its blocks in raster order: rows 0 to ``VH``,
 columns pS to pS+S-1, and for P3 also column ``VW``. For each block it sends
