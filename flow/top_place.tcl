@@ -138,6 +138,55 @@ foreach inst [$block getInsts] {
 }
 puts "Merger cells moved to the east strip: $moved_east, other cells moved west: $moved_west"
 
+# The merger's cells keep their order in y and spread over MERGER_DENSITY of
+# the strip's sites about the row channel's mouth, in the share above and
+# below it that global placement gave them. At the heights that global
+# placement gave them, they filled about 500 um of the 50 um strip to about
+# 90% of its sites with their padding, and repair put the buffers of the
+# merger's select and reset nets in the row channel, up to 3.5 mm west of
+# their loads (run 50: -7.3 ns after repair_design).
+set part_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER) ? [$inst getBBox] : [continue]}
+}]
+set mouth_low  [tcl::mathfunc::max {*}[lmap box $part_boxes {
+  expr {[$box yMin] < [[$block getDieArea] yMax] / 2 ? [$box yMax] : [continue]}
+}]]
+set mouth_high [tcl::mathfunc::min {*}[lmap box $part_boxes {
+  expr {[$box yMin] >= [[$block getDieArea] yMax] / 2 ? [$box yMin] : [continue]}
+}]]
+set strip_rows [expr {double([[$block getCoreArea] xMax] - $east_left) / $dbu}]
+set merger_cells {}
+set merger_area 0.0
+set area_below 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_merge* [$inst getName]] || [$inst isFixed]} continue
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth] + 4 * $site) * [$master getHeight] / $dbu / $dbu}]
+  set y [lindex [$inst getLocation] 1]
+  lappend merger_cells [list $y $inst $area]
+  set merger_area [expr {$merger_area + $area}]
+  if {$y < ($mouth_low + $mouth_high) / 2} {
+    set area_below [expr {$area_below + $area}]
+  }
+}
+set merger_span [expr {$merger_area / $strip_rows / $::env(MERGER_DENSITY)}]
+set span_below  [expr {$merger_span * $area_below / $merger_area}]
+set start [expr {$mouth_low - round($span_below * $dbu)}]
+set swept 0.0
+foreach entry [lsort -integer -index 0 $merger_cells] {
+  lassign $entry y inst area
+  set offset [expr {round($swept / $merger_area * $merger_span * $dbu)}]
+  if {$swept < $area_below} {
+    set y [expr {$start + $offset}]
+  } else {
+    set y [expr {$mouth_high + $offset - round($span_below * $dbu)}]
+  }
+  $inst setLocation [lindex [$inst getLocation] 0] [expr {min($y, [[$block getCoreArea] yMax] - [[$inst getMaster] getHeight])}]
+  set swept [expr {$swept + $area}]
+}
+puts [format "Merger cells spread over %.0f um of the east strip, %.0f um below the row channel, %.0f um2 padded in %.1f um of rows" \
+  $merger_span $span_below $merger_area $strip_rows]
+
 foreach register $captures {
   $register setPlacementStatus PLACED
 }
