@@ -26,6 +26,7 @@ module obmc_part_tb;
     localparam int  PIXEL_HOLD     = 4000;
     localparam int  WINDOW_READ    = 40;
     localparam int  TAIL_HOLD      = 3000;
+    localparam int  STEADY_ROW     = 2;
 
     real  clk_period_ns = 6.45;
     logic clk           = 1'b0;
@@ -1818,16 +1819,22 @@ module obmc_part_tb;
 
     // Steady state: the blocks of output rows 1 to VH-1. Row 0 fills the
     // tables and row VH has two windows a block, so both are left out.
+    // The block-rate sweep reads rows 2 to VH-1 instead, which the top bench
+    // and the plan count.
     task automatic report_block_cycles();
         int     first;
         int     finish;
         int     count;
+        int     steady_first;
+        int     steady_count;
         longint longest;
         int     longest_block;
 
-        first  = -1;
-        finish = -1;
-        count  = 0;
+        first        = -1;
+        finish       = -1;
+        count        = 0;
+        steady_first = -1;
+        steady_count = 0;
         for (int b = 0; b < blocks_per_frame(); b++) begin
             if (block_row[b] == settings.vh && finish < 0)
                 finish = b;
@@ -1835,6 +1842,11 @@ module obmc_part_tb;
                 if (first < 0)
                     first = b;
                 count++;
+            end
+            if (block_row[b] >= STEADY_ROW && block_row[b] < settings.vh) begin
+                if (steady_first < 0)
+                    steady_first = b;
+                steady_count++;
             end
         end
         if (first < 0 || finish < 0 || count == 0 ||
@@ -1855,6 +1867,17 @@ module obmc_part_tb;
                  block_window_count[longest_block]);
         $display("FIGURE block_cycles %0d",
                  int'((block_first_cycle[finish] - block_first_cycle[first] + count - 1) / count));
+
+        // Rows 2 to VH-1
+        if (steady_count > 0 && block_first_cycle[steady_first] >= 0) begin
+            longint cycles;
+
+            cycles = block_first_cycle[finish] - block_first_cycle[steady_first];
+            $display("steady block cycles: %0d blocks of rows %0d to %0d from block (%0d,%0d), %0d cycles, %0.1f cycles a block, %0d rounded up",
+                     steady_count, STEADY_ROW, settings.vh - 1, block_row[steady_first],
+                     block_column[steady_first], cycles, real'(cycles) / steady_count,
+                     int'((cycles + steady_count - 1) / steady_count));
+        end
     endtask
 
     // ========================================================================

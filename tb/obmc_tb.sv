@@ -560,8 +560,10 @@ module obmc_tb;
             value = int'((row_start[p][settings.vh] - row_start[p][STEADY_ROW] +
                           own_blocks * (settings.vh - STEADY_ROW) - 1) /
                          (own_blocks * (settings.vh - STEADY_ROW)));
-            $display("partition %0d: %0d blocks of rows %0d to %0d, %0d cycles a block, %0.1f for the lanes",
+            $display("partition %0d: %0d blocks of rows %0d to %0d, %0d cycles a block (%0.1f), %0.1f for the lanes",
                      p, own_blocks * (settings.vh - STEADY_ROW), STEADY_ROW, settings.vh - 1, value,
+                     real'(row_start[p][settings.vh] - row_start[p][STEADY_ROW]) /
+                     (own_blocks * (settings.vh - STEADY_ROW)),
                      real'(lane_cycles[p]) / (own_blocks * (settings.vh - STEADY_ROW)));
             if (value > worst)
                 worst = value;
