@@ -187,39 +187,23 @@ bench-formal:
 # ============================================================================
 # Block rate over more workloads
 # ============================================================================
-# Pans and still frames written by model/rate_cases.py into the build folder.
-# The top runs every workload; the partition, at four and at two lanes, runs
-# partition 3 of the frames at the 1080p width and partition 0 of those 64
-# blocks wide.
-RATE_DIR := $(BENCH_DIR)/rate
+# model/rate_cases.py writes the workloads into the build folder with their
+# run list: the named pans and still frames, fixed inputs on 24 bench seeds,
+# and seeded random draws of each frame size. The top runs every workload,
+# and the partition, at four and at two lanes, runs partition 3 of the frames
+# at the 1080p width and partition 0 of those 64 blocks wide. Each class's
+# range goes to results.txt, with every run's figure.
+RATE_DIR     := $(BENCH_DIR)/rate
+RATE_JOBS    ?= 6
+RATE_BENCHES := $(BENCH_DIR)/top/obj/bench $(BENCH_DIR)/part/obj/bench $(BENCH_DIR)/part_lanes2/obj/bench
 
 .PHONY: bench-rate
-bench-rate: $(BENCH_DIR)/top/obj/bench $(BENCH_DIR)/part/obj/bench $(BENCH_DIR)/part_lanes2/obj/bench
+bench-rate:
+	@$(MAKE) --no-print-directory -j3 $(RATE_BENCHES)
 	@mkdir -p $(RATE_DIR)
-	python3 model/rate_cases.py --out $(RATE_DIR)/cases > $(RATE_DIR)/workloads.txt
-	@cat $(RATE_DIR)/workloads.txt
-	@failed=0; \
-	for folder in $(RATE_DIR)/cases/*; do \
-	    name=$$(basename $$folder); \
-	    case $$name in \
-	        wide_*) runs="top:+test=workload part:+test=workload+part=3 part_lanes2:+test=workload+part=3" ;; \
-	        mid_*)  runs="top:+test=narrow part:+test=workload+part=0 part_lanes2:+test=workload+part=0" ;; \
-	        *)      runs="top:+test=narrow" ;; \
-	    esac; \
-	    for run in $$runs; do \
-	        level=$${run%%:*}; \
-	        options=$$(echo $${run#*:} | tr '+' ' ' | sed 's/ \([a-z]\)/ +\1/g'); \
-	        log=$(RATE_DIR)/$$level.$$name.log; \
-	        $(BENCH_DIR)/$$level/obj/bench +case=$$name $$options +stall=0 +latency=1 +watchdog_us=3000 \
-	            +case_root=$(RATE_DIR)/cases +verilator+seed+1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	        verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
-	        figure=$$(grep '^FIGURE block_cycles' $$log | head -1 | cut -d' ' -f2-); \
-	        if [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $$log || [ -z "$$figure" ]; then \
-	            printf 'FAIL %-11s %-17s\n' $$level $$name; failed=$$((failed + 1)); \
-	        else \
-	            printf 'PASS %-11s %-17s %s\n' $$level $$name "$$figure"; \
-	        fi; \
-	    done; \
-	done; \
-	echo "bench-rate: $$failed failed"; \
-	test $$failed -eq 0
+	rm -rf $(RATE_DIR)/cases $(RATE_DIR)/logs
+	python3 model/rate_cases.py --out $(RATE_DIR)/cases --runs $(RATE_DIR)/runs.txt \
+	    --jobs $(RATE_JOBS) > $(RATE_DIR)/workloads.txt
+	python3 scripts/rate_sweep.py --runs $(RATE_DIR)/runs.txt --benches $(BENCH_DIR) \
+	    --cases $(RATE_DIR)/cases --logs $(RATE_DIR)/logs --results $(RATE_DIR)/results.txt \
+	    --jobs $(RATE_JOBS) --period $(BENCH_PERIOD)
