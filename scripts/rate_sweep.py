@@ -14,9 +14,10 @@ import time
 # A run that the bench's own watchdog did not end by then has hung
 RUN_TIMEOUT_S = 900
 
-TOP_PARTITION = re.compile(r"^partition (\d): \d+ blocks of rows 2 to \d+, (\d+) cycles a block \(([\d.]+)\)")
-PART_STEADY   = re.compile(r"^steady block cycles: \d+ blocks of rows 2 to \d+ from block \(\d+,\d+\), "
-                           r"(\d+) cycles, ([\d.]+) cycles a block, (\d+) rounded up")
+TOP_ROW       = re.compile(r"^partition (\d) row (\d+): (\d+) blocks, (\d+) cycles")
+TOP_PARTITION = re.compile(r"^partition (\d): \d+ blocks of rows 2 to \d+, (\d+) cycles a block")
+PART_STEADY   = re.compile(r"^steady block cycles: (\d+) blocks of rows 2 to \d+ from block \(\d+,\d+\), "
+                           r"(\d+) cycles, [\d.]+ cycles a block, (\d+) rounded up")
 
 
 class Run:
@@ -40,18 +41,32 @@ class Run:
 # -----------------------------------------------------------------------------
 
 def block_rate(run, lines):
-    """Rounded-up and exact cycles a block over rows 2 to VH-1."""
-    if run.bench == "top":
-        rates = [(int(match.group(2)), float(match.group(3)))
-                 for match in map(TOP_PARTITION.match, lines) if match]
-        if len(rates) != 4:
-            return None, None
-        return max(rate[0] for rate in rates), max(rate[1] for rate in rates)
-    for line in lines:
-        match = PART_STEADY.match(line)
-        if match:
-            return int(match.group(3)), float(match.group(2))
-    return None, None
+    """Rounded-up and exact cycles a block over rows 2 to VH-1.
+
+    The exact mean is taken from the cycle counts, since a printed mean of
+    24 blocks can show 321.0 where it rounds up to 322.
+    """
+    if run.bench != "top":
+        for match in map(PART_STEADY.match, lines):
+            if match:
+                blocks, cycles = int(match.group(1)), int(match.group(2))
+                if -(-cycles // blocks) != int(match.group(3)):
+                    return None, None
+                return int(match.group(3)), cycles / blocks
+        return None, None
+
+    # Top: the slowest partition, from its rows' cycles
+    totals = {}
+    for match in map(TOP_ROW.match, lines):
+        if match and int(match.group(2)) >= 2:
+            blocks, cycles = totals.get(match.group(1), (0, 0))
+            totals[match.group(1)] = (blocks + int(match.group(3)), cycles + int(match.group(4)))
+    printed = {match.group(1): int(match.group(2)) for match in map(TOP_PARTITION.match, lines) if match}
+    if len(totals) != 4 or sorted(printed) != sorted(totals):
+        return None, None
+    if any(-(-cycles // blocks) != printed[partition] for partition, (blocks, cycles) in totals.items()):
+        return None, None
+    return max(printed.values()), max(cycles / blocks for blocks, cycles in totals.values())
 
 
 def execute(run, arguments):
@@ -89,8 +104,8 @@ def execute(run, arguments):
 # -----------------------------------------------------------------------------
 
 def result_line(run):
-    figure = "-" if run.figure is None else "%d (%.1f)" % (run.figure, run.exact)
-    return "%-4s %-19s %-6s %-12s %-17s seed %-5d %-13s %6.1f s  %s" % (
+    figure = "-" if run.figure is None else "%d (%.2f)" % (run.figure, run.exact)
+    return "%-4s %-19s %-6s %-12s %-17s seed %-5d %-14s %6.1f s  %s" % (
         run.verdict, run.label, run.kind, run.bench, run.case, run.seed, figure, run.seconds,
         run.note)
 
@@ -100,7 +115,7 @@ def summary(runs):
     for run in runs:
         if run.label not in labels:
             labels.append(run.label)
-    lines = ["%-19s %5s %5s %5s %5s %6s %5s %5s  %-15s %s" % (
+    lines = ["%-19s %5s %5s %5s %5s %6s %5s %5s  %-17s %s" % (
         "class", "runs", "named", "fixed", "drawn", "failed", "min", "max", "exact", "slowest")]
     for label in labels:
         members = [run for run in runs if run.label == label]
@@ -111,11 +126,11 @@ def summary(runs):
             fastest = min(passed, key=lambda run: run.exact)
             low = min(run.figure for run in passed)
             high = max(run.figure for run in passed)
-            exact = "%.1f to %.1f" % (fastest.exact, slowest.exact)
+            exact = "%.2f to %.2f" % (fastest.exact, slowest.exact)
             where = "%s seed %d" % (slowest.case, slowest.seed)
         else:
             low = high = exact = where = "-"
-        lines.append("%-19s %5d %5d %5d %5d %6d %5s %5s  %-15s %s" % (
+        lines.append("%-19s %5d %5d %5d %5d %6d %5s %5s  %-17s %s" % (
             label, len(members), count["named"], count["fixed"], count["drawn"],
             len(members) - len(passed), low, high, exact, where))
     return lines
@@ -133,7 +148,7 @@ def fixed_summary(runs):
         passed = [run for run in members if run.verdict == "PASS"]
         seeds = "seeds %d to %d" % (members[0].seed, members[-1].seed)
         if passed:
-            figures = "%d to %d (%.1f to %.1f)" % (
+            figures = "%d to %d (%.2f to %.2f)" % (
                 min(run.figure for run in passed), max(run.figure for run in passed),
                 min(run.exact for run in passed), max(run.exact for run in passed))
         else:
