@@ -446,7 +446,12 @@ distinct windows takes proportionally less. In the reference model the block
 rate is the slowest of three limits: the lanes, the busier bank pair, and
 the partition's share of the R channel when all four partitions run
 together. Waits for filtered rows add to the lanes' time at every lane count,
-so the measured rates below lie above these limits.
+so the measured rates below lie above these limits wherever every block has
+four distinct windows. The edge blocks at column 0 and column ``VW`` have
+fewer, which lowers a partition's mean lanes time to 254 and 508 cycles at
+four and two lanes for partition 3 at the 1080p width, and to 248 and 496
+for partition 0 of a frame 64 blocks wide. The fastest pans there measure
+within a few cycles of it.
 
 The reference model counts each block at the 1080p stripe width. Its limits
 for each workload are listed in the following table (mean over the selected
@@ -483,23 +488,45 @@ extra block of column ``VW``. They take about (S+1)/S of partition 3's block
 time, which costs 1/60 at the 1080p width but a quarter in a frame 16 blocks
 wide. Block rates are therefore stated at the 1080p width.
 
-The measured block rates are listed in the following table. Each workload
-is a uniform pan or a still frame, and the rate counts the cycles from the
-first block of the steady rows to the first block of row ``VH``, rounded
-up. The workload run is ``case=wide,test=workload`` of each bench, and the
-other workloads are those of ``make bench-rate`` (run 47).
+The measured block rates are listed in the following table. Each workload is
+a uniform pan or a still frame. A level's rate counts the cycles from the
+first beat of its first block of row 2 to the first beat of its first block
+of row ``VH``, over its blocks of rows 2 to ``VH``-1, rounded up, and the top
+takes that of its slowest partition. The ranges were measured by ``make
+bench-rate`` in run 52. Its random draws are 720 frames 240 blocks wide
+(seeds 1000 to 1719), 720 frames 64 blocks wide (seeds 2000 to 2719) and
+1,440 frames 16 blocks wide (seeds 3000 to 4439), half of them still. A
+draw's seed sets its pan (each component within 64 quarter-pels), its stride
+padding of 0 to 2 tiles, its AXI latency bound and the latencies that the
+benches draw. The runs also hold the
+workloads of run 47 and five fixed inputs at the unpadded stride on bench
+seeds 1 to 24. The top's AXI reads return 1 to 10 or 1 to 30 cycles after
+the request in frames 240 and 64 blocks wide, and 1 to 3 cycles in frames
+16 blocks wide (one still frame 1 cycle). The partition alone takes its
+tiles and tokens 1 to 2 cycles after they are due, and on time in the
+workloads of run 47. The workload run is ``case=wide,test=workload`` of the
+sign-off benches.
 
-=========================  ===========================  ==================
-Level                      Workload                     Cycles a block
-=========================  ===========================  ==================
-Top                        workload run, 240 x 4 pan    293
-Top                        five pans, 240 x 4           283 to 295
-Top                        pans and still, 16 wide      304 to 314
-Partition 3 alone          workload run, 240 x 4 pan    291
-Partition 3 alone          five pans, 240 x 4           280 to 290
-Partition 0 alone          two pans, 64 x 4             263 to 275
-Partition alone, 2 lanes   the same seven pans          495 to 514
-=========================  ===========================  ==================
+===========================  ==================================  ======  ==============
+Level                        Workload                            Runs    Cycles a block
+===========================  ==================================  ======  ==============
+Top                          workload run, 240 x 4 pan           1       293
+Top                          pans, 240 x 4                       774     267 to 300
+Top                          pans, 64 x 4                        770     268 to 310
+Top                          pans and still, 16 x 4 and 16 x 8   1,469   289 to 322
+Partition 3 alone            workload run, 240 x 4 pan           1       290
+Partition 3 alone            pans, 240 x 4                       774     264 to 293
+Partition 0 alone            pans, 64 x 4                        770     250 to 288
+Partition 3 alone, 2 lanes   pans, 240 x 4                       774     506 to 522
+Partition 0 alone, 2 lanes   pans, 64 x 4                        770     493 to 511
+===========================  ==================================  ======  ==============
+
+Each range is what its runs gave, not a bound. A maximum is set by one draw
+or a few, and the maxima of the four quarters of a sweep lie up to 4 cycles
+apart at the top and up to 3 for the partition alone, so a larger sweep can
+find a few cycles more. A budget taken from this table should therefore
+allow 2% above the maximum. The partition bench's own figure for its
+workload run counts from the first beat of row 1 and gives 291.
 
 The lanes need 254 to 256 cycles a block at the 1080p width, and the R
 channel is 58% busy. Partition 3's lanes wait for filtered rows, mostly
@@ -511,7 +538,8 @@ Four lanes were chosen, as the only even value whose modelled block time in
 the sustained workload meets 256 cycles with a cell count nearest the plan's
 27,500 (two lanes need 512 cycles). The synthesis record gives the counts.
 Two lanes still carry 720p60: each partition then needs 216,000 blocks a
-second, which at 514 cycles a block takes 111 MHz of the 155 MHz clock.
+second, which at 522 cycles a block takes 112.8 MHz of the 155 MHz clock,
+and 115.0 MHz with the 2% allowance.
 
 4 Clocks, resets and modes
 ==========================
