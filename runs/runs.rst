@@ -72,6 +72,7 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 49    both         make signoff           +0.082    0.000     +0.104    -           0      13.743 mm2
 50    both         SRAM clock taps        -0.277    -         +0.107    -           0      13.743 mm2
 51    both         make signoff           +0.082    0.000     +0.104    -           0      13.743 mm2
+52    both         benches, rate sweep    -         -         -         -           -      -
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
