@@ -6,9 +6,9 @@
 Run 52: Block rate over seeded sweeps
 =====================================
 
-``make bench-rate`` ran in the work tree of branch ``rate`` at commit
-6273643, and again from a clean work tree at commit 15f87f1, whose script
-takes each run's exact mean from its cycle counts. Both runs gave the same
+``make bench-rate`` ran in a work tree at commit d989bf8, and again from a
+clean work tree at commit ef5aa08, whose script takes each run's exact mean
+from its cycle counts. Both runs gave the same
 rounded figure in every one of their 6,101 runs, and every run passed. The
 second took 29 min 25 s of wall time with the benches already built (30 min
 42 s for the first, which rebuilt both partition benches), on six
