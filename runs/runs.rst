@@ -73,6 +73,8 @@ Run   Level        Stage reached          WNS ns    TNS ns    Hold ns   Overflow
 50    both         SRAM clock taps        -0.277    -         +0.107    -           0      13.743 mm2
 51    both         make signoff           +0.082    0.000     +0.104    -           0      13.743 mm2
 52    both         benches, rate sweep    -         -         -         -           -      -
+53    both         SRAM taps, merger      +0.048    0.000     +0.092    -           0      13.743 mm2
+54    both         make signoff           +0.048    0.000     +0.092    -           0      13.743 mm2
 ====  ===========  =====================  ========  ========  ========  ==========  =====  =============
 
 The overflow of runs 05, 07 and 08 is the global route's, which the detailed
@@ -107,4 +109,6 @@ lower of both levels' sign-off slacks, on the trial layout of runs 43 and
 44, whose flat hold was -0.049 ns and which was taken back. Run 48's row is the top's
 sign-off slack on the first of its two builds, runs 49 and 51 give the lower
 of both levels' sign-off slacks, and run 50's row is the top's sign-off
-slack with the SRAM clock taps, which were taken back.
+slack with the SRAM clock taps, which were taken back. Runs 53 and 54
+give the lower of both levels' sign-off slacks with the SRAM clock taps
+and the spread merger.
