@@ -315,10 +315,10 @@ it. Items that stay open stand in signoff/pending with their figures.
        variants ``lookup_intake_busy_tracker`` and
        ``lookup_intake_busy_pipe``
    * - K2
-     - At the 1080p width the top measures 283 to 295 cycles a block
-       against 256, and partition 3 alone 280 to 291. Frames 16 blocks
-       wide give 304 to 314, since the merger's order adds a quarter
-       there.
+     - At the 1080p width the top measures 267 to 300 cycles a block
+       against 256, and partition 3 alone 264 to 293 (774 runs each).
+       Frames 16 blocks wide give 289 to 322, since the merger's order
+       adds a quarter there.
      - serious
      - Open. Partition 3's lanes wait for filtered rows while fill writes
        hold the bank pair, and partitions 0 to 2 follow its row of 61
@@ -328,15 +328,16 @@ it. Items that stay open stand in signoff/pending with their figures.
        cycles over 60 blocks), so 256 needs another block order than the
        specified one.
      - top and partition benches ``case=wide,test=workload`` and ``make
-       bench-rate`` (run 47)
+       bench-rate`` (run 52)
    * - K3
      - Flat clock skew of 0.741 ns at the slow corner, from a partition
        SRAM clock pin to a top register.
      - moderate
      - The row buffers' new place shortened the top's tree, whose sinks
-       now spread 0.284 ns inside the partitions' spread: 0.621 ns at slow
-       and 0.286 ns at fast.
-     - flat timing, both corners (run 28)
+       lie inside the partitions' spread. Each partition's SRAM clock
+       buffers stand beside their taps' drivers, so that no tap wire loads
+       a register tree net: 0.496 ns at slow and 0.240 ns at fast.
+     - flat timing, both corners (runs 28, 53 and 54)
    * - K4
      - Six Metal2 spacing faults of 0.20 um at the turned row buffers'
        pins.
@@ -388,8 +389,9 @@ it. Items that stay open stand in signoff/pending with their figures.
        overlaps its phases, and ran whole in one command on the release
        commit in 2 h 12 min, and again after the intake lookup and the
        clock-layer fix (run 40), on the utilization trial (run 45), and
-       on the mended RTL in 1 h 37 min (runs 49 and 51).
-     - runs 23, 32, 40, 45, 49 and 51
+       on the mended RTL in 1 h 37 min (runs 49 and 51), and with the
+       SRAM clock taps and the spread merger in 1 h 48 min (run 54).
+     - runs 23, 32, 40, 45, 49, 51 and 54
    * - K9
      - Utilization at placement was 59.0% at the top, outside 62% +/- 3.
      - minor
@@ -399,6 +401,6 @@ it. Items that stay open stand in signoff/pending with their figures.
        the row channel's mouth into the east strip free of logic and pads
        the merger's cells, and the top's ECO round repairs hold at the clk
        input ports with 0.15 ns more margin, which flat timing needs there.
-       Placement starts at 61.2%.
-     - floorplan check and flat timing (runs 48 and 49)
+       Placement starts at 61.1%.
+     - floorplan check and flat timing (runs 48, 49 and 54)
 

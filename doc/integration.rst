@@ -15,8 +15,8 @@ frame-rate converter in IHP SG13G2. It is delivered as one hard macro,
 The macro holds its own logic, two SRAM row buffers and four copies of the
 hardened partition ``obmc_part`` (1,747.20 x 1,481.76 um, four SRAMs each)
 in a 2 x 2 grid. All 18 SRAMs are RM_IHPSG13_1P_256x64_c2_bm_bist. The
-views described here are those of run 40, the sign-off of both levels
-with the intake lookup and the clock-layer fix.
+views described here are those of run 54, the sign-off of both levels
+with the partition's SRAM clock taps and the spread merger.
 
 Vectors and AXI enter on the west edge and pixels leave on the east edge.
 The clocks, resets, register ring and scan ports enter on the south edge
@@ -126,7 +126,7 @@ SPEF           header, design name, net count, equal count      resistances and 
 SDC            the modes that read each file                    the commands, which the sign-off run reads
 =============  ===============================================  ====================================================
 
-The run 40 manifest reads back 22 of the 26 views, with the four
+The run 54 manifest reads back 22 of the 26 views, with the four
 constraint files named but not read.
 
 4 Pins
@@ -226,15 +226,15 @@ following table for balancing against the clock generator. The earliest
 and latest arrivals are the clock tree paths of the top's timing views for
 an ideal edge at the port, without derates, and include the partitions'
 own trees. The port registers' figure is the mean arrival at the registers
-of the macro's ports from the run 40 sign-off run, with the 1.05 late
+of the macro's ports from the run 54 sign-off run, with the 1.05 late
 derate.
 
 .. include:: handoff/clocks.rst
 
-Flat timing of run 40, with a ``sg13g2_buf_2`` driving ``clk`` and the late
-derate, puts the core domain's sinks between 2.830 and 3.281 ns at the slow
-corner and between 1.267 and 1.483 ns at the fast corner, with partition
-0's SRAM clock pins earliest.
+Flat timing of run 54, with a ``sg13g2_buf_2`` driving ``clk`` and the late
+derate, puts the core domain's sinks between 2.975 and 3.471 ns at the slow
+corner and between 1.357 and 1.597 ns at the fast corner, with the SRAM
+clock pins of bank 2 in partitions 2 and 3 earliest at the slow corner.
 
 6 Resets
 ========
@@ -280,7 +280,7 @@ TopMetal2, either by continuing each strap beyond the west and east edges
 at its own centre and width or by laying its own TopMetal2 straps over
 them. TopMetal1 and TopMetal2 are otherwise blocked over the whole
 outline. The static IR drop
-inside the macro is 0.072% on VDD and 0.072% on VSS (run 40), against
+inside the macro is 0.083% (run 54), against
 1.5% allowed to the top and 1.5% to each partition.
 
 8 Reserved Metal5 tracks
@@ -310,24 +310,24 @@ beside each track that it uses.
 
 Every flop of both levels is on one of ten chains, with one chain for each
 clock domain of each level. The chains are listed in the following table,
-from the scan flush of run 40. No chain inverts its data.
+from the scan flush of run 54. No chain inverts its data.
 
 =====  ========  =======  ======  ===============================
 Chain  Clock     Level    Flops   Ports
 =====  ========  =======  ======  ===============================
-0      clk       top      17,811  ``scan_in[0]``, ``scan_out[0]``
+0      clk       top      17,819  ``scan_in[0]``, ``scan_out[0]``
 1      ring_clk  top      240     ``scan_in[1]``, ``scan_out[1]``
-2      clk       u_part0  13,577  ``scan_in[2]``, ``scan_out[2]``
+2      clk       u_part0  13,581  ``scan_in[2]``, ``scan_out[2]``
 3      ring_clk  u_part0  128     ``scan_in[3]``, ``scan_out[3]``
-4      clk       u_part1  13,577  ``scan_in[4]``, ``scan_out[4]``
+4      clk       u_part1  13,581  ``scan_in[4]``, ``scan_out[4]``
 5      ring_clk  u_part1  128     ``scan_in[5]``, ``scan_out[5]``
-6      clk       u_part2  13,577  ``scan_in[6]``, ``scan_out[6]``
+6      clk       u_part2  13,581  ``scan_in[6]``, ``scan_out[6]``
 7      ring_clk  u_part2  128     ``scan_in[7]``, ``scan_out[7]``
-8      clk       u_part3  13,577  ``scan_in[8]``, ``scan_out[8]``
+8      clk       u_part3  13,581  ``scan_in[8]``, ``scan_out[8]``
 9      ring_clk  u_part3  128     ``scan_in[9]``, ``scan_out[9]``
 =====  ========  =======  ======  ===============================
 
-The 72,871 flops are all scan flops. No chain ends on a synchronizer's
+The 72,895 flops are all scan flops. No chain ends on a synchronizer's
 first stage.
 
 9.2 Shift
@@ -378,14 +378,14 @@ The items that stand open at hand-off are listed in the following table.
 ===========================  ===========================================  ===============  ======
 Item                         Figure                                       Limit            Run
 ===========================  ===========================================  ===============  ======
-Top outline                  13.743 mm2 (4,544.64 x 3,024.00 um); best    7 mm2            run 51
+Top outline                  13.743 mm2 (4,544.64 x 3,024.00 um); best    7 mm2            run 54
                              revision attempt 11.538 mm2 (run 25)
-Partition outline            2.589 mm2 (1,747.20 x 1,481.76 um)           1.434 mm2 plan   run 51
-Block rate, top              293 cycles a block at the 1080p width        256              run 51
-Block rate, partition alone  291 cycles a block, partition 3 at 1080p     256              run 51
-Mutants caught, top          25 of 30                                     26               run 51
-Flat clock skew, slow        0.798 ns                                     0.7 ns           run 51
-Rule report, routed top      1 clock-layer exception (0.12 um of Metal3)  0                run 51
+Partition outline            2.589 mm2 (1,747.20 x 1,481.76 um)           1.434 mm2 plan   run 54
+Block rate, top              293 cycles a block at the 1080p width        256              run 54
+                             (267 to 300 over the sweep of run 52)
+Block rate, partition alone  291 cycles a block, partition 3 at 1080p     256              run 54
+                             (264 to 293 over the sweep of run 52)
+Mutants caught, top          25 of 30                                     26               run 54
 ===========================  ===========================================  ===============  ======
 
 The sign-off command does not judge antennas across the partition's edge,

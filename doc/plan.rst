@@ -627,10 +627,13 @@ east edge about the row channel, where both pixel chains arrive. The west
 strip is sized so that the top's cells fill 62% of every free row of the
 top, the east strip's rows included, of which the merger takes about a
 tenth, and the outline is kept at 1.5:1 at the least. Utilization at
-placement is then 61.2% (run 51). The row channel's mouth into the east
+placement is then 61.1% (run 53). The row channel's mouth into the east
 strip is kept free of logic during placement, and the merger's cells are
-padded by two sites, so that global placement spreads them along the strip
-and the mouth does not congest (run 44).
+padded by two sites, so that the mouth does not congest (run 44). Once in
+the strip, the merger's cells keep their order in y and are spread over 55%
+of its sites about the mouth (about 660 um), so that repair finds room for
+the buffers of the merger's select and reset nets beside their loads
+(run 53).
 When the west strip was sized as if the east strip's rows served all of
 the top's cells, the placer spread the fetch scheduler into the east strip
 and split the merger across the die (run 11). Logic is kept out of the
@@ -888,24 +891,24 @@ sign-off configuration lists the latch cells with this reason.
 The partition's tree is built from its ``clk`` pin with leaf clusters of
 eight sinks at most, the kit's fanout limit. The SRAM clock pins are taken
 off the tree and fed afterwards by a buffer of their own from a tree net
-that arrives 0.05 to 0.25 ns before the mean register arrival (design
-review R10).
+that arrives 0.07 to 0.22 ns before the mean register arrival (design
+review R10). The buffer stands beside its tap's driver and drives the long
+wire to the SRAM itself, so that the wire does not delay the tap net's
+other loads. Routed, such a clock arrives about 0.18 ns a millimetre of
+tap earlier than the placement estimate, and each tap is judged on the
+estimate less that amount.
 
 The top's tree is built from the ``clk`` port at the southwest corner. The
 partitions' clock pins are sinks that carry the insertion delay of the
 partition's timing view (about 2 ns at the slow corner), so the tree
 reaches them that much earlier than the top's own registers, and the
 registers of every level are clocked at about the same time. Flat timing
-measures every flop and SRAM clock pin of the core domain at both corners
-(run 28). At the slow corner the top's own sinks spread 0.284 ns and lie
-inside the partitions' spread, and the skew is 0.621 ns, from partition 0's
-SRAM clock pin (2.688 ns, early by design, design review R10) to a
-partition register (3.309 ns). At the fast corner it is 0.286 ns. Partition
-0's pin is reached 0.125 ns before the other three. Delaying the
-partitions' pins to centre their spread on the top's gave 0.539 ns, but
-cost the paths from the partitions into the merger 0.16 ns of setup, and
-was dropped. Clock nets above the last buffer level are held to Metal4,
-Metal5 and TopMetal1 by name before routing.
+measures every flop and SRAM clock pin of the core domain at both corners.
+At the slow corner the skew is 0.496 ns, from bank 2's SRAM clock pin of
+partitions 2 and 3 (2.975 ns, early by design) to a register of the top's
+tile tables (3.471 ns), and each partition spreads 0.418 ns. At the fast
+corner the skew is 0.240 ns (run 54). Clock nets above the last buffer
+level are held to Metal4, Metal5 and TopMetal1 by name before routing.
 
 5.5 Routing and views
 ---------------------

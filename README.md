@@ -9,47 +9,48 @@ their column stripes with separable 4-tap filters and blend four overlapping
 SG13G2 at 155 MHz as a top level, `obmc`, and four instances of the
 partition `obmc_part`, with 18 SRAM macros of 256 x 64.
 
-![Top level after detailed routing (run 51)](doc/images/obmc_routed.png)
+![Top level after detailed routing (run 54)](doc/images/obmc_routed.png)
 
 ## Results
 
 The targets and the measured results are listed in the following table.
 Every figure comes from `make signoff` in a clean checkout of commit
-b5d5cde (run 51, [runs/51_make_signoff.rst](runs/51_make_signoff.rst)),
+4b1a2fa (run 54, [runs/54_make_signoff.rst](runs/54_make_signoff.rst)),
 which built both levels from synthesis and ran the sign-off command whole
-on each and then the own checks, in one command. The block rates over more
-workloads come from `make bench-rate` (run 47). Timing is at the slow
-corner (setup) and the fast corner (hold), with 5% OCV and 0.2 ns setup
-uncertainty.
+on each and then the own checks, in one command. The commits after it
+change only documents, the block-rate sweep and the benches' extra
+printout. The block-rate ranges come from `make bench-rate` (run 52).
+Timing is at the slow corner (setup) and the fast corner (hold), with 5%
+OCV and 0.2 ns setup uncertainty.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; the block rate is open |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; mutants, goals and the partition's level are open |
-| Setup and hold, partition | slack at least 0 | all 39 items met (setup +0.094 ns, hold +0.123 ns) |
-| Setup and hold, top | slack at least 0 | through the partition's views, all 45 items met (setup +0.082 ns, hold +0.104 ns) |
-| Flat timing across the levels | slack at least 0 | setup +0.082 ns (func), +0.475 ns (shift); hold +0.104 ns |
-| Block rate | at most 256 cycles a block | top 293 at the 1080p width (283 to 295 over five pans), 304 to 314 at 16 blocks wide; partition 3 alone 291 (280 to 290 over five pans) |
+| Setup and hold, partition | slack at least 0 | all 39 items met (setup +0.048 ns, hold +0.121 ns) |
+| Setup and hold, top | slack at least 0 | through the partition's views, all 45 items met (setup +0.063 ns, hold +0.092 ns) |
+| Flat timing across the levels | slack at least 0 | setup +0.048 ns (func), +0.588 ns (shift); hold +0.092 ns |
+| Block rate | at most 256 cycles a block | top 293 at the 1080p width (267 to 300 over 774 runs), 289 to 322 at 16 blocks wide; partition 3 alone 291 (264 to 293 over 774 runs); measured ranges, not bounds |
 | First-sample latency | at most 18 cycles | 18 in every bench run, and at two and six lanes |
 | Cells, partition | 27,500 planned, at most 82,500 | 46,658 after synthesis (13,709 registers) |
-| Cells, top own logic | 20,000 planned, at most 60,000 | 59,282 after synthesis (18,059 registers) |
+| Cells, top own logic | 20,000 planned, at most 60,000 | 59,109 after synthesis (18,059 registers) |
 | Outline | at most 7 mm2, about 1.6:1 | 13.743 mm2, 1.50:1 (listed) |
-| Utilization at placement | 62% +/- 3 | partition 61.6%, top 61.2% |
-| Clock insertion delay | at most 5.1 ns | 3.590 ns slow, 1.629 ns fast, flat to every flop and SRAM |
-| Clock skew | at most 0.7 ns | 0.798 ns slow (listed), 0.366 ns fast, flat to every flop and SRAM |
-| Manufacturability rules | 0 exceptions | 0 at both placed levels and the routed partition; 1 on the routed top (listed) |
+| Utilization at placement | 62% +/- 3 | partition 61.6%, top 61.1% |
+| Clock insertion delay | at most 5.1 ns | 3.471 ns slow, 1.597 ns fast, flat to every flop and SRAM |
+| Clock skew | at most 0.7 ns | 0.496 ns slow, 0.240 ns fast, flat to every flop and SRAM |
+| Manufacturability rules | 0 exceptions | 0 at both levels, placed and routed |
 | Router DRC, kit DRC | 0 | 0 at both levels; the kit's extra DRC rules were not run, which the sign-off command allows above 10,000 cells |
 | Antennas across the partition edge | ratio at most 200 (220 may stand) | strict copy of the kit's deck: no gate over 220 on either level |
 | Static IR drop | 1.5% a level | partition 0.100%, top 0.083% (each with ideal supplies at its pins) |
-| Power | | partition 93.2 mW on partition 3 of the 1080p-width workload; top 416.3 mW with its partitions (`case=wide,test=workload`) |
+| Power | | partition 93.0 mW on partition 3 of the 1080p-width workload; top 415.5 mW with its partitions (`case=wide,test=workload`) |
 | Benches | every run passes | all 16 bench items at each level; the two-lane, six-lane and lookup unit benches pass in `make ci` |
 | Coverage | 90% of lines and branches | partition 100.0% / 99.82%, top 99.78% / 99.51% |
 | Mutants | 26 of 30, 14 of 20 control | partition 28 / 19, top 25 / 14 (1 more proved equivalent, listed) |
 | Equivalence | proved | both levels: synthesized against RTL, routed against synthesized |
 | Scan | every flop on a chain, flushed | 2 chains a partition, 10 at the top, all flushed without a mismatch |
 
-`make signoff` returns 2, on the top's routed rule report. `.ci/run`
-passed on commit abedc56 (20 targets in 41 min). `make release` has not
+`make signoff` returns 0. `.ci/run` passed on commit 1141c47 (20 targets
+in 35 min). `make release` has not
 been run since release 1.0 (commit e489c19). Its bars accept no listed item.
 
 ## Open items
@@ -72,16 +73,6 @@ and cause.
   the command's proofs of them did not finish.
 - The top's level check is open because the partition's own run is open on
   its block rate.
-- Flat clock skew: 0.798 ns against 0.7 ns at the slow corner. The top's
-  tree balances the partition view's latest register, which arrives 0.33 ns
-  after the partition's mean, and bank 0's SRAM clock arrives 0.28 ns
-  before it. SRAM clock buffers beside their taps' drivers gave 0.438 ns,
-  but that build missed top setup by 0.277 ns (run 50), so they are not in
-  the flow.
-- The top's routed rule report has one exception: a 0.12 um via landing
-  pad of Metal3 at the end of a pin access of 1.04 um on a clock net, which
-  the flow's trunk check, measuring from the pin's bounding box, does not
-  see.
 - The sign-off command does not judge antennas across the partition's edge
   (a tool item, still stated by its version 1.6d); a strict copy of the
   kit's deck stands in and finds no gate over 220.
@@ -120,7 +111,7 @@ equivalence tools that [tools/](tools/README.rst) names with their versions.
 | `make area-breakdown` | placed area by unit of both levels |
 | `make model` | Murphi models of the residency protocol and lookup pipeline |
 | `make cases` | regenerate `tests/cases` from the reference model |
-| `make bench-rate` | block rate of both levels over more workloads, at four and two lanes |
+| `make bench-rate` | block rate of both levels over seeded sweeps of each workload class, at four and two lanes (about 30 minutes on six cores) |
 | `make pictures` | the layout pictures of `doc/images` |
 
 Build results go to `build/`, which is made on first use.
@@ -157,4 +148,4 @@ makes each. Hand-off views go to `build/handoff`.
 
 The routed partition:
 
-![Partition after detailed routing (run 51)](doc/images/obmc_part_routed.png)
+![Partition after detailed routing (run 54)](doc/images/obmc_part_routed.png)
