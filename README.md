@@ -18,10 +18,10 @@ Every figure comes from `make signoff` in a clean checkout of commit
 4b1a2fa (run 54, [runs/54_make_signoff.rst](runs/54_make_signoff.rst)),
 which built both levels from synthesis and ran the sign-off command whole
 on each and then the own checks, in one command. The commits after it
-change only documents, the block-rate sweep and the benches' extra
-printout. The block-rate ranges come from `make bench-rate` (run 52).
-Timing is at the slow corner (setup) and the fast corner (hold), with 5%
-OCV and 0.2 ns setup uncertainty.
+change only documents, the pending rows' text, the block-rate sweep and
+the benches' extra printout. The block-rate ranges come from `make
+bench-rate` (run 52). Timing is at the slow corner (setup) and the fast
+corner (hold), with 5% OCV and 0.2 ns setup uncertainty.
 
 | Target | Specification | Measured |
 |---|---|---|
